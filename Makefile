@@ -133,7 +133,35 @@ clock-targets: $(RESULTS)/4_cts.odb
 	python3 scripts/clock_targets.py --odb $< --out build/clock_targets
 
 function:
-	signoff run signoff/xpc.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+	signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+# full sign-off from the final database, then the project's own checks on the same build. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := build/signoff/xpc
+FINAL_NETLIST := build/final/6_final.v
+.PHONY: signoff signoff-run signoff-scripts
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/xpc.toml --out $(SIGNOFF_OUT) -j 8 --record
+
+$(FINAL_NETLIST): $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	echo "read_db $(RESULTS)/6_final.odb; write_verilog $@" | openroad -no_init -exit > $(@D)/write.log
+
+signoff-scripts: $(FINAL_NETLIST)
+	python3 scripts/scan_sim.py $(FINAL_NETLIST) --out build/final/scan
+	python3 scripts/xcheck_sim.py --out build/final/xcheck
+	python3 scripts/occ_sim.py --out build/final/occ_rtl
+	python3 scripts/occ_sim.py --netlist $(FINAL_NETLIST) --out build/final/occ_netlist
+	python3 scripts/clock_targets.py --odb $(RESULTS)/6_final.odb \
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast.spef \
+	  --out build/final/clock_targets
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
 ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs

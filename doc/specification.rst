@@ -269,7 +269,7 @@ south that is 2,252.64 x 1,126.44 um (4,693 sites by 298 rows), inside a die of 
 
 The SRAMs block Metal1 to Metal4 and have every signal pin on their lower edge, so a row of them across the die
 would cut every vertical route. They are stacked in two columns against the west and east core edges, unrotated
-with their pins facing south, and each has a 60 um channel below it for its capture registers and hold buffers.
+with their pins facing south, and each has an 80 um channel below it for its capture registers and hold buffers.
 Each channel opens sideways into the centre column, which is 683 um wide between the coefficient macros.
 
 .. list-table::
@@ -281,10 +281,10 @@ Each channel opens sideways into the centre column, which is 683 um wide between
      - height with channels
    * - west
      - C0, C2, H0, T0, T1
-     - 2 x 118.78 + 136.97 + 2 x 64.36 + 5 x 60 = 803.25 um
+     - 2 x 118.78 + 136.97 + 2 x 64.36 + 5 x 80 = 903.25 um
    * - east
      - C1, C3, H1, H2, H3
-     - 2 x 118.78 + 3 x 136.97 + 5 x 60 = 948.47 um
+     - 2 x 118.78 + 3 x 136.97 + 5 x 80 = 1,048.47 um
 
 Both columns fit the 1,126.44 um core height. The flow finds each macro by its master and instance name and places
 it from the north edge down. Lanes 0 to 3 take their coefficients from the west column and lanes 4 to 7 from the

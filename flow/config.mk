@@ -46,7 +46,9 @@ export FASTROUTE_TCL = $(XPC_ROOT)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(XPC_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL = $(XPC_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(XPC_ROOT)/flow/pdn.tcl
-export XPC_CHANNEL = 60
+# the channel under C3 at 60 um overflowed at its mouth beside H1 at global route (run 6): every one
+# of C3's pins leaves it westward
+export XPC_CHANNEL = 80
 export XPC_KEEPOUT = 10 4
 export XPC_CAPTURE_BAND = 24
 

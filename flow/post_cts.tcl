@@ -38,6 +38,62 @@ dict for {inst_name pins} $macros {
   utl::info FLW 962 "$inst_name clocked from [$leaf_net getName], [expr {$leaf_distance / 1000.0}] um away"
 }
 
+# root repeaters
+# the tree builder puts each domain's first buffer at the centre of its sinks, so the OCC mux in the
+# top row drove 0.6 to 1.1 mm of wire alone (0.43 ns slew and 0.56 ns of mux and wire delay at the
+# slow corner on placement parasitics). A chain of the tree's own buffer cell, the first beside the
+# mux and the rest every 300 um on the way to the loads, carries the root net down instead.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set repeater_step [expr {300 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+foreach root_name {u_clocks.u_occ_wave.u_mux.u_cell u_clocks.u_occ_tone.u_mux.u_cell u_clocks.u_ring_mux.u_cell} {
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} { utl::error FLW 964 "no clock root cell $root_name" }
+  set root_term [$root findITerm X]
+  set root_net [$root_term getNet]
+  set loads {}
+  set cx 0
+  set cy 0
+  foreach iterm [$root_net getITerms] {
+    if {$iterm eq $root_term} continue
+    lappend loads $iterm
+    set box [$iterm getBBox]
+    incr cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $loads] == 0} { utl::error FLW 965 "clock root $root_name drives nothing" }
+  set cx [expr {$cx / [llength $loads]}]
+  set cy [expr {$cy / [llength $loads]}]
+  set box [$root_term getBBox]
+  set mx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set my [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {abs($cx - $mx) + abs($cy - $my)}]
+  set count [expr {max(1, int(ceil(double($distance) / $repeater_step)))}]
+
+  set from_net $root_net
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $repeater_master clkbuf_root_$repeaters]
+    set net [odb::dbNet_create $block clknet_root_$repeaters]
+    $net setSigType CLOCK
+    set x [expr {$mx + ($cx - $mx) * $i / $count}]
+    set y [expr {$my + ($cy - $my) * $i / $count}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $from_net }
+      if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    set from_net $net
+    incr repeaters
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from_net
+  }
+  utl::info FLW 966 "$root_name drives [llength $loads] loads [expr {$distance / 1000.0}] um away through $count repeaters"
+}
+
 # clock nets over the fanout limit
 # with buffers 300 um apart the small clk_ring tree collapses into one buffer that drives all its
 # branches, so those loads are split by position under new buffers of the same cell.
