@@ -71,6 +71,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # landing checks on the globally placed design, one session per constraint file
 ci-place: $(RESULTS)/3_3_place_gp.odb
