@@ -14,10 +14,10 @@ CONSTRAINTS := $(addprefix constraints/,xpc_flow.sdc xpc_ports.sdc xpc_hub.sdc x
 SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
-PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl scan_stitch.tcl connect_supplies.tcl)
+PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl channel_escape.tcl scan_stitch.tcl connect_supplies.tcl)
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place ci-place cts grt route final check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan place ci-place cts grt route eco final check-floorplan early clean-flow FORCE
 all: place
 
 # a stage's stamp is rewritten only when the content of its inputs changes, so a file that is only
@@ -31,7 +31,7 @@ INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
-INPUTS_grt = flow/config.mk flow/global_route.tcl flow/fastroute.tcl
+INPUTS_grt = flow/config.mk flow/global_route.tcl flow/layer_rc.tcl flow/fastroute.tcl
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -67,11 +67,26 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, GDS and reports
-final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+# timing ECO on the routed database, with extracted parasitics: design rules, setup and hold in func,
+# then hold in shift, whose clk_scan paths the flow's constraints do not time
+ECO := $(WORK_HOME)/results/ihp-sg13g2/xpc/eco
+INPUTS_eco = flow/config.mk flow/eco.tcl flow/layer_rc.tcl $(CONSTRAINTS) constraints/xpc_func.sdc constraints/xpc_shift.sdc
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl FLOW_VARIANT=eco
+eco: $(ECO)/5_route.odb
+$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+	mkdir -p $(ECO)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func XPC_ECO_IN=$(RESULTS)/5_route.odb XPC_ECO_OUT=$(ECO)/5_4_eco_func.odb \
+	  XPC_ECO_SDC=$(CURDIR)/constraints/xpc_func.sdc XPC_ECO_HOLD_ONLY=0
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift XPC_ECO_IN=$(ECO)/5_4_eco_func.odb XPC_ECO_OUT=$(ECO)/5_5_eco_shift.odb \
+	  XPC_ECO_SDC=$(CURDIR)/constraints/xpc_shift.sdc XPC_ECO_HOLD_ONLY=1
+	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
+	cp $(ECO)/5_5_eco_shift.odb $@
+
+# final database, GDS and reports, from the ECO
+final: $(ECO)/6_final.gds
+$(ECO)/6_final.gds: $(ECO)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # landing checks on the globally placed design, one session per constraint file
 ci-place: $(RESULTS)/3_3_place_gp.odb
@@ -150,19 +165,19 @@ signoff: final
 signoff-run:
 	signoff run signoff/xpc.toml --out $(SIGNOFF_OUT) -j 8 --record
 
-$(FINAL_NETLIST): $(RESULTS)/6_final.gds
+$(FINAL_NETLIST): $(ECO)/6_final.gds
 	mkdir -p $(@D)
-	echo "read_db $(RESULTS)/6_final.odb; write_verilog $@" | openroad -no_init -exit > $(@D)/write.log
+	echo "read_db $(ECO)/6_final.odb; write_verilog $@" | openroad -no_init -exit > $(@D)/write.log
 
 signoff-scripts: $(FINAL_NETLIST)
 	python3 scripts/scan_sim.py $(FINAL_NETLIST) --out build/final/scan
 	python3 scripts/xcheck_sim.py --out build/final/xcheck
 	python3 scripts/occ_sim.py --out build/final/occ_rtl
 	python3 scripts/occ_sim.py --netlist $(FINAL_NETLIST) --out build/final/occ_netlist
-	python3 scripts/clock_targets.py --odb $(RESULTS)/6_final.odb \
-	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast.spef \
+	python3 scripts/clock_targets.py --odb $(ECO)/6_final.odb \
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  --out build/final/clock_targets
-	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb
+	python3 scripts/check_floorplan.py --odb $(ECO)/6_final.odb
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
 ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs

@@ -302,14 +302,27 @@ supply pins, joined by via stacks. Over every SRAM, Metal5 horizontal straps at 
 upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal1 straps. TopMetal2 is left to the chip.
 Signals are routed on Metal2 to Metal5.
 
+The chip's grid must join every TopMetal1 strap at least at both of its ends. The static drop is judged with the
+supplies fed at exactly those points, 1 um inside the core, which is the weakest connection that the chip may
+make.
+
+No signal layer crosses an SRAM upright, so a net from one channel to another channel of the same column runs out
+through both mouths, while the global placer prices it as a straight line through the macro. After global
+placement, each cell in a channel that has a pin in another channel of its column, or above or below the column's
+macros, is moved to its channel's mouth before legalization. Scan pins are not counted, because the chains are
+stitched afterwards.
+
 Scan
 ----
 
 Scan cells replace the flip-flops at the floorplan, before the power grid, and eight chains are stitched by
-location after global placement. No chain crosses a clock domain, so no lockup latch is needed. The flip-flops
+location after global placement. No chain crosses a clock domain, so no lockup latch is needed. Each scan output is
+driven by a buffer from the last register of its chain, and each scan input reaches its chain through a buffer. The flip-flops
 split as about 2,430 on ``clk_wave``, 2,075 on ``clk_tone`` and 134 on ``clk_ring``, which gives four chains of
 608 or 609 cells, three of 690 to 692 and one of 134. Each synchronizer's second stage follows its first on the
-chain, so no chain ends on a first stage. The OCC control registers are not on a chain.
+chain. A chain never ends on a synchronizer stage, since its scan output would then load that stage outside its
+domain in every mode, so any synchronizer cells at the end of a chain move to its head. The OCC control registers
+are not on a chain.
 
 Clock trees
 -----------
@@ -325,3 +338,27 @@ Tree buffers stand 300 um apart. At 100 um the intrinsic delay of ``sg13g2_buf_1
 0.65 ns/mm at the slow corner, against about 0.5 ns/mm at 300 um. The longest trunk runs from the north pins to
 the tone memories at the bottom of the west column, about 1.9 mm. A net that the wider spacing leaves above the
 fanout limit (the small ``clk_ring`` tree) is split by position under buffers of the same cell.
+
+The tree builder puts each domain's first buffer at the centre of its sinks, so each OCC mux drives a chain of
+``sg13g2_buf_16`` repeaters, the first beside the mux and then one every 300 um towards that buffer.
+
+In shift mode every domain runs on ``clk_scan``. The ring tree is a third as deep as the wave and tone trees, so
+without correction the ring side of each handshake is clocked about 1.2 ns early at the slow corner, which breaks
+hold on every request and payload bit and at ``ring_out``. Ten ``sg13g2_buf_16`` cells after the ring mux, about
+0.12 ns each at the slow corner, delay the ring tree to the others. The ring's port budgets count from its own
+mean arrival, so the delay costs the ring nothing in functional mode.
+
+Timing closure
+--------------
+
+The flow repairs at the slow, typical and fast corners, with slew and capacitance margins of 20% and setup and
+hold margins of 0.05 ns. Global routing estimates wire capacitance per layer from a fit to the kit's extraction
+rules on a routed run (Metal2 0.142, Metal3 0.158, Metal4 0.144 and Metal5 0.178 fF/um, scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as sign-off scales them). The platform's own Metal5 figure is half the extracted
+one, and with it the repair at global route left the long Metal5 detours round the SRAMs unbuffered.
+
+The routed database then passes through a timing ECO with extracted parasitics. A first pass reads the functional
+constraints and repairs slew, capacitance, setup and hold. A second pass reads the shift constraints and repairs
+hold only, because the flow's own constraints do not time paths that launch and capture on ``clk_scan`` through
+two different trees. Each pass routes again only the nets whose cells were added, moved or resized.
+

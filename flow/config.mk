@@ -26,7 +26,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # corners
-export CORNERS = slow fast
+# the SRAMs' hold times at typ are not covered by the fast corner, so repair sees all three
+export CORNERS = slow fast typ
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
@@ -69,7 +70,12 @@ export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(XPC_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPC_ROOT)/flow/post_cts.tcl
+# sg13g2_buf_16 repeaters that delay the ring tree to the others, 1.2 ns at about 0.12 ns each
+export XPC_RING_DELAY = 10
 export SETUP_SLACK_MARGIN = 0.05
+# the SRAM pins' slew and capacitance limits were missed by up to 29% on extracted wiring
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing

@@ -1,3 +1,4 @@
+source $::env(XPC_ROOT)/flow/channel_escape.tcl
 source $::env(XPC_ROOT)/flow/scan_stitch.tcl
 
 # port buffers and the stitch add cells, which need their supplies

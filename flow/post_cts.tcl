@@ -71,6 +71,7 @@ foreach root_name {u_clocks.u_occ_wave.u_mux.u_cell u_clocks.u_occ_tone.u_mux.u_
   set count [expr {max(1, int(ceil(double($distance) / $repeater_step)))}]
 
   set from_net $root_net
+  dict set ::xpc_first_repeater $root_name clkbuf_root_$repeaters
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $repeater_master clkbuf_root_$repeaters]
     set net [odb::dbNet_create $block clknet_root_$repeaters]
@@ -142,6 +143,29 @@ foreach net [$block getNets] {
   }
   utl::info FLW 963 "[$net getName] split from [llength $loads] loads into $groups"
 }
+
+# ring tree latency
+# in shift mode every domain runs on clk_scan, and the ring tree, a third as deep as the wave and tone
+# trees, clocked the ring side of each handshake about 1.2 ns early at the slow corner (run 7: 1.11 ns
+# against 2.23 and 2.34 ns), a hold miss on every request and payload bit and at ring_out. A chain of
+# XPC_RING_DELAY repeaters after the ring mux, about 0.12 ns each, brings it up to the other trees.
+set first [$block findInst [dict get $::xpc_first_repeater u_clocks.u_ring_mux.u_cell]]
+set location [[$block findInst u_clocks.u_ring_mux.u_cell] getLocation]
+set first_input [$first findITerm A]
+set from_net [$first_input getNet]
+for {set i 0} {$i < $::env(XPC_RING_DELAY)} {incr i} {
+  set buffer [odb::dbInst_create $block $repeater_master clkbuf_ring_delay_$i]
+  set net [odb::dbNet_create $block clknet_ring_delay_$i]
+  $net setSigType CLOCK
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm X] connect $net
+  set from_net $net
+}
+$first_input disconnect
+$first_input connect $from_net
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again now
 # and repair works on them.

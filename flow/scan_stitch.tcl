@@ -83,6 +83,18 @@ proc pair_stages {ordered} {
   return $paired
 }
 
+# the scan output follows its chain's last Q in every mode, so a chain that ended on a synchronizer
+# stage gave that stage a second load outside its domain (run 7). The trailing synchronizer cells move
+# to the head of the chain, in their order.
+proc end_on_plain_register {chain} {
+  set tail [llength $chain]
+  while {$tail > 0 && [regexp {\.(first|second|q)\$} [plain_name [lindex $chain [expr {$tail - 1}]]]]} {
+    incr tail -1
+  }
+  if {$tail == 0} { utl::error FLW 932 "a scan chain holds only synchronizer stages" }
+  return [concat [lrange $chain $tail end] [lrange $chain 0 [expr {$tail - 1}]]]
+}
+
 # cut each domain into chains of equal length
 set chains {}
 dict for {root cells} $domains {
@@ -95,22 +107,35 @@ dict for {root cells} $domains {
     set end [expr {$part == $parts - 1 ? [llength $ordered] - 1 : $start + $length - 1}]
     if {$part < $parts - 1 && [string match {*.first$*} [plain_name [lindex $ordered $end]]]} { incr end -1 }
     set chain [lrange $ordered $start $end]
-    if {[string match {*.first$*} [plain_name [lindex $chain end]]]} {
-      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
-    }
+    set chain [end_on_plain_register $chain]
     lappend chains $root $chain
     set start [expr {$end + 1}]
   }
 }
 
+# a port buffer beside the pin, for the scan ports that the flow left without one because the RTL
+# does not use them
+proc port_buffer {block bterm name} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] > 0 ? [$box yMin] - 20000 : 20000}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc scan_port_net {block name} {
-  set net [[$block findBTerm $name] getNet]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       return [[[$iterm getInst] findITerm X] getNet]
     }
   }
-  return $net
+  set buffer [port_buffer $block $bterm "[string map {[ _ ] {}} $name]_buffer"]
+  set output [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $output
 }
 
 proc output_net {block inst} {
@@ -132,8 +157,13 @@ proc drive_scan_out {block name source} {
     $input disconnect
     $input connect $source
   } else {
-    [$block findBTerm $name] disconnect
-    [$block findBTerm $name] connect $source
+    set bterm [$block findBTerm $name]
+    set buffer [port_buffer $block $bterm "[string map {[ _ ] {}} $name]_buffer"]
+    set output [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_port"]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
