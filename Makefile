@@ -14,8 +14,8 @@ CONSTRAINTS := $(addprefix constraints/,xpc_flow.sdc xpc_ports.sdc xpc_hub.sdc x
 SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
-PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl channel_escape.tcl scan_stitch.tcl connect_supplies.tcl)
-CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(CONSTRAINTS)
+PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl scan_stitch.tcl connect_supplies.tcl)
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place ci-place cts grt route eco final check-floorplan early clean-flow FORCE
 all: place
@@ -67,20 +67,17 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing ECO on the routed database, with extracted parasitics: design rules, setup and hold in func,
-# then hold in shift, whose clk_scan paths the flow's constraints do not time
+# timing ECO on the routed database, with extracted parasitics: cells of failing paths out of the SRAM
+# channels, then setup and hold in func, and the block routed again
 ECO := $(WORK_HOME)/results/ihp-sg13g2/xpc/eco
-INPUTS_eco = flow/config.mk flow/eco.tcl flow/layer_rc.tcl $(CONSTRAINTS) constraints/xpc_func.sdc constraints/xpc_shift.sdc
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl FLOW_VARIANT=eco
+INPUTS_eco = flow/config.mk flow/eco.tcl flow/channel_escape.tcl flow/layer_rc.tcl $(CONSTRAINTS) constraints/xpc_func.sdc
 eco: $(ECO)/5_route.odb
 $(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO)
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func XPC_ECO_IN=$(RESULTS)/5_route.odb XPC_ECO_OUT=$(ECO)/5_4_eco_func.odb \
-	  XPC_ECO_SDC=$(CURDIR)/constraints/xpc_func.sdc XPC_ECO_HOLD_ONLY=0
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift XPC_ECO_IN=$(ECO)/5_4_eco_func.odb XPC_ECO_OUT=$(ECO)/5_5_eco_shift.odb \
-	  XPC_ECO_SDC=$(CURDIR)/constraints/xpc_shift.sdc XPC_ECO_HOLD_ONLY=1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl FLOW_VARIANT=eco RUN_LOG_NAME_STEM=5_4_eco \
+	  XPC_ECO_IN=$(RESULTS)/5_route.odb XPC_ECO_OUT=$(ECO)/5_4_eco.odb XPC_ECO_SDC=$(CURDIR)/constraints/xpc_func.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
-	cp $(ECO)/5_5_eco_shift.odb $@
+	cp $(ECO)/5_4_eco.odb $@
 
 # final database, GDS and reports, from the ECO
 final: $(ECO)/6_final.gds

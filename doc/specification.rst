@@ -357,8 +357,15 @@ rules on a routed run (Metal2 0.142, Metal3 0.158, Metal4 0.144 and Metal5 0.178
 corner and 0.88 at the fast one, as sign-off scales them). The platform's own Metal5 figure is half the extracted
 one, and with it the repair at global route left the long Metal5 detours round the SRAMs unbuffered.
 
-The routed database then passes through a timing ECO with extracted parasitics. A first pass reads the functional
-constraints and repairs slew, capacitance, setup and hold. A second pass reads the shift constraints and repairs
-hold only, because the flow's own constraints do not time paths that launch and capture on ``clk_scan`` through
-two different trees. Each pass routes again only the nets whose cells were added, moved or resized.
+After the tree, the flow adds the shift mode's tester window on the data ports against ``clk_scan`` to its own
+constraints, so that repair also meets hold at the port registers in shift, where the tester's clock reaches them
+through the wave and tone trees.
+
+The routed database then passes through a timing ECO with extracted parasitics and the functional constraints. A
+cell of a failing setup path that sits in an SRAM channel and has a pin in another channel of its column moves to
+its channel's mouth, and setup and hold are then repaired. Only those cells move, because moving every such cell
+after global placement crowded the mouths until global routing failed. Design rules are left to the flow, since
+the resizer places its wire buffers on a straight-line tree across the SRAMs. The router reads some of its own
+jogs at the SRAM pins back as diagonal wires, so the ECO removes every signal wire and routes the block again
+along its guides.
 

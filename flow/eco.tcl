@@ -24,53 +24,40 @@ foreach corner {slow typ fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# cells and connections before the repair
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-if {$::env(XPC_ECO_HOLD_ONLY)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-} else {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# cells of failing paths out of the channels, before repair
+source $::env(XPC_ROOT)/flow/channel_escape.tcl
+set path_insts {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin instance] eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set path_insts $inst 1 }
+  }
 }
+set moves [channel_strays $channels [dict keys $path_insts]]
+move_to_mouths $channels $moves
+utl::info FLW 972 "[expr {[llength $moves] / 2}] cells of failing paths moved to their channel mouths"
+
+# Design rules are left to the flow. repair_design placed its wire buffers on the straight-line tree of the
+# history write bus, across the SRAMs, and the routed detours then broke the slew limit at seven SRAM inputs
+# (trial on the run 8 database).
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# the router keeps every wire it finds, so the nets of new, moved or resized cells and every net whose
-# pins changed lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-  }
-}
+# The router reads back some of its own jogs at the SRAM pins as diagonal wires and stops (DRT-1010), so every
+# signal wire is removed and the whole block is routed again along its guides.
+set block [ord::get_db_block]
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
-    dict set touched [$net getName] $net
-  }
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 970 "[dict size $touched] nets routed again"
+utl::info FLW 970 "$rerouted nets routed again"
 global_route -end_incremental
 
 detailed_route -save_guide_updates -verbose 1

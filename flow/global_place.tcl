@@ -1,4 +1,3 @@
-source $::env(XPC_ROOT)/flow/channel_escape.tcl
 source $::env(XPC_ROOT)/flow/scan_stitch.tcl
 
 # port buffers and the stitch add cells, which need their supplies

@@ -171,6 +171,7 @@ $first_input connect $from_net
 # and repair works on them.
 set ::clock_tree_built 1
 source $::env(XPC_SDC)
+source $::env(XPC_ROOT)/constraints/xpc_flow_shift.sdc
 
 estimate_parasitics -placement
 repair_timing_helper

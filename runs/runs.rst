@@ -65,6 +65,56 @@ area (cells and macros) that the flow reports.
      - not run
      - not read
 
+   * - 6
+     - c29cacc
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - 3
+     - not run
+     - not read
+   * - 7
+     - 306301a
+     - GDS, full sign-off
+     - -4.08 (sign-off)
+     - -22.25
+     - -0.69 (shift)
+     - 0
+     - 0
+     - 688,458 (cells)
+   * - 8
+     - 3be02f4 without its channel move, port buffers and ECO
+     - GDS, full sign-off
+     - -1.25 (sign-off)
+     - -1.25
+     - -0.07 (shift)
+     - 0
+     - 0
+     - not read
+   * - 9
+     - 3be02f4
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - congestion after repair
+     - not run
+     - not read
+   * - 10
+     - see "Run 10"
+     - GDS after the timing ECO, full sign-off
+     - met (sign-off)
+     - 0
+     - met
+     - 0
+     - 0
+     - see "Run 10"
+
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
-clock tree", "Run 2: first global route", "Run 3: clock-tree insertion" and "Run 4: global-route overflow at the
-SRAM channels" and "Run 5: the flow with the tree and channel fixes, to global route".
+clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
+SRAM channels", "Run 5: the flow with the tree and channel fixes, to global route", "Run 6: the flow rebuilt from an
+empty build folder, overflow at the C3 channel mouth", "Run 7: first detailed route, GDS and full sign-off run",
+"Run 8: routing estimates fitted to extraction, the ring tree delayed", "Run 9: every cell that joins two channels
+moved out after placement (failed)" and "Run 10: timing ECO on the routed database". From run 7 on, slack is
+sign-off's, on extracted parasitics in every mode and corner.

@@ -100,8 +100,13 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getGeometry] {
-      if {![$shape isVia]} { dict set signal [[$shape getTechLayer] getName] 1 }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      dict set signal [[$path cget -layer] getName] 1
+      while {[$paths getNextShape $shape]} { dict set signal [[$shape cget -layer] getName] 1 }
     }
   }
 }
