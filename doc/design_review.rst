@@ -147,7 +147,7 @@ or the reason for none, and the test or run that covers it. Bench runs are named
      - serious
      - The OCC gate's test enable is tied low, and ``scan_en`` drives only the lane gates. The OCC simulation
        sweeps the phase of ``scan_en`` across a functional period.
-     - OCC simulation (RTL; netlist not run yet), ``capture``
+     - OCC simulation on the RTL and on the final netlist (run 10), ``capture``
    * - R23
      - A tone write during a tone memory clear is lost without an error, and a release during the clear lets the
        engine read a memory being cleared.

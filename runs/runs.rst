@@ -102,14 +102,14 @@ area (cells and macros) that the flow reports.
      - not run
      - not read
    * - 10
-     - see "Run 10"
+     - 7c8889f
      - GDS after the timing ECO, full sign-off
-     - met (sign-off)
+     - +0.112 (sign-off)
      - 0
-     - met
+     - +0.034
      - 0
      - 0
-     - see "Run 10"
+     - 698,266 (cells)
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the

@@ -25,14 +25,14 @@ The RTL is frozen. Its last change is commit fb83cb4, and no run since has calle
 | tone frame interval | 320 clk_tone cycles | 272 | bench `workload` (sign-off, run 10) |
 | tone latency | 300 cycles or less | 281 | bench `workload` (sign-off, run 10) |
 | size | about 31,000 cells | 33,214 logic cells, 4,651 registers | sign-off, run 10 |
-| setup and hold, every mode, slow, typical and fast | met | met | sign-off, run 10 |
+| setup and hold, every mode, slow, typical and fast | met | +0.112 ns setup, +0.034 ns hold | sign-off, run 10 |
 | insertion delay from the block pin | 3.0 ns or less | 2.51 ns (clk_wave), 2.39 ns (clk_tone), latest sink at slow | `make signoff-scripts`, run 10, on sign-off's parasitics |
 | skew within each fast domain | 0.6 ns or less | 0.52 ns (clk_wave), 0.38 ns (clk_tone) at slow | as above |
 | clock-pin slew at typ | 150 ps or less | 285 ps at two of 4,651 pins | sign-off, run 10 (open) |
 | slew, capacitance, fanout | Liberty and SDC limits | one slew and one capacitance miss at SRAM pins | sign-off, run 10 (open) |
 | routing, antennas, DRC, LVS | clean | clean | sign-off, run 10 |
-| static IR drop | 3% a rail | see "Run 10" | sign-off, run 10, fed at both ends of every TopMetal1 strap |
-| power at the workload | reported | see "Run 10" | sign-off, run 10 (typical corner) |
+| static IR drop | 3% a rail | 0.48% (5.7 mV) | sign-off, run 10, fed at both ends of every TopMetal1 strap |
+| power at the workload | reported | 84.7 mW (estimate) | sign-off, run 10 (typical corner) |
 | line and branch coverage | 90% | 100% and 100% | sign-off, run 10 |
 | OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make signoff-scripts`, run 10 |
 | scan shift, 0011 flush | every chain | pass, 8 chains, final netlist | `make signoff-scripts`, run 10 |
