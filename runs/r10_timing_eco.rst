@@ -18,7 +18,8 @@ repair added eight diodes. The ECO took 17 minutes on 8 threads.
 The full sign-off run on the result (22 minutes on 12 threads, recorded in runs/signoff.csv) passed lock, design,
 bench, gatesim, coverage, mutants, size, equivalence with the synthesized netlist and with the RTL, structure,
 crossings, placement, macros, grid, routing, antennas, power, static drop, DRC, LVS, corners, parasitics, slack,
-constraints and goals.
+constraints and goals. Run again with the open items listed in signoff/pending, it ended SIGNOFF OPEN, with
+clocks and electrical open and the record check within 2% of runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1

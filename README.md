@@ -10,8 +10,8 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
-The design is routed to GDS and not yet signed off. The last full sign-off run (run 10) passes every check but two
-that stand in `signoff/pending`: one SRAM input 3% over its slew limit and one SRAM output 8% over its
+The design is routed to GDS and not yet signed off. The last full sign-off run (run 10) ends SIGNOFF OPEN: it
+passes every check but two, which stand in `signoff/pending`: one SRAM input 3% over its slew limit and one SRAM output 8% over its
 capacitance limit at the slow corner, and two capture registers whose clock slew at the typical corner is 285 ps
 against 150. Setup and hold are met in every mode at the slow, typical and fast corners on extracted parasitics.
 The RTL is frozen. Its last change is commit fb83cb4, and no run since has called for another.
