@@ -271,7 +271,8 @@ boundary. After a packet for an engine, the master must send at least three othe
 before the next packet for the same engine. The handshake is then always free in time. A packet that finds it
 still busy is not performed and sets ``RING_OVERRUN``. ``CLEAR_ERRORS`` needs both handshakes, and is refused as a
 whole when either is busy. While an engine's domain is in reset, and until six ring cycles after its reset pin
-rises, its handshake counts as busy, so a packet for that engine is refused in the same way.
+rises, its handshake counts as busy, so a packet for that engine is refused in the same way. A ring reset alone leaves both
+handshakes free, so a packet for an engine is performed as soon as the ring domain runs again.
 
 Status register
 ~~~~~~~~~~~~~~~
@@ -465,6 +466,7 @@ enters or leaves shift, whatever the phase of ``scan_en`` against the functional
 
 Every register is on a scan chain, so each ``clk_scan`` edge in shift moves the state of every domain, the output
 registers and the reset synchronizers included. The ports and the state are undefined during and after shift
-until each domain has been reset. The SRAMs are clocked during shift with whatever their input registers hold, so
+until each domain has been reset. In scan mode a domain runs from the first edge of its clock after its reset
+pin rises. The SRAMs are clocked during shift with whatever their input registers hold, so
 their contents are lost too. A synchronizer that holds shifted bits can reset its domain, and the far half of its
 ring bridge, for about two cycles when ``scan_mode`` falls, unless a capture pulse has cleared it first.

@@ -297,20 +297,110 @@ column, with the tone clock and the test inputs to the west, the ring in the mid
 east. Each OCC's gate and mux are fixed in the top row directly below their clock pin before placement, so the gate
 drives only its mux and each tree starts at the north edge.
 
-The grid has Metal1 rails and TopMetal1 vertical straps (2.2 um wide at a 75.6 um pitch) that carry the block's
-supply pins, joined by via stacks. Over every SRAM, Metal5 horizontal straps at a 24 um pitch cross the macro's
-upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal1 straps. TopMetal2 is left to the chip.
-Signals are routed on Metal2 to Metal5.
-
-The chip's grid must join every TopMetal1 strap at least at both of its ends. The static drop is judged with the
-supplies fed at exactly those points, 1 um inside the core, which is the weakest connection that the chip may
-make.
-
 No signal layer crosses an SRAM upright, so a net from one channel to another channel of the same column runs out
 through both mouths, while the global placer prices it as a straight line through the macro. After global
 placement, each cell in a channel that has a pin in another channel of its column, or above or below the column's
 macros, is moved to its channel's mouth before legalization. Scan pins are not counted, because the chains are
 stitched afterwards.
+
+Power grid
+----------
+
+The grid has Metal1 followpin rails 0.44 um wide and vertical TopMetal1 straps 2.2 um wide, one VDD and one VSS
+strap every 75.6 um (30 of each), which carry the block's supply pins. Every crossing of a rail with a strap of its
+own net holds a via stack from Metal1 to TopMetal1, with five cuts on each of Via1 to Via4 and two TopVia1 cuts.
+Over every SRAM, Metal5 horizontal straps 2.0 um wide at a 24 um pitch cross the macro's upright Metal4 supply pins
+(VDD!, VDDARRAY!, VSS!) and join the TopMetal1 straps. TopMetal2 is left to the chip. Signals are routed on Metal2
+to Metal5.
+
+The chip's grid must join every TopMetal1 strap at least at both of its ends. The static drop is judged with the
+supplies fed at exactly those points, 1 um inside the core, which is the weakest connection that the chip may make.
+
+The sizes follow from the current at the workload. In run 10 the block draws 84.7 mW at the typical corner, with
+activity from a zero-delay simulation, so every current and drop in this section is an estimate. Divided by the
+1.08 V supply of the slow corner, that is 78.5 mA on each net, 11% more than at the typical corner's 1.2 V. The drop
+budget is 3% of 1.08 V, which is 32.4 mV on each net.
+
+The straps set the drop. Each strap is fed from both ends of its 1,125 um length, so with an even load its drop
+peaks in the middle at one eighth of its current times its resistance, which is 10.7 ohm at 2.2 um. At the mean
+load of 2.6 mA a strap that is 3.5 mV, and the heaviest strap of run 10 (centre column, 3.6 mA) drops 5.2 mV. The
+drop grows with the ratio of pitch to width, and on its own it would allow about six times that ratio.
+
+The width follows from the stacks rather than from the drop or the current density. The heaviest strap end carries
+2.0 mA, for which 0.27 um of TopMetal1 would do at 125 C. A strap of 2.2 um holds two TopVia1 cuts across a rail,
+which need 2.10 um (two 0.42 um cuts 0.42 um apart inside 0.42 um of TopMetal1 enclosure, SG13G2 Layout Rules,
+section 5.21), and it leaves room for five cuts on each lower level. A stack is then 18 ohm, four levels of
+five 20 ohm cuts and two 4 ohm TopVia1 cuts.
+
+The pitch follows from the rails. A rail between two straps of its net carries at most the current of the cells on
+that span, and that grows with the pitch. The heaviest span of run 10 lies in the top row under the ``clk_wave``
+pin, where the tree's root buffers and the OCC's delay buffers stand. It draws 0.186 mA, which is 84% of the rail's
+limit at 125 C. A span's load grows with its length, so a pitch above about 90 um would take the rails there past
+their limit. A narrower pitch costs vertical routing, because each stack blocks about six Metal2 and Metal4 tracks
+in every row, and the 60 straps already take 7% of the vertical tracks.
+
+Sign-off's static analysis of run 10, fed at the strap ends, gives 5.71 mV on VDD and 5.62 mV on VSS at 1.2 V.
+Scaled to 78.5 mA these are 6.35 mV and 6.24 mV, 0.59% of 1.08 V against 3%. The straps of the centre column take
+5.2 mV of it, and the stacks and rails the rest. The block thus uses a fifth of the 3% and leaves the rest to the
+chip's grid between its pads and the strap ends.
+
+The standard-cell area has no Metal5 straps. There Metal5 is the top signal layer, and in run 10 it carries 578 mm
+of signal wire, a quarter of the total, all but 32 um of it outside the SRAMs. Half of it runs in the 80 um
+channels under the SRAMs, where it fills 21% of the Metal5 tracks against 11% elsewhere, and straps in the pattern
+of the SRAM grids would take another 20%. They would also gain little. Horizontal straps run parallel to the rails
+and meet the TopMetal1 straps where these stand at nearly one voltage, so at most they could even out the centre
+straps (5.2 mV) against the outer ones (2.5 to 2.7 mV), about 3 mV of the 32.4 mV budget. The via stacks alone keep
+every rail, cut and strap within its limit, as the table below shows.
+
+The kit's DC limits (SG13G2 Process Specification, section 2.15) hold for 11 years at 105 C, and the technology LEF
+carries the same figures, those of the cut layers as mA a cut. They are 1 mA/um for Metal1 wider than 0.36 um,
+2 mA/um for Metal2 to Metal5 wider than 0.3 um, 15 mA/um for TopMetal1, 0.4 mA a cut for Via1 to Via4 and 1.4 mA
+a cut for TopVia1. The slow corner runs at 125 C, where Black's equation with a current exponent of 2 and an
+activation energy of 0.9 eV allows half those currents for the same life. Both values are assumed, since the kit
+gives none, and the table is judged against the half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - layer
+     - worst load at 78.5 mA
+     - kit limit at 105 C
+     - share of half the limit
+   * - Metal1 rail, 0.44 um
+     - 0.42 mA/um (0.186 mA)
+     - 1 mA/um
+     - 84%
+   * - Via1 to Via4 in a stack, five cuts
+     - 0.043 mA a cut (0.214 mA)
+     - 0.4 mA
+     - 21%
+   * - Metal4 SRAM supply pins, 2.81 um
+     - 0.066 mA/um
+     - 2 mA/um
+     - 7%
+   * - Metal5 SRAM straps, 2.0 um
+     - 0.078 mA/um
+     - 2 mA/um
+     - 8%
+   * - TopVia1 in a stack, two cuts
+     - 0.107 mA a cut
+     - 1.4 mA
+     - 15%
+   * - TopVia1 in the SRAM grids, two cuts
+     - 0.117 mA a cut
+     - 1.4 mA
+     - 17%
+   * - TopMetal1 strap, 2.2 um
+     - 0.91 mA/um (2.0 mA)
+     - 15 mA/um
+     - 12%
+
+The rail and stack rows are bounds from the cells' power, each rail span carrying all that its cells draw and each
+stack both spans beside it. The other rows are the currents of sign-off's static analysis, scaled from 1.2 V to
+1.08 V. The analysis' own rail currents are not used, because they do not balance at every node.
+``scripts/grid_current.py`` gives the table from the routed database and sign-off's output, and fails when a load
+passes half the kit's limit.
 
 Scan
 ----
@@ -347,6 +437,43 @@ without correction the ring side of each handshake is clocked about 1.2 ns early
 hold on every request and payload bit and at ``ring_out``. Ten ``sg13g2_buf_16`` cells after the ring mux, about
 0.12 ns each at the slow corner, delay the ring tree to the others. The ring's port budgets count from its own
 mean arrival, so the delay costs the ring nothing in functional mode.
+
+The skew target holds for the sinks of one fast domain, which are every register and SRAM clock pin in the fan-out
+of the domain's OCC mux. The clock-target script measures it in each mode and at the slow and fast corners, with
+each arrival taken midway between its early and late value and counted from the clock's port. The sign-off figure
+``clock_skew_ns`` counts by clock instead. It takes every register clock pin that a clock reaches, leaves out SRAM
+clock pins and clock gates, and reports the widest spread over all clocks, modes and corners. It therefore also
+counts the four OCC control registers of each fast domain, and in shift it counts all three domains under
+``clk_scan`` as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - figure
+     - sinks
+     - run 10, slow corner, sign-off's parasitics
+   * - clock-target script
+     - register and SRAM clock pins after the OCC mux, for each domain and mode (2,435 registers and 12 SRAM
+       pins on ``clk_wave``, 2,074 and 2 on ``clk_tone``)
+     - 0.52 ns ``clk_wave``, 0.38 ns ``clk_tone``, in every mode
+   * - ``clock_skew_ns``
+     - register clock pins reached by each clock, OCC control registers included
+     - 0.62 ns
+
+The 0.62 ns of run 10 is ``clk_tone`` in func and capture at the slow corner, from
+``u_tone.u_vec.g_lane[0].y[121]`` at 1.894 ns to ``u_clocks.u_occ_tone.pulse_first`` at 2.514 ns. The latest sink
+of the tone domain is ``u_tone.u_in.buffer[385]`` at 2.274 ns. On ``clk_wave`` the sign-off spread also ends on an
+OCC register (``u_clocks.u_occ_wave.pulse_first`` at 2.398 ns), 6 ps after the domain's latest sink
+``u_wave.u_coef.capture[107]``.
+
+The OCC control registers run on the raw functional clock ahead of the OCC gate, and the tree builder balances
+their latency to the domain's with a chain of ``sg13g2_buf_16`` cells (21 on ``clk_wave``, 22 on ``clk_tone``).
+They are left out of the domain's skew because no data path joins them to a register of the domain. Their inputs
+are a constant, ``scan_en`` as their clear and each other's outputs. Their outputs reach only each other and the
+enable of the OCC clock gate, which is checked against the gate's own clock pin on the raw clock. In func
+``scan_mode`` holds that enable at 1, and in capture at the slow corner it meets the gate with at least 4.0 ns of
+setup slack and 2.5 ns of hold slack.
 
 Timing closure
 --------------
