@@ -464,9 +464,9 @@ controller synchronizes the fall of ``scan_en`` into its functional clock, passe
 closes. It switches between ``clk_scan`` and the functional clock only while both are low, so no shortened pulse
 enters or leaves shift, whatever the phase of ``scan_en`` against the functional clock.
 
-Every register is on a scan chain, so each ``clk_scan`` edge in shift moves the state of every domain, the output
-registers and the reset synchronizers included. The ports and the state are undefined during and after shift
-until each domain has been reset. In scan mode a domain runs from the first edge of its clock after its reset
-pin rises. The SRAMs are clocked during shift with whatever their input registers hold, so
-their contents are lost too. A synchronizer that holds shifted bits can reset its domain, and the far half of its
+Every register except the eight OCC control registers is on a scan chain, so each ``clk_scan`` edge in shift moves
+the state of every domain, the output registers and the reset synchronizers included. The ports and the state are
+undefined during and after shift until each domain has been reset. In scan mode a domain runs from the first edge
+of its clock after its reset pin rises. The SRAMs are clocked during shift with whatever their input registers
+hold, so their contents are lost too. A synchronizer that holds shifted bits can reset its domain, and the far half of its
 ring bridge, for about two cycles when ``scan_mode`` falls, unless a capture pulse has cleared it first.

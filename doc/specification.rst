@@ -269,8 +269,9 @@ south that is 2,252.64 x 1,126.44 um (4,693 sites by 298 rows), inside a die of 
 
 The SRAMs block Metal1 to Metal4 and have every signal pin on their lower edge, so a row of them across the die
 would cut every vertical route. They are stacked in two columns against the west and east core edges, unrotated
-with their pins facing south, and each has an 80 um channel below it for its capture registers and hold buffers.
-Each channel opens sideways into the centre column, which is 683 um wide between the coefficient macros.
+with their pins facing south, and each has an 80 um channel below it for its capture registers, its input drivers
+and its clock sub-tree. Each channel opens sideways into the centre column, which is 683 um wide between the
+coefficient macros.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +298,17 @@ column, with the tone clock and the test inputs to the west, the ring in the mid
 east. Each OCC's gate and mux are fixed in the top row directly below their clock pin before placement, so the gate
 drives only its mux and each tree starts at the north edge.
 
+The top 30.24 um of each channel (eight rows), and as much under the lowest macro of each column, is the macro's
+capture band. After global placement, every SRAM pin's capture register, tie cell and input driver is moved into
+the band, within one band depth of its pin along the edge. A driver that also feeds other loads, such as the
+coefficient write bus shared by four macros, gets a ``sg13g2_buf_2`` of its own in the band, so that no SRAM pin
+net leaves its band. The move is made again after each repair, for the hold and repair buffers that then drive SRAM
+pins. Soft blockages keep the global placer out of the channels and the lowest bands, because lane logic placed
+there overflowed the channel mouths at global route and pushed SRAM pin cells out of the bands at legalization.
+Legalization and repair can still use those rows.
+
 No signal layer crosses an SRAM upright, so a net from one channel to another channel of the same column runs out
-through both mouths, while the global placer prices it as a straight line through the macro. After global
-placement, each cell in a channel that has a pin in another channel of its column, or above or below the column's
-macros, is moved to its channel's mouth before legalization. Scan pins are not counted, because the chains are
-stitched afterwards.
+through both mouths, while the global placer prices it as a straight line through the macro.
 
 Power grid
 ----------
@@ -420,9 +427,19 @@ Clock trees
 Each fast domain's tree is built from its OCC output. The OCC gate and mux stand in the top row directly below the
 domain's clock pin, fixed before placement, so the gate drives only its mux. The tree builder would otherwise put
 the SRAM clock pins and the lane clock gates on one separate tree and delay every register to balance it, so the
-SRAM clock pins are left off while the tree is built. After the tree, each SRAM is clocked from the nearest
-register leaf of its own domain that has room under the fanout limit of 8, which is the leaf of its own capture
-registers in the channel below it. The SRAM clock then arrives with those registers.
+SRAM clock pins are left off while the tree is built.
+
+No clock wire may run round a macro, but the tree builder clusters sinks as if a wire could cross one. Before the
+tree is built, every clock net with sinks in an SRAM channel, or in the band under the lowest macro of a column,
+therefore drives them through a ``sg13g2_buf_16`` of its own at that region's mouth, just below the capture band,
+and the tree builder builds a sub-tree under each such buffer. Its latency balancing then matches the sub-trees to
+the rest of the domain. After the tree, every buffer of a sub-tree that the builder left outside its region moves
+into it, and every other clock buffer in a region moves to the centre just outside the mouth.
+
+Each SRAM is then clocked from the nearest sink net of its own domain's sub-tree in the region under it, through
+buffers only, so no clock gate stands in front of it. That net also clocks the macro's capture registers. Where
+every sink net there is at the fanout limit of 8, a branch of as many buffers as the levels climbed leaves the
+first net above with room, so the macro keeps the depth of its registers.
 
 Tree buffers stand 300 um apart. At 100 um the intrinsic delay of ``sg13g2_buf_16`` sets the trunk delay, about
 0.65 ns/mm at the slow corner, against about 0.5 ns/mm at 300 um. The longest trunk runs from the north pins to

@@ -51,7 +51,8 @@ export PDN_TCL = $(XPC_ROOT)/flow/pdn.tcl
 # of C3's pins leaves it westward
 export XPC_CHANNEL = 80
 export XPC_KEEPOUT = 10 4
-export XPC_CAPTURE_BAND = 24
+# eight rows, so that the band ends on a row edge and every SRAM pin cell can stand inside it
+export XPC_CAPTURE_BAND = 30.24
 
 # placement
 # the metrics reports time paths from inputs that select the clock, and those reports do not end

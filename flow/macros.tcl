@@ -39,6 +39,8 @@ proc snap_down {value origin step} {
   return [expr {$origin + (($value - $origin) / $step) * $step}]
 }
 
+set band [expr {round($::env(XPC_CAPTURE_BAND) * $dbu)}]
+
 # stack each column from the north edge, one channel under every macro
 set channels {}
 foreach {side column} [list west $west_column east $east_column] {
@@ -65,16 +67,18 @@ foreach {side column} [list west $west_column east $east_column] {
     set upper [list $role $x [expr {$x + $width}] $y]
     set top [snap_down [expr {$y - $channel}] [$core yMin] $row_height]
   }
+  lassign $upper upper_role upper_x0 upper_x1 upper_y
+  lappend channels $upper_role $upper_x0 [expr {$upper_y - $band}] $upper_x1 $upper_y
 }
 
-# lane logic placed in the dead-end channels overflowed their mouths at global route, so the global
-# placer is kept to a band under each macro's pins. The blockages are soft, so legalization and
-# repair can still use the rows.
-set band [expr {round($::env(XPC_CAPTURE_BAND) * $dbu)}]
+# the channels, and the capture band under the lowest macro of each column, are kept free of logic in global
+# placement. Lane logic placed in the dead-end channels overflowed their mouths at global route (run 6), and
+# lane logic in the capture bands pushed SRAM pin cells out of them at legalization (run 11). The blockages
+# are soft, so the SRAM pin cells, the clock sub-trees and repair can still use the rows.
 foreach {role x0 y0 x1 y1} $channels {
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 [expr {$y1 - $band}]]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
-  utl::info FLW 905 "channel under $role blocked from [expr {double($y0) / $dbu}] to [expr {double($y1 - $band) / $dbu}]"
+  utl::info FLW 905 "channel under $role blocked from [expr {double($y0) / $dbu}] to [expr {double($y1) / $dbu}]"
 }
 
 set unplaced 0

@@ -3,8 +3,32 @@ set block [ord::get_db_block]
 set max_fanout 8
 
 # sram clocks onto the register leaves
-# each macro takes the nearest leaf net of its own domain that has room, which is the leaf of its
-# capture registers in the channel below it.
+# each macro takes the nearest sink net of its own domain's sub-tree in the region under it, which holds its
+# capture registers, through buffers only, so no clock gate stands in front of it.
+source $::env(XPC_ROOT)/flow/sram_regions.tcl
+proc sink_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getSourceType] eq "TIMING" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } else {
+        set drives_sinks 1
+      }
+    }
+    if {$drives_sinks} { lappend found $net }
+  }
+  return $found
+}
+
+set sram_branches 0
 set macros {}
 foreach entry $::xpc_sram_clocks {
   lassign $entry inst_name pin root
@@ -12,25 +36,62 @@ foreach entry $::xpc_sram_clocks {
 }
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
-  set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [iterm_point [$inst findITerm [lindex $pins 0 0]]] x y
   set root [lindex $pins 0 1]
+  set key [list $root $inst_name]
+  if {![dict exists $::xpc_region_nets $key]} {
+    utl::error FLW 961 "the $root tree has no sub-tree under $inst_name"
+  }
 
   set leaf_net ""
   set leaf_distance 0
-  foreach leaf [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_${root}_regs" [$leaf getName]]} continue
-    set net [[$leaf getFirstOutput] getNet]
-    if {[llength [$net getITerms]] - 1 + [llength $pins] > $max_fanout} continue
-    set leaf_box [$leaf getBBox]
-    set distance [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
-    if {$leaf_net eq "" || $distance < $leaf_distance} {
+  set full_net ""
+  set full_distance 0
+  foreach net [sink_nets [$block findNet [dict get $::xpc_region_nets $key]]] {
+    lassign [inst_point [[$net getFirstOutput] getInst]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {[llength [$net getITerms]] - 1 + [llength $pins] > $max_fanout} {
+      if {$full_net eq "" || $distance < $full_distance} {
+        set full_net $net
+        set full_distance $distance
+      }
+    } elseif {$leaf_net eq "" || $distance < $leaf_distance} {
       set leaf_net $net
       set leaf_distance $distance
     }
   }
-  if {$leaf_net eq ""} { utl::error FLW 961 "no leaf of the $root tree has room for $inst_name" }
+
+  # every sink net of the sub-tree full: a branch of as many buffers as the levels climbed, from the first net
+  # above the nearest leaf that has room, so the macro keeps its registers' depth
+  if {$leaf_net eq ""} {
+    if {$full_net eq ""} { utl::error FLW 971 "no sink net under $inst_name" }
+    set leaf_master [[[$full_net getFirstOutput] getInst] getMaster]
+    set net $full_net
+    set depth 0
+    set added [llength $pins]
+    while {[llength [$net getITerms]] - 1 + $added > $max_fanout} {
+      set added 1
+      set input [[[$net getFirstOutput] getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} { utl::error FLW 973 "no net with room above [$full_net getName]" }
+      set net [$input getNet]
+      incr depth
+    }
+    for {set level 0} {$level < $depth} {incr level} {
+      set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_${sram_branches}_$level]
+      set branch_net [odb::dbNet_create $block clknet_sram_${sram_branches}_$level]
+      $branch_net setSigType CLOCK
+      $buffer setLocation $x [expr {$y - 10 * [$block getDbUnitsPerMicron]}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch_net
+      set net $branch_net
+    }
+    incr sram_branches
+    set leaf_net $net
+    set leaf_distance 0
+    utl::info FLW 974 "$inst_name clocked through a branch of $depth buffers beside [$full_net getName]"
+  }
 
   foreach entry $pins {
     [$inst findITerm [lindex $entry 0]] connect $leaf_net
@@ -167,6 +228,63 @@ for {set i 0} {$i < $::env(XPC_RING_DELAY)} {incr i} {
 $first_input disconnect
 $first_input connect $from_net
 
+# clock buffers into their own regions
+# The tree builder places branch and delay buffers at points of its own topology and moves those that fall on a
+# macro to its nearest edge, so some land in a neighbouring channel and their nets run round the macro. Every
+# buffer of a region's sub-tree moves into that region, below its capture band, and every other clock buffer
+# in a region moves to the centre just outside the region's mouth.
+set regions [sram_regions]
+set region_index {}
+set index 0
+foreach region $regions {
+  dict set region_index [lindex $region 0] $index
+  incr index
+}
+set members {}
+dict for {key net_name} $::xpc_region_nets {
+  set home [dict get $region_index [lindex $key 1]]
+  set pending [list [$block findNet $net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getSourceType] ne "TIMING" || [dict exists $members $inst]} continue
+      dict set members $inst $home
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+set moved_in 0
+set moved_out 0
+set mouth_inset [expr {10 * [$block getDbUnitsPerMicron]}]
+set band [expr {round($::env(XPC_CAPTURE_BAND) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[$inst getSourceType] ne "TIMING"} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set region [region_of $regions {*}[inst_point $inst]]
+  if {[dict exists $members $inst]} {
+    set home [dict get $members $inst]
+    if {$region == $home} continue
+    lassign [lindex $regions $home] macro side x0 y0 x1 y1
+    set x [expr {min(max($x, $x0), $x1 - $width)}]
+    set y [expr {min(max($y, $y0), max($y0, $y1 - $band - $height))}]
+    $inst setLocation $x $y
+    incr moved_in
+  } elseif {$region >= 0} {
+    lassign [lindex $regions $region] macro side x0 y0 x1 y1
+    $inst setLocation [expr {$side eq "west" ? $x1 + $mouth_inset : $x0 - $mouth_inset - $width}] $y
+    incr moved_out
+  }
+}
+utl::info FLW 975 "$moved_in sub-tree buffers moved into their regions, $moved_out other clock buffers moved out"
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again now
 # and repair works on them.
 set ::clock_tree_built 1
@@ -175,6 +293,7 @@ source $::env(XPC_ROOT)/constraints/xpc_flow_shift.sdc
 
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(XPC_ROOT)/flow/capture_bands.tcl
 detailed_placement
 check_placement -verbose
 global_connect
