@@ -14,8 +14,8 @@ CONSTRAINTS := $(addprefix constraints/,xpc_flow.sdc xpc_ports.sdc xpc_hub.sdc x
 SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
-PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl scan_stitch.tcl connect_supplies.tcl)
-CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
+PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl capture_bands.tcl sram_regions.tcl scan_stitch.tcl connect_supplies.tcl)
+CTS_INPUTS := flow/config.mk $(addprefix flow/,pre_cts.tcl post_cts.tcl capture_bands.tcl sram_regions.tcl) constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place ci-place cts grt route eco final check-floorplan early clean-flow FORCE
 all: place
@@ -70,7 +70,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # timing ECO on the routed database, with extracted parasitics: cells of failing paths out of the SRAM
 # channels, then setup and hold in func, and the block routed again
 ECO := $(WORK_HOME)/results/ihp-sg13g2/xpc/eco
-INPUTS_eco = flow/config.mk flow/eco.tcl flow/channel_escape.tcl flow/layer_rc.tcl $(CONSTRAINTS) constraints/xpc_func.sdc
+INPUTS_eco = flow/config.mk $(addprefix flow/,eco.tcl channel_escape.tcl capture_bands.tcl sram_regions.tcl layer_rc.tcl) $(CONSTRAINTS) constraints/xpc_func.sdc
 eco: $(ECO)/5_route.odb
 $(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO)
@@ -135,6 +135,14 @@ bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	SCAN_CASE_DB=$(RESULTS)/3_3_place_gp.odb SCAN_CASE_NETLIST=build/bad/scan/skipped_cell.v \
 	  openroad -no_init -exit tests/cases/scan_skipped_cell.tcl > build/bad/scan/edit.log
 	python3 scripts/scan_sim.py build/bad/scan/skipped_cell.v --out build/bad/scan/sim | grep -q "on no chain"
+	mkdir -p build/bad/pins
+	$(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=$(RESULTS)/3_3_place_gp.odb XPC_REPORT=build/bad/pins/placed.txt \
+	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl | grep -q "PIN REPORT PASS"
+	XPC_ODB=$(RESULTS)/3_3_place_gp.odb XPC_EDITED_ODB=build/bad/pins/moved.odb \
+	  openroad -no_init -exit tests/cases/sram_capture_moved.tcl > build/bad/pins/edit.log
+	! $(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=build/bad/pins/moved.odb XPC_REPORT=build/bad/pins/moved.txt \
+	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl 2>&1 | grep -q "PIN REPORT PASS"
+	grep -q "outside the capture band: 1$$" build/bad/pins/moved.txt
 
 # the clock-tree targets need a built tree, so their bad input is not part of the landing test
 bad-clock-targets: $(RESULTS)/4_cts.odb
@@ -175,7 +183,29 @@ signoff-scripts: $(FINAL_NETLIST)
 	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  --out build/final/clock_targets
 	python3 scripts/check_floorplan.py --odb $(ECO)/6_final.odb
+	$(PIN_REPORT) XPC_ODB=$(ECO)/6_final.odb XPC_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  XPC_REPORT=build/final/pin_report.txt $(OPENROAD_SCRIPT) scripts/pin_report.tcl
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --odb $(ECO)/6_final.odb --out build/final/worst_paths.txt
+	openroad -python -no_init scripts/grid_current.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT)
+
+# SRAM pin nets, capture bands and clock nets
+PIN_REPORT = XPC_ROOT=$(CURDIR) XPC_CHANNEL=$(XPC_CHANNEL) XPC_CAPTURE_BAND=$(XPC_CAPTURE_BAND) FLOW_HOME=$(FLOW_HOME)
+OPENROAD_SCRIPT = openroad -no_init -threads 4 -exit
+XPC_CHANNEL := $(shell sed -n 's/^export XPC_CHANNEL = //p' flow/config.mk)
+XPC_CAPTURE_BAND := $(shell sed -n 's/^export XPC_CAPTURE_BAND = //p' flow/config.mk)
+
+# the worst-path excerpt needs a sign-off run, so its bad inputs are not part of the landing test
+.PHONY: bad-worst-paths
+bad-worst-paths:
+	rm -rf build/bad/worst_paths && mkdir -p build/bad/worst_paths
+	cd $(SIGNOFF_OUT) && cp --parents report.json timing/*/*/setup.rpt timing/*/*/hold.rpt $(CURDIR)/build/bad/worst_paths/
+	head -n 99 $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt > build/bad/worst_paths/timing/func/slow_1p08V_125C/setup.rpt
+	python3 scripts/worst_paths.py build/bad/worst_paths --out build/bad/worst_paths.txt | grep -q "WORST PATHS FAIL func/slow_1p08V_125C"
+	rm -r build/bad/worst_paths/timing/capture
+	python3 scripts/worst_paths.py build/bad/worst_paths --out build/bad/worst_paths.txt | grep -q "WORST PATHS FAIL capture/"
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
 ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
+
+include handoff.mk

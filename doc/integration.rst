@@ -1,0 +1,459 @@
+Tocantins-XPC integration notes
+===============================
+
+The block ``xpc`` is delivered to the chip as a hard macro in IHP SG13G2. It is one flat level with ten SRAMs,
+three functional clocks (``clk_wave``, ``clk_tone``, ``clk_ring``) and a scan clock (``clk_scan``). Every signal
+pin lies on the south or the north edge, and the supply enters only through vertical TopMetal1 straps that the
+chip's grid joins from TopMetal2. What the ports do is given in the interface manual, and the design itself in
+the specification.
+
+Figures that the closing sign-off run will change are in the tables below, and each table names the run that
+made it. Run 10 is the last full sign-off run so far.
+
+Outline
+-------
+
+The block is placed unrotated (R0), with its long edge facing the converter hub to the south. Its die area is
+the outline of the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline (die)
+     - 2,272.80 x 1,149.12 um, origin at the south-west corner
+   * - core, where the rows are
+     - 10.08 to 2,262.72 um in x, 11.34 to 1,137.78 um in y
+   * - signal layers
+     - Metal2 to Metal5 (Metal1 carries only the rails)
+   * - supply layers
+     - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps carrying the supply pins
+   * - free for the chip
+     - TopMetal2, over the whole outline
+
+Pins
+----
+
+Every signal pin is a 0.20 x 1.00 um rectangle on Metal2, touching the outline: from y = 0 to 1.00 um on the
+south edge and from y = 1,148.12 to 1,149.12 um on the north edge. The table gives the x of each pin's centre,
+read from the final database of run 10, west to east. Bus bits ascend west to east, one pitch apart. The west
+and east edges have no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 30 10
+
+   * - edge
+     - pins
+     - dir
+     - x (um)
+     - pitch (um)
+   * - south
+     - ``tone_in_data[0]`` to ``[63]``
+     - in
+     - 478.56 to 780.96
+     - 4.8
+   * - south
+     - ``tone_in_valid``
+     - in
+     - 785.76
+     -
+   * - south
+     - ``tone_in_ready``
+     - out
+     - 790.56
+     -
+   * - south
+     - ``elec_out_data[0]`` to ``[63]``
+     - out
+     - 809.76 to 1,112.16
+     - 4.8
+   * - south
+     - ``elec_out_beat[0]`` to ``[2]``
+     - out
+     - 1,116.96 to 1,126.56
+     - 4.8
+   * - south
+     - ``elec_out_valid``
+     - out
+     - 1,131.36
+     -
+   * - south
+     - ``elec_in_data[0]`` to ``[63]``
+     - in
+     - 1,150.56 to 1,452.96
+     - 4.8
+   * - south
+     - ``elec_in_valid``
+     - in
+     - 1,457.76
+     -
+   * - south
+     - ``elec_in_ready``
+     - out
+     - 1,462.56
+     -
+   * - south
+     - ``tone_out_data[0]`` to ``[63]``
+     - out
+     - 1,481.76 to 1,784.16
+     - 4.8
+   * - south
+     - ``tone_out_valid``
+     - out
+     - 1,788.96
+     -
+   * - north
+     - ``scan_in[0]`` to ``[7]``
+     - in
+     - 934.56 to 1,001.76
+     - 9.6
+   * - north
+     - ``scan_mode``, ``scan_en``, ``scan_occ_tone``
+     - in
+     - 1,011.36, 1,020.96, 1,030.56
+     -
+   * - north
+     - ``clk_tone``, ``rst_tone_n``
+     - in
+     - 1,040.16, 1,049.76
+     -
+   * - north
+     - ``ring_in[0]`` to ``[7]``
+     - in
+     - 1,059.36 to 1,126.56
+     - 9.6
+   * - north
+     - ``clk_ring``, ``rst_ring_n``
+     - in
+     - 1,136.16, 1,145.76
+     -
+   * - north
+     - ``ring_out[0]`` to ``[7]``
+     - out
+     - 1,155.36 to 1,222.56
+     - 9.6
+   * - north
+     - ``clk_scan``, ``clk_wave``, ``rst_wave_n``, ``scan_occ_wave``
+     - in
+     - 1,232.16, 1,241.76, 1,251.36, 1,260.96
+     -
+   * - north
+     - ``scan_out[0]`` to ``[7]``
+     - out
+     - 1,270.56 to 1,337.76
+     - 9.6
+
+The south edge holds 265 pins and the north edge 43. The four wide groups are 19.2 um apart and stand in the
+hub's order (tone in, electrode out, electrode in, tone out).
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' own supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+are joined to them inside the block. Both nets are pins on TopMetal1 straps that run the height of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 48
+
+   * - net
+     - straps
+     - x of the strap centres (um)
+     - extent
+   * - ``VSS``
+     - 30
+     - 23.68 + 75.6 k, k = 0 to 29 (last 2,216.08)
+     - 2.20 um wide, y = 10.71 to 1,138.00 um (nine straps to 1,138.41 um)
+   * - ``VDD``
+     - 30
+     - 61.48 + 75.6 k, k = 0 to 29 (last 2,253.88)
+     - 2.20 um wide, y = 11.12 to 1,138.00 um
+
+The chip's grid must join every TopMetal1 strap at least at both of its ends, through TopVia2 from its own
+TopMetal2. The block's static drop was judged with the supplies fed at exactly those points, about 1 um from each end
+(y = 12.0 and 1,137.0 um), which is the weakest connection allowed (figures under Power). More joins along the straps only lower the drop.
+TopMetal2 is not used inside the block.
+
+Halo and routing blockages
+--------------------------
+
+The abstract blocks every layer that the block uses, Metal1 to TopMetal1, over the whole outline, apart from the
+pins. The chip routes no signal or supply over the block on those layers, and it reaches each signal pin from
+outside the outline on Metal2. TopMetal2 is free over the whole block.
+
+The block needs no halo of its own. Its rows stop 10.08 um inside the west and east edges and 11.34 um inside
+the south and north edges, and only pin wires and the strap ends lie in that margin. Chip cells may abut the
+outline, provided that the Metal2 access to the pins on the south and north edges stays open.
+
+Clocks
+------
+
+Each clock pin drives its own tree. ``clk_wave`` and ``clk_tone`` pass through an on-chip clock controller at the
+north edge before their trees, and ``clk_ring`` through a test clock mux. The port budgets count from the mean
+clock arrival at the block's registers, which is how the hub's port registers see them. The chip's clock tree
+must therefore clock the hub's port registers later than the block's clock pin by the figure in the table.
+
+.. list-table:: Mean clock arrival at the registers of each clock, from its pin, in ns (sign-off figures
+   ``clock_arrival_*`` of run 10)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock pin
+     - mode
+     - slow
+     - typical
+     - fast
+   * - ``clk_wave``
+     - func, capture
+     - 2.099
+     - 1.350
+     - 0.933
+   * - ``clk_wave``
+     - shift
+     - 2.397
+     - 1.528
+     - 1.072
+   * - ``clk_tone``
+     - func, capture
+     - 2.073
+     - 1.334
+     - 0.924
+   * - ``clk_tone``
+     - shift
+     - 2.514
+     - 1.603
+     - 1.123
+   * - ``clk_ring``
+     - func
+     - 1.814
+     - 1.155
+     - 0.801
+   * - ``clk_scan``
+     - shift
+     - 1.938
+     - 1.242
+     - 0.863
+   * - ``clk_scan``
+     - capture
+     - 2.060
+     - 1.307
+     - 0.907
+
+In shift every chain runs on ``clk_scan``, so ``clk_wave`` and ``clk_tone`` then reach only the four control
+registers of their clock controller. In capture ``clk_scan`` clocks the ``clk_ring`` domain alone. The corners
+are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), on extracted parasitics with 5% OCV.
+The latest register of each fast domain lies 2.51 ns (``clk_wave``) and 2.39 ns (``clk_tone``) after its pin at
+the slow corner (run 10), against the specification's 3.0 ns.
+
+Port budgets
+------------
+
+The external delays below are those of the mode constraints, as ``set_input_delay`` and ``set_output_delay``
+give them (minimum, maximum) in ns, against the mean arrival of the clock named. An output minimum of -0.3 ns is a
+hold requirement of 0.3 ns at the hub. In every mode each input is driven by ``sg13g2_buf_4`` and each output
+carries 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - ports
+     - direction
+     - func
+     - shift
+     - capture
+   * - ``tone_in_data[63:0]``, ``tone_in_valid``
+     - input
+     - 0.4, 3.0 (``clk_tone``)
+     - 0, 20 (``clk_scan``)
+     - as func
+   * - ``tone_in_ready``, ``tone_out_data[63:0]``, ``tone_out_valid``
+     - output
+     - -0.3, 3.2 (``clk_tone``)
+     - 0, 20 (``clk_scan``)
+     - as func
+   * - ``elec_in_data[63:0]``, ``elec_in_valid``
+     - input
+     - 0.4, 2.7 (``clk_wave``)
+     - 0, 20 (``clk_scan``)
+     - as func
+   * - ``elec_in_ready``, ``elec_out_data[63:0]``, ``elec_out_beat[2:0]``, ``elec_out_valid``
+     - output
+     - -0.3, 2.9 (``clk_wave``)
+     - 0, 20 (``clk_scan``)
+     - as func
+   * - ``ring_in[7:0]``
+     - input
+     - 0, 20 (``clk_ring``)
+     - 0, 20 (``clk_scan``)
+     - 0, 20 (``clk_scan``)
+   * - ``ring_out[7:0]``
+     - output
+     - 0, 20 (``clk_ring``)
+     - 0, 20 (``clk_scan``)
+     - 0, 20 (``clk_scan``)
+   * - ``scan_in[7:0]``
+     - input
+     - bounded by 7.272, no hold check
+     - 0, 20 (``clk_scan``)
+     - as func
+   * - ``scan_out[7:0]``
+     - output
+     - not timed
+     - 0, 20 (``clk_scan``)
+     - not timed
+
+The resets and capture requests are bounded in every mode from the pin, with no hold check: ``rst_wave_n`` and
+``scan_occ_wave`` by 7.272 ns, ``rst_tone_n`` and ``scan_occ_tone`` by 8.0 ns, and ``rst_ring_n`` by 40 ns.
+``scan_mode`` and ``scan_en`` are constant within each mode, so the chip drives them by the test protocol below.
+
+Resets
+------
+
+The three resets are independent, active low and may be asserted and released in any order. Each pin must be
+held low for at least 160 ns with all three functional clocks running, because each reset asserts and releases
+on its own domain's clock and also reaches both sides of each ring handshake. A domain runs from the third edge
+of its clock after the pin rises, and an input port takes its first beat at the fourth edge at the earliest.
+The hub's side of each wide port must be reset with the domain behind it, because the first beat after a reset
+is beat 0 of a frame. The ring refuses packets for an engine until six ``clk_ring`` cycles after that engine's
+reset pin rises. The effect of each reset alone is given in the interface manual (Resets).
+
+In shift and capture the reset pins reach their domains directly, so the tester holds them high except to reset
+a domain. After a test session every domain must be reset, as above, once ``scan_mode`` has fallen.
+
+Scan and capture
+----------------
+
+Eight chains join ``scan_in[i]`` to ``scan_out[i]``. No chain crosses a clock domain, and the clock controllers'
+eight control registers are on no chain.
+
+.. list-table:: Chain lengths, from the final database of run 10
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chain
+     - domain
+     - scan cells
+   * - 0, 1, 2
+     - ``clk_tone``
+     - 692, 692, 690
+   * - 3
+     - ``clk_ring``
+     - 134
+   * - 4, 5, 6, 7
+     - ``clk_wave``
+     - 609, 609, 609, 608
+
+The chains hold 4,643 scan cells, so a pattern shifts in 692 ``clk_scan`` cycles. The chain order is that of
+the hand-off netlist. A pattern runs as follows:
+
+#. ``scan_mode`` is 1 for the whole session, and the functional clocks run.
+#. With ``scan_en`` at 1, ``clk_scan`` shifts the chains. While ``scan_en`` is 1 the tester sets the capture
+   request of the one domain to be captured (``scan_occ_wave`` or ``scan_occ_tone``).
+#. The tester lowers ``scan_en`` while ``clk_scan`` is low. The selected clock controller synchronizes the fall
+   into its functional clock, passes exactly two full functional pulses and closes. The ``clk_ring`` domain
+   captures on ``clk_scan``.
+#. The tester raises ``scan_en`` again, while ``clk_scan`` is low and no earlier than 16 functional clock
+   periods after it fell (116 ns for ``clk_wave``, 128 ns for ``clk_tone``), and shifts the result out.
+
+The controller switches between ``clk_scan`` and the functional clock only while both are low, so no shortened
+pulse enters or leaves shift. The SRAMs are clocked during shift, so their contents and the block's state are
+undefined after a test session.
+
+Power
+-----
+
+.. list-table:: Power at the bench's workload, typical corner, run 10 (an estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - total
+     - 84.7 mW
+   * - internal, switching, leakage
+     - 68.8, 15.9, 0.011 mW
+   * - clock network
+     - 34.5 mW
+   * - registers
+     - 24.9 mW
+   * - combinational cells
+     - 5.2 mW
+   * - SRAMs
+     - 20.1 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.48% (5.71 mV) and 0.47% (5.62 mV)
+
+The figures rest on activity from a zero-delay simulation of the bench's workload run (37.56 us after the
+coefficients are loaded), so glitches are left out, and on the kit's Liberty views of the SRAMs. They are therefore
+estimates. The static drop was computed with the supplies fed only at both ends of every TopMetal1 strap. The
+drop of the chip's grid up to those points adds to it.
+
+Metal density
+-------------
+
+The rows are filled with the kit's filler cells, but no metal fill is drawn inside the block, and sign-off has
+not checked density (run 10). Metal fill and the density rules are therefore the chip's, over the block's
+outline too. Fill inside the outline must be placed on the merged layout, so that it keeps its spacing to the
+block's own shapes.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - view
+     - file
+     - modes and corners
+   * - layout
+     - ``xpc.gds``
+     -
+   * - abstract
+     - ``xpc.lef``
+     -
+   * - timing model
+     - ``xpc_MODE_CORNER.lib``
+     - each mode at each corner
+   * - netlist
+     - ``xpc.v`` (logic only), ``xpc_physical.v`` (with supplies and physical cells)
+     -
+   * - parasitics
+     - ``xpc_CORNER.spef``
+     - each corner
+   * - constraints
+     - ``xpc_MODE.sdc``
+     - each mode
+
+``MODE`` is ``func``, ``shift`` or ``capture``, and ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``.
+
+Open items
+----------
+
+The block is not yet signed off. The full sign-off run 10 passes every check except the two below, which stand
+as open items. Both lie inside the block, and every pin, budget and slack in this manual is met in run 10. A row
+is removed when a full sign-off run passes its check.
+
+.. list-table:: Open items of run 10
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - check
+     - figure, run 10
+     - cause
+   * - electrical
+     - At the slow corner, one SRAM input over its slew limit (``u_tone.u_coef.u_crosstalk.u_macro/A_DIN[5]``,
+       0.614 ns against 0.595 ns) and one SRAM output over its capacitance limit
+       (``u_wave.u_coef.g_page[1].g_half[0].u_sram.u_macro/A_DOUT[52]``, 68.9 fF against 64 fF).
+     - Both appeared when the timing ECO routed the block again, and no repair runs after that route.
+   * - clocks
+     - Clock-pin slew of 284.6 ps against 150 ps at the typical corner, at two capture registers below H3
+       (``u_wave.u_hist.capture[127]`` and one more).
+     - Their branch buffer stands in the channel above H3, so the net runs round the macro.

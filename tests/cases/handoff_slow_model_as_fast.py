@@ -1,0 +1,16 @@
+# Bad hand-off views for the timing check: the functional model written with the slow corner loaded,
+# labelled as the fast one. Every other view is linked from the real set.
+# Run as: python3 tests/cases/handoff_slow_model_as_fast.py VIEWS OUT
+import os
+import sys
+
+views, out = sys.argv[1:3]
+os.makedirs(out, exist_ok=True)
+for name in os.listdir(views):
+    if os.path.isfile(os.path.join(views, name)):
+        os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(out, name))
+
+fast = os.path.join(out, "xpc_func_fast_1p32V_m40C.lib")
+os.remove(fast)
+text = open(os.path.join(views, "xpc_func_slow_1p08V_125C.lib")).read()
+open(fast, "w").write(text.replace("xpc_func_slow_1p08V_125C", "xpc_func_fast_1p32V_m40C"))
