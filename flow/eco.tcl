@@ -10,6 +10,10 @@ source $::env(XPC_ROOT)/flow/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 
+# the flow leaves recovery and removal checks off, and the tone reset tree then missed recovery at the capture
+# registers under T0 by 0.67 ns at the slow corner in sign-off (run 12), so the ECO repairs them too
+sta::set_recovery_removal_checks_enabled 1
+
 # extracted parasitics, scaled by corner as sign-off scales them
 # extract_parasitics rewrites every wire as an ordered tree (odb::orderWires), and the router's reader does
 # not see a turn whose next point carries an extension, so it reads the planar accesses to the SRAM and block
