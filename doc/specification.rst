@@ -342,7 +342,8 @@ five 20 ohm cuts and two 4 ohm TopVia1 cuts.
 The pitch follows from the rails. A rail between two straps of its net carries at most the current of the cells on
 that span, and that grows with the pitch. The heaviest span of run 10 lies in the top row under the ``clk_wave``
 pin, where the tree's root buffers and the OCC's delay buffers stand. It draws 0.186 mA, which is 84% of the rail's
-limit at 125 C. A span's load grows with its length, so a pitch above about 90 um would take the rails there past
+limit at 125 C. In run 12, with the SRAM pin cells in their bands, the heaviest span (on VSS, in the top rows
+of the centre column) reads 90% of it. A span's load grows with its length, so a pitch above about 90 um would take the rails there past
 their limit. A narrower pitch costs vertical routing, because each stack blocks about six Metal2 and Metal4 tracks
 in every row, and the 60 straps already take 7% of the vertical tracks.
 
@@ -469,28 +470,31 @@ counts the four OCC control registers of each fast domain, and in shift it count
 
    * - figure
      - sinks
-     - run 10, slow corner, sign-off's parasitics
+     - run 11, sign-off's parasitics
    * - clock-target script
      - register and SRAM clock pins after the OCC mux, for each domain and mode (2,435 registers and 12 SRAM
        pins on ``clk_wave``, 2,074 and 2 on ``clk_tone``)
-     - 0.52 ns ``clk_wave``, 0.38 ns ``clk_tone``, in every mode
+     - 0.25 ns ``clk_wave`` and 0.36 ns ``clk_tone`` at slow, 0.13 and 0.19 ns at fast, in every mode
    * - ``clock_skew_ns``
      - register clock pins reached by each clock, OCC control registers included
-     - 0.62 ns
+     - 0.767 ns at slow, 0.375 ns at fast
 
-The 0.62 ns of run 10 is ``clk_tone`` in func and capture at the slow corner, from
-``u_tone.u_vec.g_lane[0].y[121]`` at 1.894 ns to ``u_clocks.u_occ_tone.pulse_first`` at 2.514 ns. The latest sink
-of the tone domain is ``u_tone.u_in.buffer[385]`` at 2.274 ns. On ``clk_wave`` the sign-off spread also ends on an
-OCC register (``u_clocks.u_occ_wave.pulse_first`` at 2.398 ns), 6 ps after the domain's latest sink
-``u_wave.u_coef.capture[107]``.
+The 0.767 ns of run 11 is ``clk_tone`` in func and capture at the slow corner, from
+``u_tone.g_lane[1].u_lane.operand_b[14]`` at 2.182 ns to ``u_clocks.u_occ_tone.capture_start`` at 2.950 ns. The
+latest sink of the tone domain is ``ring_tone_bridge.cmd_payload[10]`` at 2.542 ns, 0.41 ns before the OCC
+register. On ``clk_wave`` the sign-off spread is 0.608 ns and also ends on an OCC register
+(``u_clocks.u_occ_wave.capture_start`` at 2.569 ns), 0.36 ns after the domain's latest sink
+``u_wave.u_hist.samples[1]``. In shift the spread under ``clk_scan`` is 0.577 ns at slow, from
+``u_wave.u_coef.capture[103]`` in the wave domain to ``ring_tone_bridge.cmd_payload[10]`` in the tone domain.
 
-The OCC control registers run on the raw functional clock ahead of the OCC gate, and the tree builder balances
-their latency to the domain's with a chain of ``sg13g2_buf_16`` cells (21 on ``clk_wave``, 22 on ``clk_tone``).
-They are left out of the domain's skew because no data path joins them to a register of the domain. Their inputs
-are a constant, ``scan_en`` as their clear and each other's outputs. Their outputs reach only each other and the
-enable of the OCC clock gate, which is checked against the gate's own clock pin on the raw clock. In func
-``scan_mode`` holds that enable at 1, and in capture at the slow corner it meets the gate with at least 4.0 ns of
-setup slack and 2.5 ns of hold slack.
+The OCC control registers run on the raw functional clock ahead of the OCC gate. The tree builder's latency
+balancing puts a chain of ``sg13g2_buf_16`` cells ahead of them (23 on ``clk_wave`` and 26 on ``clk_tone`` in run
+11, about 0.1 ns each at the slow corner), so they are clocked later than every sink of their domain. They are
+left out of the domain's skew because no data path joins them to a register of the domain. Their inputs are a
+constant, ``scan_en`` as their clear and each other's outputs. Their outputs reach only each other and the enable
+of the OCC clock gate, which is checked against the gate's own clock pin on the raw clock. In func ``scan_mode``
+holds that enable at 1, and in capture at the slow corner it meets the gate with at least 3.7 ns of setup slack
+and 2.8 ns of hold slack.
 
 Timing closure
 --------------
@@ -507,9 +511,21 @@ through the wave and tone trees.
 
 The routed database then passes through a timing ECO with extracted parasitics and the functional constraints. A
 cell of a failing setup path that sits in an SRAM channel and has a pin in another channel of its column moves to
-its channel's mouth, and setup and hold are then repaired. Only those cells move, because moving every such cell
-after global placement crowded the mouths until global routing failed. Design rules are left to the flow, since
-the resizer places its wire buffers on a straight-line tree across the SRAMs. The router reads some of its own
-jogs at the SRAM pins back as diagonal wires, so the ECO removes every signal wire and routes the block again
-along its guides.
+its channel's mouth, setup and hold are repaired, and the SRAM pin cells are moved into their bands again. Only
+those cells move, because moving every such cell after global placement crowded the mouths until global routing
+failed. Detailed routing then runs on the nets whose pins changed or moved, and every other net keeps its wires.
+
+Extraction rewrites each wire as an ordered tree, and the router's reader does not follow a turn whose next point
+carries an extension, so it read its own planar accesses to the SRAM and block pins back as diagonal wires
+(DRT-1010) and stopped. The ECO therefore keeps a copy of every wire across each extraction and puts the wire back
+as the router wrote it.
+
+After the route the ECO extracts again and judges every SRAM pin against the flow's 20% slew and capacitance
+margins, and every net against its slew, capacitance and fanout limits at every corner. Where either is missed, or setup or hold is, it
+repairs design rules on the routed parasitics, puts a buffer at each SRAM pin still over its margin, repairs
+timing again, routes the changes and extracts again, for up to three rounds, and it stops with an error if a
+design-rule miss is left. The ECO times recovery and removal too, which the flow's own repair leaves out, because
+the tone reset tree missed recovery at the crosstalk memory's capture registers by 0.67 ns after a design-rule
+round that repaired no timing (run 12). Antenna repair
+rounds follow, judged the same way.
 

@@ -49,6 +49,14 @@ proc extract_corners {} {
   }
 }
 
+# setup or hold missed on the extracted parasitics, recovery and removal included
+proc timing_missed {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 997 [format "%s: worst setup slack %.3f ns, hold %.3f ns" $label $setup $hold]
+  return [expr {$setup < 0 || $hold < 0}]
+}
+
 # SRAM pins over the flow's slew and capacitance margins at the slow corner
 proc sram_pin_misses {label} {
   set slew_share [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
@@ -310,8 +318,9 @@ set violations [route_touched $before eco]
 extract_corners
 set misses [sram_pin_misses routed]
 set limits [limit_violations routed]
+set timing [timing_missed routed]
 set round 0
-while {([llength $misses] > 0 || $limits > 0) && $round < 3} {
+while {([llength $misses] > 0 || $limits > 0 || $timing) && $round < 3} {
   incr round
   set before [pin_state]
   global_route -start_incremental
@@ -320,6 +329,9 @@ while {([llength $misses] > 0 || $limits > 0) && $round < 3} {
   est::set_parasitics_src placement
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   set pin_buffers [buffer_sram_pins $misses]
+  # the design-rule repair of run 12 took the tone reset tree 0.76 ns back past recovery, so timing is
+  # repaired again in every round
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
   # new cells left over an SRAM
   set added {}
@@ -351,7 +363,9 @@ while {([llength $misses] > 0 || $limits > 0) && $round < 3} {
   extract_corners
   set misses [sram_pin_misses "round $round"]
   set limits [limit_violations "round $round"]
+  set timing [timing_missed "round $round"]
 }
+if {$timing} { utl::warn FLW 998 "setup or hold still missed after $round rounds" }
 if {[llength $misses] > 0 || $limits > 0} {
   write_db [file rootname $::env(XPC_ECO_OUT)]_missed.odb
   utl::error FLW 979 "[llength $misses] SRAM pin checks over the margin and $limits violations at the limits after $round rounds"

@@ -110,11 +110,31 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - 698,266 (cells)
+   * - 11
+     - 5161c62
+     - detailed route; sign-off on an earlier ECO
+     - +0.065 (sign-off)
+     - 0
+     - +0.005 (shift)
+     - 0
+     - 0
+     - 700,600 (cells)
+   * - 12
+     - 37c0402
+     - make signoff from a clean checkout
+     - -0.668 (recovery)
+     - not read
+     - +0.005 (shift)
+     - 0
+     - 0
+     - 701,224 (cells)
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
 SRAM channels", "Run 5: the flow with the tree and channel fixes, to global route", "Run 6: the flow rebuilt from an
 empty build folder, overflow at the C3 channel mouth", "Run 7: first detailed route, GDS and full sign-off run",
 "Run 8: routing estimates fitted to extraction, the ring tree delayed", "Run 9: every cell that joins two channels
-moved out after placement (failed)" and "Run 10: timing ECO on the routed database". From run 7 on, slack is
+moved out after placement (failed)", "Run 10: timing ECO on the routed database", "Run 11: clock sub-trees by SRAM
+channel and SRAM pin cells in the capture bands", "Run 12: incremental timing ECO, and make signoff from a clean
+checkout" and "Run 13: recovery repaired in the timing ECO". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.
