@@ -7,8 +7,7 @@ pin lies on the south or the north edge, and the supply enters only through vert
 chip's grid joins from TopMetal2. What the ports do is given in the interface manual, and the design itself in
 the specification.
 
-Figures that the closing sign-off run will change are in the tables below, and each table names the run that
-made it. Run 10 is the last full sign-off run so far.
+Each table of figures names the run that made it. Run 13 is the full sign-off run of this release.
 
 Outline
 -------
@@ -38,7 +37,7 @@ Pins
 
 Every signal pin is a 0.20 x 1.00 um rectangle on Metal2, touching the outline: from y = 0 to 1.00 um on the
 south edge and from y = 1,148.12 to 1,149.12 um on the north edge. The table gives the x of each pin's centre,
-read from the final database of run 10, west to east. Bus bits ascend west to east, one pitch apart. The west
+read from the final database of run 13, west to east. Bus bits ascend west to east, one pitch apart. The west
 and east edges have no pins.
 
 .. list-table::
@@ -197,7 +196,7 @@ clock arrival at the block's registers, which is how the hub's port registers se
 must therefore clock the hub's port registers later than the block's clock pin by the figure in the table.
 
 .. list-table:: Mean clock arrival at the registers of each clock, from its pin, in ns (sign-off figures
-   ``clock_arrival_*`` of run 10)
+   ``clock_arrival_*`` of run 13)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -208,45 +207,45 @@ must therefore clock the hub's port registers later than the block's clock pin b
      - fast
    * - ``clk_wave``
      - func, capture
-     - 2.099
-     - 1.350
-     - 0.933
+     - 2.127
+     - 1.361
+     - 0.934
    * - ``clk_wave``
      - shift
-     - 2.397
-     - 1.528
-     - 1.072
+     - 2.568
+     - 1.638
+     - 1.150
    * - ``clk_tone``
      - func, capture
-     - 2.073
-     - 1.334
-     - 0.924
+     - 2.358
+     - 1.506
+     - 1.036
    * - ``clk_tone``
      - shift
-     - 2.514
-     - 1.603
-     - 1.123
+     - 2.948
+     - 1.881
+     - 1.320
    * - ``clk_ring``
      - func
-     - 1.814
-     - 1.155
-     - 0.801
+     - 1.823
+     - 1.161
+     - 0.805
    * - ``clk_scan``
      - shift
-     - 1.938
-     - 1.242
-     - 0.863
+     - 2.087
+     - 1.329
+     - 0.917
    * - ``clk_scan``
      - capture
-     - 2.060
-     - 1.307
-     - 0.907
+     - 2.078
+     - 1.318
+     - 0.915
 
 In shift every chain runs on ``clk_scan``, so ``clk_wave`` and ``clk_tone`` then reach only the four control
 registers of their clock controller. In capture ``clk_scan`` clocks the ``clk_ring`` domain alone. The corners
 are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), on extracted parasitics with 5% OCV.
-The latest register of each fast domain lies 2.51 ns (``clk_wave``) and 2.39 ns (``clk_tone``) after its pin at
-the slow corner (run 10), against the specification's 3.0 ns.
+The latest register of each fast domain lies 2.21 ns (``clk_wave``) and 2.54 ns (``clk_tone``) after its pin at
+the slow corner (run 13), against the specification's 3.0 ns.
 
 Port budgets
 ------------
@@ -330,7 +329,7 @@ Scan and capture
 Eight chains join ``scan_in[i]`` to ``scan_out[i]``. No chain crosses a clock domain, and the clock controllers'
 eight control registers are on no chain.
 
-.. list-table:: Chain lengths, from the final database of run 10
+.. list-table:: Chain lengths, from the final database of run 13
    :header-rows: 1
    :widths: 20 40 40
 
@@ -366,26 +365,26 @@ undefined after a test session.
 Power
 -----
 
-.. list-table:: Power at the bench's workload, typical corner, run 10 (an estimate)
+.. list-table:: Power at the bench's workload, typical corner, run 13 (an estimate)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - total
-     - 84.7 mW
+     - 86.4 mW
    * - internal, switching, leakage
-     - 68.8, 15.9, 0.011 mW
+     - 69.9, 16.5, 0.011 mW
    * - clock network
-     - 34.5 mW
+     - 35.7 mW
    * - registers
-     - 24.9 mW
+     - 25.1 mW
    * - combinational cells
-     - 5.2 mW
+     - 5.4 mW
    * - SRAMs
      - 20.1 mW
-   * - static drop, ``VDD`` and ``VSS``
-     - 0.48% (5.71 mV) and 0.47% (5.62 mV)
+   * - static drop
+     - 0.48% (5.8 mV)
 
 The figures rest on activity from a zero-delay simulation of the bench's workload run (37.56 us after the
 coefficients are loaded), so glitches are left out, and on the kit's Liberty views of the SRAMs. They are therefore
@@ -396,7 +395,7 @@ Metal density
 -------------
 
 The rows are filled with the kit's filler cells, but no metal fill is drawn inside the block, and sign-off has
-not checked density (run 10). Metal fill and the density rules are therefore the chip's, over the block's
+not checked density (run 13). Metal fill and the density rules are therefore the chip's, over the block's
 outline too. Fill inside the outline must be placed on the merged layout, so that it keeps its spacing to the
 block's own shapes.
 
@@ -437,23 +436,7 @@ Hand-off views
 Open items
 ----------
 
-The block is not yet signed off. The full sign-off run 10 passes every check except the two below, which stand
-as open items. Both lie inside the block, and every pin, budget and slack in this manual is met in run 10. A row
-is removed when a full sign-off run passes its check.
-
-.. list-table:: Open items of run 10
-   :header-rows: 1
-   :widths: 14 50 36
-
-   * - check
-     - figure, run 10
-     - cause
-   * - electrical
-     - At the slow corner, one SRAM input over its slew limit (``u_tone.u_coef.u_crosstalk.u_macro/A_DIN[5]``,
-       0.614 ns against 0.595 ns) and one SRAM output over its capacitance limit
-       (``u_wave.u_coef.g_page[1].g_half[0].u_sram.u_macro/A_DOUT[52]``, 68.9 fF against 64 fF).
-     - Both appeared when the timing ECO routed the block again, and no repair runs after that route.
-   * - clocks
-     - Clock-pin slew of 284.6 ps against 150 ps at the typical corner, at two capture registers below H3
-       (``u_wave.u_hist.capture[127]`` and one more).
-     - Their branch buffer stands in the channel above H3, so the net runs round the macro.
+The full sign-off run 13 passes every check, and ``signoff/pending`` is empty. Every pin, budget and slack in
+this manual is met in run 13. Items that the chip team must check because the block cannot are metal density
+(above) and the antenna rules at the block's pins on the chip's own wiring, for which the abstract carries the
+pins' gate and diffusion areas.

@@ -128,6 +128,15 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - 701,224 (cells)
+   * - 13
+     - 591dd6b
+     - ECO on run 12's routed database, full sign-off, PASS
+     - +0.073 (sign-off)
+     - 0
+     - +0.004 (shift)
+     - 0
+     - 0
+     - 701,273 (cells)
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the

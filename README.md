@@ -10,36 +10,47 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
-The design is routed to GDS and not yet signed off. The last full sign-off run (run 10) ends SIGNOFF OPEN: it
-passes every check but two, which stand in `signoff/pending`: one SRAM input 3% over its slew limit and one SRAM output 8% over its
-capacitance limit at the slow corner, and two capture registers whose clock slew at the typical corner is 285 ps
-against 150. Setup and hold are met in every mode at the slow, typical and fast corners on extracted parasitics.
-The RTL is frozen. Its last change is commit fb83cb4, and no run since has called for another.
+Sign-off status. Run 13, the timing ECO of the flow at commit 591dd6b on the routed database that the flow
+rebuilds from this repository, ends SIGNOFF PASS in a full `signoff run signoff/xpc.toml --record`, and every own
+check of `make signoff-scripts` passes on the same build except the hand-off view check's SDC re-read (below).
+The last `make signoff` run in one piece from a clean checkout is run 12 at commit 37c0402. It ended SIGNOFF FAIL
+on one item, recovery at the slow corner (-0.668 ns), which the ECO change of run 13 repairs; run 13 itself was
+not repeated from a clean checkout. Release 1.0 has not been cut: its bar, one more `make signoff` from a clean
+checkout at the release commit followed by `signoff run signoff/xpc.toml --release`, was not run, and no tag
+exists. The hand-off views build with `make handoff`; their check passes for the LEF, the GDS and every port
+group of the timing models, and fails on the re-read of the written SDC on the logical netlist (hold at one SRAM
+data input, cause not found, run 13 record). The RTL is frozen. Its last change is commit fb83cb4.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| electrode frame interval | 256 clk_wave cycles | 256 | bench `workload` (sign-off, run 10) |
-| electrode latency | 268 cycles or less | 266 | bench `workload` (sign-off, run 10) |
-| tone frame interval | 320 clk_tone cycles | 272 | bench `workload` (sign-off, run 10) |
-| tone latency | 300 cycles or less | 281 | bench `workload` (sign-off, run 10) |
-| size | about 31,000 cells | 33,214 logic cells, 4,651 registers | sign-off, run 10 |
-| setup and hold, every mode, slow, typical and fast | met | +0.112 ns setup, +0.034 ns hold | sign-off, run 10 |
-| insertion delay from the block pin | 3.0 ns or less | 2.51 ns (clk_wave), 2.39 ns (clk_tone), latest sink at slow | `make signoff-scripts`, run 10, on sign-off's parasitics |
-| skew within each fast domain | 0.6 ns or less | 0.52 ns (clk_wave), 0.38 ns (clk_tone) at slow | as above |
-| clock-pin slew at typ | 150 ps or less | 285 ps at two of 4,651 pins | sign-off, run 10 (open) |
-| slew, capacitance, fanout | Liberty and SDC limits | one slew and one capacitance miss at SRAM pins | sign-off, run 10 (open) |
-| routing, antennas, DRC, LVS | clean | clean | sign-off, run 10 |
-| static IR drop | 3% a rail | 0.48% (5.7 mV) | sign-off, run 10, fed at both ends of every TopMetal1 strap |
-| power at the workload | reported | 84.7 mW (estimate) | sign-off, run 10 (typical corner) |
-| line and branch coverage | 90% | 100% and 100% | sign-off, run 10 |
-| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make signoff-scripts`, run 10 |
-| scan shift, 0011 flush | every chain | pass, 8 chains, final netlist | `make signoff-scripts`, run 10 |
-| four-state simulation | no unknown control output after reset | pass | `make signoff-scripts` |
+| electrode frame interval | 256 clk_wave cycles | 256 | bench `workload`, sign-off, run 13 |
+| electrode latency | 268 cycles or less | 266 | as above |
+| tone frame interval | 320 clk_tone cycles | 272 | as above |
+| tone latency | 300 cycles or less | 281 | as above |
+| outline | 2,612,000 um2 or less | 2,611,720 um2 (2,272.80 x 1,149.12 um) | sign-off, run 13 |
+| size | about 31,000 cells | 33,214 logic cells | sign-off, run 13 |
+| setup, every mode, slow, typical and fast | met | +0.073 ns (func and capture, slow) | sign-off, run 13 |
+| hold, every mode, slow, typical and fast | met | +0.004 ns (shift, fast) | sign-off, run 13 |
+| insertion delay from the block pin | 3.0 ns or less | 2.21 ns (clk_wave), 2.54 ns (clk_tone), latest sink at slow | `make signoff-scripts`, run 13, on sign-off's parasitics |
+| skew within each fast domain | 0.6 ns or less | 0.25 ns (clk_wave), 0.36 ns (clk_tone) at slow, every mode | as above |
+| clock-pin slew at typ | 150 ps or less | 137.5 ps (284.6 ps in run 10) | sign-off, run 13 |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM pins at most 0.32 ns of 0.595 and 13 fF of 64 at slow | sign-off, run 13 |
+| SRAM pin cells in their capture bands | every one | every one; longest SRAM pin net 55 um (1,503 um in run 10) | pin report, run 13 |
+| clock nets round a macro | none | none (61 clock pins in run 10) | pin report, run 13 |
+| routing, antennas, DRC, LVS | clean | clean | sign-off, run 13 |
+| static IR drop | 3% a rail | 0.48% (5.8 mV) | sign-off, run 13, fed at both ends of every TopMetal1 strap |
+| power at the workload | reported | 86.4 mW (estimate) | sign-off, run 13 (typical corner) |
+| line and branch coverage | 90% | 100% and 100% | sign-off, run 13 |
+| mutants caught | every one, or an argument | 27 of 30 and 19 of 20; survivors 5, 7, 15 and 106 argued in the run 12 record | sign-off, run 13 |
+| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make signoff-scripts`, run 13 |
+| scan shift, 0011 flush | every chain | pass, 8 chains, final netlist | `make signoff-scripts`, run 13 |
+| four-state simulation | no unknown control output after reset | pass | `make signoff-scripts`, run 13 |
 
 SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay simulation and is an
-estimate. Open items are listed in `signoff/pending`.
+estimate. Sign-off's `clock_skew_ns` (0.77 ns) is not the domain skew above: its late end is an OCC control
+register on the raw clock, as the specification's clock-tree section explains.
 
 ## Using it
 
@@ -47,7 +58,8 @@ estimate. Open items are listed in `signoff/pending`.
 |---|---|
 | `make ci` | the landing test: model tests, the bench and mutants through `signoff`, the OCC and four-state simulations, the flow through global placement with its checks, the scan flush, each own check on its bad input, and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
-| `make signoff` | rebuilds every stage to GDS, runs `signoff run signoff/xpc.toml` in full (recorded in `runs/signoff.csv`) and then the project's own checks on the same build: scan flush, four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, and the floorplan targets |
+| `make signoff` | rebuilds every stage to GDS, runs `signoff run signoff/xpc.toml` in full (recorded in `runs/signoff.csv`) and then the project's own checks on the same build: scan flush, four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin and clock-net report, the worst paths of each mode and the grid currents |
+| `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
 | `make function` | `signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants` |
 | `make clock-targets` | insertion and skew by mode and corner on the tree database |
 
@@ -64,7 +76,7 @@ The installed `signoff` command is the project's sign-off and is needed to run i
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the flow's own |
 | `flow/` | flow settings and hook scripts |
-| `scripts/` | own checks: floorplan targets, OCC, four-state and scan simulations, clock-tree targets |
+| `scripts/` | own checks: floorplan targets, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, and the hand-off views and their check |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface manual, design review |
+| `doc/` | specification, interface manual, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
