@@ -12,7 +12,7 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 Sign-off status. Run 13, the timing ECO of the flow at commit 591dd6b on the routed database that the flow
 rebuilds from this repository, ends SIGNOFF PASS in a full `signoff run signoff/xpc.toml --record`, and every own
-check of `make signoff-scripts` passes on the same build except the hand-off view check's SDC re-read (below).
+check of `make signoff-scripts` passes on the same build.
 The last `make signoff` run in one piece from a clean checkout is run 12 at commit 37c0402. It ended SIGNOFF FAIL
 on one item, recovery at the slow corner (-0.668 ns), which the ECO change of run 13 repairs; run 13 itself was
 not repeated from a clean checkout. Release 1.0 has not been cut: its bar, one more `make signoff` from a clean
