@@ -65,13 +65,18 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 handoff-check: $(HANDOFF_VIEWS) scripts/handoff/check_views.py scripts/handoff/port_slack.tcl scripts/handoff/compare_lef.py
 	python3 scripts/handoff/check_views.py --views $(HANDOFF) --odb $(HANDOFF_ODB) --out $(HANDOFF)/check
 
-# the check must fail on a fast model written at the slow corner and on a LEF with one pin moved
+# the check must fail on a fast model written at the slow corner, on a netlist that the parasitics do not
+# match and on a LEF with one pin moved
 handoff-bad-inputs: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF)/bad
 	python3 tests/cases/handoff_slow_model_as_fast.py $(HANDOFF) $(HANDOFF)/bad/slow_as_fast
 	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/slow_as_fast --odb $(HANDOFF_ODB) \
 	  --out $(HANDOFF)/bad/slow_as_fast/check --only timing --modes func --corners fast --sdc-modes \
 	  | grep "HANDOFF FAIL func fast_1p32V_m40C .* over"
+	python3 tests/cases/handoff_netlist_without_diodes.py $(HANDOFF) $(HANDOFF)/bad/without_diodes
+	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/without_diodes --odb $(HANDOFF_ODB) \
+	  --out $(HANDOFF)/bad/without_diodes/check --only timing --modes --sdc-modes func \
+	  | grep "HANDOFF FAIL reread_func.log: .* unread"
 	python3 tests/cases/handoff_moved_pin.py $(HANDOFF) $(HANDOFF)/bad/moved_pin
 	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/moved_pin --odb $(HANDOFF_ODB) \
 	  --out $(HANDOFF)/bad/moved_pin/check --only layout | grep "HANDOFF FAIL xpc.lef: pin .* against the database"

@@ -421,7 +421,7 @@ Hand-off views
      - ``xpc_MODE_CORNER.lib``
      - each mode at each corner
    * - netlist
-     - ``xpc.v`` (logic only), ``xpc_physical.v`` (with supplies and physical cells)
+     - ``xpc.v`` (logic and antenna diodes), ``xpc_physical.v`` (with supplies, fill and taps)
      -
    * - parasitics
      - ``xpc_CORNER.spef``

@@ -44,6 +44,10 @@ def run(tool, script, log, environment):
     text = open(log).read()
     if result.returncode != 0 or re.search(r"^Error", text, re.M):
         fail(f"{os.path.basename(log)} stopped, see {log}")
+    # a net whose parasitics name a missing pin is timed with its pin loads alone
+    unread = re.findall(r"^Warning \d+: (\S+\.spef) line \d+, (.*)$", text, re.M)
+    if unread:
+        fail(f"{os.path.basename(log)}: {len(unread)} lines of {os.path.basename(unread[0][0])} unread, first: {unread[0][1]}")
     return text
 
 
@@ -258,7 +262,7 @@ def main():
     parser.add_argument("--views", default="build/handoff")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", default="build/handoff/check")
-    parser.add_argument("--modes", nargs="+", default=["func", "capture"])
+    parser.add_argument("--modes", nargs="*", default=["func", "capture"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--sdc-modes", nargs="*", default=["func", "shift", "capture"])
     parser.add_argument("--only", choices=["timing", "layout"])

@@ -1,11 +1,12 @@
 # run as: openroad -exit scripts/handoff/netlist.tcl with XPC_ODB and XPC_OUT set
 read_db $::env(XPC_ODB)
 
-# fill, antenna diodes, taps and end caps carry no function
+# fill, taps and end caps carry no function. Antenna diodes stay, because they load their nets
+# and the parasitics name them.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^(CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
       lappend physical [$master getName]
     }
   }

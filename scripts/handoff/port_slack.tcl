@@ -13,8 +13,6 @@ if {[info exists ::env(XPC_ODB)]} {
 } else {
   read_verilog $::env(XPC_NETLIST)
   link_design $::env(XPC_TOP)
-  # the parasitics name the antenna diodes, which the netlist without physical cells leaves out
-  suppress_msg 1650
 }
 set spef [expr {[info exists ::env(XPC_SPEF)] ? $::env(XPC_SPEF) : ""}]
 if {$spef ne ""} { read_spef $spef }

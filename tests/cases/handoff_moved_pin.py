@@ -5,11 +5,10 @@ import os
 import re
 import sys
 
+from handoff_views import link_views
+
 views, out = sys.argv[1:3]
-os.makedirs(out, exist_ok=True)
-for name in os.listdir(views):
-    if os.path.isfile(os.path.join(views, name)) and name != "xpc.lef":
-        os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(out, name))
+link_views(views, out, "xpc.lef")
 
 
 def moved(match):

@@ -4,13 +4,11 @@
 import os
 import sys
 
+from handoff_views import link_views
+
 views, out = sys.argv[1:3]
-os.makedirs(out, exist_ok=True)
-for name in os.listdir(views):
-    if os.path.isfile(os.path.join(views, name)):
-        os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(out, name))
+link_views(views, out, "xpc_func_fast_1p32V_m40C.lib")
 
 fast = os.path.join(out, "xpc_func_fast_1p32V_m40C.lib")
-os.remove(fast)
 text = open(os.path.join(views, "xpc_func_slow_1p08V_125C.lib")).read()
 open(fast, "w").write(text.replace("xpc_func_slow_1p08V_125C", "xpc_func_fast_1p32V_m40C"))

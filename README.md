@@ -17,9 +17,9 @@ The last `make signoff` run in one piece from a clean checkout is run 12 at comm
 on one item, recovery at the slow corner (-0.668 ns), which the ECO change of run 13 repairs; run 13 itself was
 not repeated from a clean checkout. Release 1.0 has not been cut: its bar, one more `make signoff` from a clean
 checkout at the release commit followed by `signoff run signoff/xpc.toml --release`, was not run, and no tag
-exists. The hand-off views build with `make handoff`; their check passes for the LEF, the GDS and every port
-group of the timing models, and fails on the re-read of the written SDC on the logical netlist (hold at one SRAM
-data input, cause not found, run 13 record). The RTL is frozen. Its last change is commit fb83cb4.
+exists. The hand-off views build with `make handoff`, and their check passes on run 13's database for the LEF,
+the GDS, every port group of the timing models and the written SDC of each mode on the logical netlist. The RTL
+is frozen. Its last change is commit fb83cb4.
 
 ## Targets and results
 
