@@ -85,6 +85,12 @@ $(ECO)/6_final.gds: $(ECO)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
+# picture of the final layout for the README and the run records, committed in runs/
+.PHONY: layout-picture
+layout-picture: $(ECO)/6_final.gds
+	XPC_ODB=$(ECO)/6_final.odb XPC_PICTURE=runs/xpc_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/layout_picture.tcl
+
 # landing checks on the globally placed design, one session per constraint file
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	@for mode in flow $(MODES); do \

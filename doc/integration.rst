@@ -7,7 +7,9 @@ pin lies on the south or the north edge, and the supply enters only through vert
 chip's grid joins from TopMetal2. What the ports do is given in the interface manual, and the design itself in
 the specification.
 
-Each table of figures names the run that made it. Run 13 is the full sign-off run of this release.
+This manual describes release 1.0 (commit 60c84df, tag ``v1.0``). Each table of figures names the run that made
+it. Run 13 ran the flow on a development build, and run 14 rebuilt release 1.0 from a clean checkout. The final
+database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures.
 
 Outline
 -------
@@ -436,7 +438,8 @@ Hand-off views
 Open items
 ----------
 
-The full sign-off run 13 passes every check, and ``signoff/pending`` is empty. Every pin, budget and slack in
-this manual is met in run 13. Items that the chip team must check because the block cannot are metal density
+Release 1.0 passes every check of sign-off in run 14, in the run of ``make signoff`` and in the release run, and
+``signoff/pending`` is empty. Every pin, budget and slack in this manual is met in runs 13 and 14. The hand-off
+views of run 14 pass their own check. Items that the chip team must check because the block cannot are metal density
 (above) and the antenna rules at the block's pins on the chip's own wiring, for which the abstract carries the
 pins' gate and diffusion areas.

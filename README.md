@@ -10,43 +10,42 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
-Sign-off status. Run 13, the timing ECO of the flow at commit 591dd6b on the routed database that the flow
-rebuilds from this repository, ends SIGNOFF PASS in a full `signoff run signoff/xpc.toml --record`, and every own
-check of `make signoff-scripts` passes on the same build.
-The last `make signoff` run in one piece from a clean checkout is run 12 at commit 37c0402. It ended SIGNOFF FAIL
-on one item, recovery at the slow corner (-0.668 ns), which the ECO change of run 13 repairs; run 13 itself was
-not repeated from a clean checkout. Release 1.0 has not been cut: its bar, one more `make signoff` from a clean
-checkout at the release commit followed by `signoff run signoff/xpc.toml --release`, was not run, and no tag
-exists. The hand-off views build with `make handoff`, and their check passes on run 13's database for the LEF,
-the GDS, every port group of the timing models and the written SDC of each mode on the logical netlist. The RTL
-is frozen. Its last change is commit fb83cb4.
+Release 1.0 is commit 60c84df, tagged `v1.0`. Run 14 built it with one `make signoff` from a clean checkout
+(72 minutes on 8 threads): `signoff run signoff/xpc.toml --record` ended SIGNOFF PASS (29 checks passed) and
+every own check passed on the same build. On that build `signoff run signoff/xpc.toml --release` ended SIGNOFF
+PASS (30 checks passed, the record among them), and `make handoff-check` passed on the hand-off views, with each
+of its bad inputs failing it. Signed off are function, timing in the func, shift and capture modes at the slow,
+typical and fast corners, clocks, electrical rules, routing, DRC, LVS, antennas, IR drop, power and the outline
+goal. `signoff/pending` is empty. Open, and left to the chip: metal density, which sign-off does not check, and
+antenna ratios across the block's edge, which depend on the chip's routing (see the integration notes, Open
+items). The RTL is frozen. Its last change is commit fb83cb4.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| electrode frame interval | 256 clk_wave cycles | 256 | bench `workload`, sign-off, run 13 |
+| electrode frame interval | 256 clk_wave cycles | 256 | bench `workload`, sign-off, run 14 |
 | electrode latency | 268 cycles or less | 266 | as above |
 | tone frame interval | 320 clk_tone cycles | 272 | as above |
 | tone latency | 300 cycles or less | 281 | as above |
-| outline | 2,612,000 um2 or less | 2,611,720 um2 (2,272.80 x 1,149.12 um) | sign-off, run 13 |
-| size | about 31,000 cells | 33,214 logic cells | sign-off, run 13 |
-| setup, every mode, slow, typical and fast | met | +0.073 ns (func and capture, slow) | sign-off, run 13 |
-| hold, every mode, slow, typical and fast | met | +0.004 ns (shift, fast) | sign-off, run 13 |
-| insertion delay from the block pin | 3.0 ns or less | 2.21 ns (clk_wave), 2.54 ns (clk_tone), latest sink at slow | `make signoff-scripts`, run 13, on sign-off's parasitics |
+| outline | 2,612,000 um2 or less | 2,611,720 um2 (2,272.80 x 1,149.12 um) | sign-off, run 14 |
+| size | about 31,000 cells | 33,214 logic cells | sign-off, run 14 |
+| setup, every mode, slow, typical and fast | met | +0.073 ns (func and capture, slow) | sign-off, run 14 |
+| hold, every mode, slow, typical and fast | met | +0.004 ns (shift, fast) | sign-off, run 14 |
+| insertion delay from the block pin | 3.0 ns or less | 2.21 ns (clk_wave), 2.54 ns (clk_tone), latest sink at slow | `make signoff-scripts`, run 14, on sign-off's parasitics |
 | skew within each fast domain | 0.6 ns or less | 0.25 ns (clk_wave), 0.36 ns (clk_tone) at slow, every mode | as above |
-| clock-pin slew at typ | 150 ps or less | 137.5 ps (284.6 ps in run 10) | sign-off, run 13 |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM pins at most 0.32 ns of 0.595 and 13 fF of 64 at slow | sign-off, run 13 |
-| SRAM pin cells in their capture bands | every one | every one; longest SRAM pin net 55 um (1,503 um in run 10) | pin report, run 13 |
-| clock nets round a macro | none | none (61 clock pins in run 10) | pin report, run 13 |
-| routing, antennas, DRC, LVS | clean | clean | sign-off, run 13 |
-| static IR drop | 3% a rail | 0.48% (5.8 mV) | sign-off, run 13, fed at both ends of every TopMetal1 strap |
-| power at the workload | reported | 86.4 mW (estimate) | sign-off, run 13 (typical corner) |
-| line and branch coverage | 90% | 100% and 100% | sign-off, run 13 |
-| mutants caught | every one, or an argument | 27 of 30 and 19 of 20; survivors 5, 7, 15 and 106 argued in the run 12 record | sign-off, run 13 |
-| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make signoff-scripts`, run 13 |
-| scan shift, 0011 flush | every chain | pass, 8 chains, final netlist | `make signoff-scripts`, run 13 |
-| four-state simulation | no unknown control output after reset | pass | `make signoff-scripts`, run 13 |
+| clock-pin slew at typ | 150 ps or less | 137.5 ps (284.6 ps in run 10) | sign-off, run 14 |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM pins at most 0.32 ns of 0.595 and 13 fF of 64 at slow | sign-off, run 14 |
+| SRAM pin cells in their capture bands | every one | every one; longest SRAM pin net 55 um (1,503 um in run 10) | pin report, run 14 |
+| clock nets round a macro | none | none (61 clock pins in run 10) | pin report, run 14 |
+| routing, antennas, DRC, LVS | clean | clean | sign-off, run 14 |
+| static IR drop | 3% a rail | 0.48% (5.8 mV) | sign-off, run 14, fed at both ends of every TopMetal1 strap |
+| power at the workload | reported | 86.4 mW (estimate) | sign-off, run 14 (typical corner) |
+| line and branch coverage | 90% | 100% and 100% | sign-off, run 14 |
+| mutants caught | every one, or an argument | 27 of 30 and 19 of 20; survivors 5, 7, 15 and 106 argued in the run 12 record | sign-off, run 14 |
+| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make signoff-scripts`, run 14 |
+| scan shift, 0011 flush | every chain | pass, 8 chains, final netlist | `make signoff-scripts`, run 14 |
+| four-state simulation | no unknown control output after reset | pass | `make signoff-scripts`, run 14 |
 
 SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay simulation and is an
 estimate. Sign-off's `clock_skew_ns` (0.77 ns) is not the domain skew above: its late end is an OCC control
@@ -60,6 +59,7 @@ register on the raw clock, as the specification's clock-tree section explains.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
 | `make signoff` | rebuilds every stage to GDS, runs `signoff run signoff/xpc.toml` in full (recorded in `runs/signoff.csv`) and then the project's own checks on the same build: scan flush, four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin and clock-net report, the worst paths of each mode and the grid currents |
 | `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
+| `make layout-picture` | writes `runs/xpc_routed.png`, the picture of the final layout, from the final database |
 | `make function` | `signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants` |
 | `make clock-targets` | insertion and skew by mode and corner on the tree database |
 
