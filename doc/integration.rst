@@ -435,6 +435,10 @@ Hand-off views
 ``MODE`` is ``func``, ``shift`` or ``capture``, and ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C``.
 
+The logical netlist keeps the antenna diodes, because they load their nets and the SPEF names them. Read with the
+SPEF, it gives the block's own slack with the SDC of each mode.
+The timing models were each written in a session with one corner loaded.
+
 Open items
 ----------
 

@@ -47,7 +47,7 @@ items). The RTL is frozen. Its last change is commit fb83cb4.
 | scan shift, 0011 flush | every chain | pass, 8 chains, final netlist | `make signoff-scripts`, run 14 |
 | four-state simulation | no unknown control output after reset | pass | `make signoff-scripts`, run 14 |
 
-SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay simulation and is an
+Every figure in the table comes from run 14 at commit 60c84df. SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay simulation and is an
 estimate. Sign-off's `clock_skew_ns` (0.77 ns) is not the domain skew above: its late end is an OCC control
 register on the raw clock, as the specification's clock-tree section explains.
 
