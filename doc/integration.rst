@@ -444,6 +444,8 @@ Open items
 
 Release 1.0 passes every check of sign-off in run 14, in the run of ``make signoff`` and in the release run, and
 ``signoff/pending`` is empty. Every pin, budget and slack in this manual is met in runs 13 and 14. The hand-off
-views of run 14 pass their own check. Items that the chip team must check because the block cannot are metal density
-(above) and the antenna rules at the block's pins on the chip's own wiring, for which the abstract carries the
-pins' gate and diffusion areas.
+views of run 14 pass their own check. Items that the chip team must check because the block cannot are metal
+density (above) and the antenna rules at the block's pins on the chip's own wiring, for which the abstract
+carries the pins' gate and diffusion areas. A stricter reading of the kit's antenna deck, which counts a
+diffusion only from the metal level that joins it, finds 14 gates on two nets inside the block at ratios of
+201.3 to 202.9 against 200 (run 14 record). The kit's deck passes them.

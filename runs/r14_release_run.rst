@@ -79,5 +79,13 @@ equal the database's, and the written SDC of each mode gives exactly the slack o
 (func and capture +0.0731 and +0.1689 ns, shift +1.4023 and +0.1688 ns at slow). The three bad inputs (a slow
 model labelled fast, a netlist without diodes, a moved pin) fail it.
 
+A stricter reading of the kit's antenna deck was run once on run 14's GDS, outside make (KLayout, 9 minutes): it
+counts a net's diffusion only from the metal level that joins it, where the kit's deck counts it on every level.
+It finds 14 gates on two nets over the 200 of Ant.b, at 201.3 to 202.9. Twelve lie in the crosstalk memory's capture
+registers ``u_tone.u_coef.crosstalk_word[27]`` and ``[28]``, on the one net that the two share, their reset
+``net17982`` (156.9 on Metal3 and 40.2 on Metal4), and two a hold buffer on ``u_wave.u_hist.g_bank[1]`` ``a_wdata[4]``. The
+kit's deck, as sign-off runs it, passes them. They were left as they are for this release. The stricter deck is
+not part of the project's checks.
+
 Not checked here: metal density, which sign-off leaves to the chip, and antenna ratios at the chip's level
 across the block's edge, which depend on the chip's routing.

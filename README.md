@@ -18,7 +18,8 @@ of its bad inputs failing it. Signed off are function, timing in the func, shift
 typical and fast corners, clocks, electrical rules, routing, DRC, LVS, antennas, IR drop, power and the outline
 goal. `signoff/pending` is empty. Open, and left to the chip: metal density, which sign-off does not check, and
 antenna ratios across the block's edge, which depend on the chip's routing (see the integration notes, Open
-items). The RTL is frozen. Its last change is commit fb83cb4.
+items). A stricter reading of the kit's antenna deck finds two nets inside the block at up to 202.9 against the
+ratio of 200, which the kit's deck passes (run 14 record). The RTL is frozen. Its last change is commit fb83cb4.
 
 ## Targets and results
 
