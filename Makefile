@@ -162,19 +162,26 @@ clock-targets: $(RESULTS)/4_cts.odb
 function:
 	signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-# full sign-off from the final database, then the project's own checks on the same build. Every step
-# runs, and the target fails at the end if any of them failed.
+# full sign-off of release 1.0 and of the clip ECO (release 1.1), each followed by the project's own
+# checks on its final database. Release 1.0's sign-off runs beside the ECO stage, 7 and 8 threads. Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff/xpc
 FINAL_NETLIST := build/final/6_final.v
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run signoff-scripts
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_JOBS=7 > build/signoff-run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory clip-final || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff-run.log; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory clip-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k clip-signoff-scripts || status=1; \
 	exit $$status
 
 signoff-run:
-	signoff run signoff/xpc.toml --out $(SIGNOFF_OUT) -j 8 --record
+	signoff run signoff/xpc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
 
 $(FINAL_NETLIST): $(ECO)/6_final.gds
 	mkdir -p $(@D)
@@ -211,7 +218,8 @@ bad-worst-paths:
 	python3 scripts/worst_paths.py build/bad/worst_paths --out build/bad/worst_paths.txt | grep -q "WORST PATHS FAIL capture/"
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
-ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
+ci: model-test function clip-function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk
+include eco.mk

@@ -320,7 +320,13 @@ Status register
    * - 11
      - ``TONE_HOLD``
      - tone hold bit as last written
-   * - 15:12
+   * - 12
+     - ``ELEC_CLIPPED``
+     - clear on read (release 1.1): an electrode pass saturated a DAC code
+   * - 13
+     - ``TONE_CLIPPED``
+     - clear on read (release 1.1): a tone frame saturated ``y``, ``p``, ``g`` or ``z``
+   * - 15:14
      - 
      - 0
 
@@ -328,6 +334,28 @@ Status register
 Status bits 0 to 7 and 11 are brought from the engines' domains through synchronizers. A status read whose header
 arrives at least eight ring cycles after the last byte of a packet for an engine shows that packet's effect on
 bits 0 to 7 and 11, except that ``TONE_HELD`` and the end of ``ELEC_BUSY`` wait for the engine as described below.
+
+Clip bits
+~~~~~~~~~
+
+Release 1.0 reads 0 in bits 12 and 13. In release 1.1 they tell the software that an output was clipped, so that
+the precompensation did not hold for that pass or frame.
+
+- ``ELEC_CLIPPED`` is set by an electrode pass in which at least one of its eight codes is saturated, that is,
+  in which the rounded sum of an electrode lies outside -32,768 ... 32,767 before ``sat16``. A pass is the group of
+  eight electrodes that leaves in two consecutive output beats (beats 0 and 1, 2 and 3, and so on).
+- ``TONE_CLIPPED`` is set by a tone frame in which at least one of its values is saturated at ``y``, ``p``, ``g``
+  or ``z``: a rounded ``y`` or ``g`` (``g`` after adding 32768) outside -65,536 ... 65,535, a rounded ``p`` above
+  65,535, or a rounded ``z`` outside -32,768 ... 32,767. A value that lands exactly on a limit is not saturated.
+- A status read returns each bit and clears it. The bit is cleared at the edge at which the reply's first byte
+  is loaded into ``ring_out``, the edge after the header leaves. A clip that reaches the ring node at that same
+  edge is not in this reply but sets the bit again, so it is in the next one. No clip between two reads is lost.
+- A status read whose header arrives at least eight ring cycles after the last output beat of the clipping pass
+  or frame shows the bit. A clip nearer to the header than that is shown by this read or by the next one.
+- ``CLEAR_ERRORS`` leaves bits 12 and 13 as they are.
+- The ring reset clears both bits. No reset sets them: not the ring reset when it ends, and not an engine reset,
+  while it lasts or when it ends. A clip in the last four ring cycles before an engine's reset asserts inside the
+  block can be lost. An engine whose domain is held in reset does not stop the other engine's bit.
 
 Electrode coefficients
 ~~~~~~~~~~~~~~~~~~~~~~

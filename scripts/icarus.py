@@ -12,9 +12,30 @@ PRIMITIVES = CELLS.with_name("sg13g2_udp.v")
 SRAM = Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"))
 
 
-def design_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def design_files(path=ROOT / "design.json"):
+    design = json.loads(Path(path).read_text())
     return [ROOT / name for name in design["files"]], design["macros"]
+
+
+def bench_folder(path=ROOT / "design.json"):
+    """The folder of the design file's bench, which also holds the own simulation benches."""
+    bench = json.loads(Path(path).read_text())["bench"]["files"]
+    folders = {(ROOT / name).parent for name in bench}
+    if len(folders) != 1:
+        sys.exit(f"{path}: the bench files lie in {len(folders)} folders, not one")
+    return folders.pop()
+
+
+def design_file(path, names):
+    """The design's own copy of each named source file."""
+    files, _ = design_files(path)
+    found = []
+    for name in names:
+        hits = [file for file in files if file.name == name]
+        if len(hits) != 1:
+            sys.exit(f"{path}: expected one {name}, found {len(hits)}")
+        found.append(hits[0])
+    return found
 
 
 def macro_models(macros):

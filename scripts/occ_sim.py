@@ -11,7 +11,7 @@ import re
 import sys
 from pathlib import Path
 
-from icarus import ROOT, design_files, macro_models, simulate
+from icarus import ROOT, bench_folder, design_file, design_files, macro_models, simulate
 
 RTL = ["xpc_clocks.sv", "xpc_occ.sv", "xpc_clock_gate.sv", "xpc_clock_mux.sv", "xpc_reset_sync.sv"]
 ROOTS = {"WAVE": r"u_occ_wave\W+u_mux\W+u_cell", "TONE": r"u_occ_tone\W+u_mux\W+u_cell", "RING": r"u_ring_mux\W+u_cell"}
@@ -32,20 +32,21 @@ def root_pins(netlist):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--occ", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "occ")
     args = parser.parse_args()
 
-    bench = [ROOT / "tb" / "occ_root_monitor.sv", ROOT / "tb" / "occ_tb.sv"]
+    bench = [bench_folder(args.design) / name for name in ("occ_root_monitor.sv", "occ_tb.sv")]
     if args.netlist:
         if not args.netlist.is_file():
             sys.exit(f"occ_sim: missing {args.netlist}")
-        _, macros = design_files()
+        _, macros = design_files(args.design)
         passed = simulate("OCC", "occ_tb", [args.netlist, *macro_models(macros), *bench], args.out,
                           ["NETLIST", *root_pins(args.netlist)])
     else:
-        sources = [ROOT / "rtl" / name for name in RTL]
+        sources = design_file(args.design, RTL)
         if args.occ:
             sources = [args.occ if path.name == "xpc_occ.sv" else path for path in sources]
         passed = simulate("OCC", "occ_tb", [*sources, *bench], args.out)

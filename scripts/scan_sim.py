@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from icarus import CELLS, ROOT, design_files, macro_models, simulate
+from icarus import CELLS, ROOT, bench_folder, design_files, macro_models, simulate
 
 CHAINS = 8
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
@@ -17,7 +17,8 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 FIRST_STAGE = re.compile(r"(^|[./])u_\w*(sync|reset)\w*[./]first$")
 
-# Chains of one domain may differ by the cut's remainder and the cell moved off a synchronizer.
+# Chains of one domain may differ by the cut's remainder and the cell moved off a synchronizer, and after
+# an ECO also by the domain's new registers.
 BALANCE_CELLS = 8
 
 DATA_PATH = [("sg13g2_buf_", "A"), ("sg13g2_dlygate", "A"), ("sg13g2_inv_", "A")]
@@ -90,6 +91,7 @@ class Chain:
         self.complete = False
         self.length_seen = None
         self.mismatches = None
+        self.added = []
 
 
 def trace(netlist, index):
@@ -143,10 +145,55 @@ def check_balance(chains):
     faults = []
     domains = {}
     for chain in chains:
-        domains.setdefault(chain.domain, []).append(len(chain.cells))
-    for domain, lengths in sorted(domains.items()):
-        if max(lengths) - min(lengths) > BALANCE_CELLS:
-            faults.append(f"{domain} chains unbalanced: {sorted(lengths)}")
+        lengths, added = domains.setdefault(chain.domain, ([], []))
+        lengths.append(len(chain.cells))
+        added.append(len(chain.added))
+    for domain, (lengths, added) in sorted(domains.items()):
+        limit = BALANCE_CELLS + sum(added)
+        if max(lengths) - min(lengths) > limit:
+            faults.append(f"{domain} chains unbalanced: {sorted(lengths)}, limit {limit}")
+    return faults
+
+
+def register(cell):
+    """A scan cell's register name, without the flop type that synthesis appends."""
+    return cell.split("$")[0]
+
+
+def compare_chains(chains, reference, path):
+    """Each chain must hold the cells of the same chain in the reference, plus registers that the reference lacks."""
+    faults = []
+    before = [trace(reference, index) for index in range(CHAINS)]
+    roots = {}
+    for chain in before:
+        check_cells(reference, chain, roots)
+    known = {}
+    for name, (kind, _) in reference.cells.items():
+        if kind.startswith("sg13g2_sdf"):
+            known.setdefault(register(name), []).append(name)
+    twice = sorted(name for name, cells in known.items() if len(cells) > 1)
+    if twice:
+        return [f"{len(twice)} register names stand for two cells in {path}, such as {twice[0]}"]
+    home = {register(cell): chain.index for chain in before for cell in chain.cells}
+    for chain, old in zip(chains, before):
+        if old.faults:
+            faults.append(f"chain {chain.index} of {path}: {'; '.join(old.faults)}")
+            continue
+        if chain.domain != old.domain:
+            chain.faults.append(f"domain {chain.domain}, {old.domain} in {path}")
+        names = [register(cell) for cell in chain.cells]
+        chain.added = [name for name in names if name not in known]
+        moved = [name for name in names if home.get(name, chain.index) != chain.index]
+        lost = sorted(set(register(cell) for cell in old.cells) - set(names))
+        if moved:
+            more = f" and {len(moved) - 1} more cells of other chains" if len(moved) > 1 else ""
+            chain.faults.append(f"holds {moved[0]} of chain {home[moved[0]]} in {path}{more}")
+        if lost:
+            more = f" and {len(lost) - 1} more" if len(lost) > 1 else ""
+            chain.faults.append(f"lacks {lost[0]} of the same chain in {path}{more}")
+        if len(chain.cells) != len(old.cells) + len(chain.added):
+            chain.faults.append(f"length {len(chain.cells)}, against {len(old.cells)} in {path} "
+                                f"plus {len(chain.added)} new")
     return faults
 
 
@@ -240,11 +287,15 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "scan")
     parser.add_argument("--q-delay", type=float, default=0.05, help="flop output delay in ns, 0 for the kit's models")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
+    parser.add_argument("--reference", type=Path,
+                        help="netlist of the release before an ECO, whose chains may grow only by new registers")
     args = parser.parse_args()
 
     start = time.monotonic()
-    if not args.netlist.is_file():
-        sys.exit(f"scan_sim: missing {args.netlist}")
+    for path in (args.netlist, args.reference):
+        if path and not path.is_file():
+            sys.exit(f"scan_sim: missing {path}")
     args.out.mkdir(parents=True, exist_ok=True)
     netlist = Netlist(args.netlist)
     scan_cells = {name for name, (kind, _) in netlist.cells.items() if kind.startswith("sg13g2_sdf")}
@@ -256,7 +307,8 @@ def main():
     roots = {}
     for chain in chains:
         check_cells(netlist, chain, roots)
-    faults = check_balance(chains)
+    faults = compare_chains(chains, Netlist(args.reference), args.reference) if args.reference else []
+    faults += check_balance(chains)
     placed = [cell for chain in chains for cell in chain.cells]
     if len(placed) != len(set(placed)):
         faults.append(f"{len(placed) - len(set(placed))} scan cells on two chains")
@@ -265,10 +317,10 @@ def main():
         faults.append(f"{len(unchained)} scan cells on no chain, such as {unchained[0]}")
 
     # flush
-    _, macros = design_files()
+    _, macros = design_files(args.design)
     include, reset_count = write_chains(netlist, chains, args.out)
     design = delayed_models(netlist, args.out, args.q_delay) if args.q_delay > 0 else [args.netlist]
-    sources = [*design, *macro_models(macros), ROOT / "tb" / "scan_tb.sv"]
+    sources = [*design, *macro_models(macros), bench_folder(args.design) / "scan_tb.sv"]
     passed = simulate("SCAN", "scan_tb", sources, args.out, [f'SCAN_CHAINS="{include}"'], args.timeout)
     log = args.out / "scan_tb.log"
     read_results(log.read_text() if log.is_file() else "", chains)
@@ -284,6 +336,10 @@ def main():
         result = "; ".join(chain.faults) if chain.faults else "ok"
         print(f"{chain.index:>5}  {chain.domain:<9} {len(chain.cells):>6} {seen:>5}  {first:<44} {last:<44} {result}")
     print(f"scan cells {len(scan_cells)}, on chains {len(set(placed))}, domain reset nets watched {reset_count}")
+    if args.reference:
+        for chain in chains:
+            print(f"chain {chain.index}: {len(chain.cells) - len(chain.added)} cells of {args.reference}, "
+                  f"new {len(chain.added)}" + (f" ({', '.join(chain.added)})" if chain.added else ""))
     faults += [f"chain {chain.index}: {fault}" for chain in chains for fault in chain.faults]
     for fault in faults:
         print(f"scan_sim: FAIL {fault}")
