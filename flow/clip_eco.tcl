@@ -327,6 +327,12 @@ proc frozen_point {iterm} {
   if {[dict exists $::start_cells [$inst getName]]} { return [center $inst] }
   return ""
 }
+# A toggle's net into its synchronizer crosses the block, so it pulls neither end: the toggle stays with its
+# cone and the synchronizer with the ring node.
+set crossing_nets {}
+foreach {name item} $registers {
+  if {[regexp {\.first\$} $name]} { dict set crossing_nets [[[lindex $item 0] findITerm D] getNet] 1 }
+}
 set new_cells [concat [lmap {name item} $registers {lindex $item 0}] [dict keys $copies]]
 set points {}
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -336,7 +342,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $crossing_nets $net]} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
@@ -374,7 +380,9 @@ foreach {name item} $registers {
       set cell [$block findInst [db_name $peer]]
       if {$cell eq "NULL" || ![string match sg13g2_sdf* [[$cell getMaster] getName]]} continue
       if {[loads [pin_net $cell $pin]] >= $fanout_limit} continue
+      # a new register enters the chain just ahead of its clock peer, never between a synchronizer's stages
       if {$pin eq "CLK" && [loads [pin_net $cell SCE]] >= $fanout_limit} continue
+      if {$pin eq "CLK" && [regexp {\.(second|q)\$} $peer]} continue
       lappend peers $cell
     }
     if {[llength $peers] == 0} { utl::error FLW 964 "no scan cell with room on its nets shares $name/$pin" }
