@@ -218,7 +218,7 @@ bad-worst-paths:
 	python3 scripts/worst_paths.py build/bad/worst_paths --out build/bad/worst_paths.txt | grep -q "WORST PATHS FAIL capture/"
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
-ci: model-test function clip-function occ-sim xcheck-sim ci-place scan-sim bad-inputs
+ci: model-test clip-model-test function clip-function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk

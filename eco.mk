@@ -16,14 +16,18 @@ $(CLIP_SRC)/.done: $(STAMPS)/clip_src.sha
 	touch $@
 
 # the patched copy, synthesized with release 1.0's settings
+# Synthesis and the ECO below run again only when the content of their inputs changes, so that a new bench
+# or model patch rebuilds neither.
 CLIP_FLOW := $(CURDIR)/$(CLIP)/flow
 CLIP_SYNTH := $(CLIP_FLOW)/results/ihp-sg13g2/xpc/base/1_2_yosys.v
-CLIP_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/clip/design.json"))["files"]))'))
+CLIP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/clip/design.json"))["files"]))')
+INPUTS_clip_synth = $(CLIP_RTL) flow/config.mk $(CONSTRAINTS)
+$(STAMPS)/clip_synth.sha: $(CLIP_SRC)/.done
 .PHONY: clip-synth
 clip-synth: $(CLIP_SYNTH)
-$(CLIP_SYNTH): $(CLIP_SRC)/.done $(STAMPS)/synth.sha
+$(CLIP_SYNTH): $(STAMPS)/clip_synth.sha
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CLIP_FLOW) \
-	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(CLIP_RTL)" do-yosys-canonicalize do-yosys do-1_synth
+	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(CURDIR)/,$(CLIP_RTL))" do-yosys-canonicalize do-yosys do-1_synth
 
 # fan-in cones of the new and changed registers
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -34,12 +38,13 @@ $(CLIP_CONES): $(CLIP_SYNTH) $(RESULTS)/1_2_yosys.v flow/clip_cones.py
 
 # the ECO on release 1.0's final database: cones copied in, placed, stitched, routed and repaired
 CLIP_ECO := $(WORK_HOME)/results/ihp-sg13g2/xpc/clip
-INPUTS_clip_eco = flow/config.mk flow/clip_eco.tcl flow/layer_rc.tcl $(CONSTRAINTS) constraints/xpc_func.sdc
+INPUTS_clip_eco = flow/config.mk flow/clip_eco.tcl flow/layer_rc.tcl $(CONSTRAINTS) constraints/xpc_func.sdc $(CLIP_CONES)
+$(STAMPS)/clip_eco.sha: $(CLIP_CONES)
 # a cone leaf with less setup slack than this feeds the copied cone through a buffer
 XPC_CLIP_TAP_MARGIN = 0.15
 .PHONY: clip-eco clip-final
 clip-eco: $(CLIP_ECO)/5_route.odb
-$(CLIP_ECO)/5_route.odb: $(ECO)/6_final.gds $(CLIP_CONES) $(STAMPS)/clip_eco.sha
+$(CLIP_ECO)/5_route.odb: $(ECO)/6_final.gds $(STAMPS)/clip_eco.sha
 	mkdir -p $(CLIP_ECO)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clip_eco.tcl FLOW_VARIANT=clip RUN_LOG_NAME_STEM=5_5_clip \
 	  XPC_ECO_IN=$(ECO)/6_final.odb XPC_ECO_OUT=$(CLIP_ECO)/5_5_clip.odb XPC_ECO_SDC=$(CURDIR)/constraints/xpc_func.sdc \
@@ -92,6 +97,14 @@ clip-bad-inputs: $(FINAL_NETLIST) $(CLIP_SRC)/.done
 	python3 scripts/scan_sim.py $(CLIP)/bad/scan/added.v --reference $(FINAL_NETLIST) --out $(CLIP)/bad/scan/added | grep -q "scan_sim: PASS"
 	SCAN_CASE_MOVE=1 SCAN_CASE_DB=$(ECO)/6_final.odb SCAN_CASE_NETLIST=$(CLIP)/bad/scan/moved.v openroad -no_init -exit tests/cases/scan_added_register.tcl > $(CLIP)/bad/scan/moved.log
 	python3 scripts/scan_sim.py $(CLIP)/bad/scan/moved.v --reference $(FINAL_NETLIST) --out $(CLIP)/bad/scan/moved | grep -q "of chain 1 in"
+
+# the patched model's tests, and the clip cases against their generator in the patched copy
+.PHONY: clip-model-test
+clip-model-test: $(CLIP_SRC)/.done
+	cd $(CLIP_SRC) && /usr/bin/python3 -m pytest -q tests
+	rm -rf $(CLIP)/cases && mkdir -p $(CLIP)/cases
+	python3 $(CLIP_SRC)/model/make_clip_cases.py --out $(CLIP)/cases
+	for file in $(CLIP)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 # function checks of the ECO's configuration on the patched copy, part of the landing test
 clip-function: $(CLIP_SRC)/.done

@@ -353,6 +353,8 @@ the precompensation did not hold for that pass or frame.
 - A status read whose header arrives at least eight ring cycles after the last output beat of the clipping pass
   or frame shows the bit. A clip nearer to the header than that is shown by this read or by the next one.
 - ``CLEAR_ERRORS`` leaves bits 12 and 13 as they are.
+- No clip sets a bit in scan mode (``scan_mode`` 1), because the registers that follow the toggles hold shifted
+  bits there until the ring clock has run. A status read in capture returns 0 in bits 12 and 13.
 - The ring reset clears both bits. No reset sets them: not the ring reset when it ends, and not an engine reset,
   while it lasts or when it ends. A clip in the last four ring cycles before an engine's reset asserts inside the
   block can be lost. An engine whose domain is held in reset does not stop the other engine's bit.

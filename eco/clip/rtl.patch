@@ -17,7 +17,7 @@ diff -ru a/rtl/ring_bridge.sv b/rtl/ring_bridge.sv
 diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
-@@ -7,12 +7,14 @@
+@@ -7,12 +7,15 @@
    output logic [28:0] wave_req_payload,
    input  logic        wave_busy,
    input  logic        wave_dropped,
@@ -30,11 +30,12 @@ diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
    input  logic        tone_dropped,
 -  input  logic [4:0]  tone_status
 +  input  logic [5:0]  tone_status,
-+  input  logic        tone_reset_n
++  input  logic        tone_reset_n,
++  input  logic        scan_mode
  );
  
    localparam logic [2:0] OPCODE_STATUS = 3'd1;
-@@ -33,6 +35,12 @@
+@@ -33,6 +36,12 @@
    logic        wave_dropped_sticky;
    logic        tone_dropped_sticky;
    logic        overrun_sticky;
@@ -47,7 +48,7 @@ diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    logic        header;
    logic [2:0]  header_opcode;
-@@ -53,6 +61,8 @@
+@@ -53,6 +62,8 @@
    logic [15:0] status;
    logic [1:0]  wave_op;
    logic [2:0]  tone_op;
@@ -56,7 +57,7 @@ diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    // byte in ring_out, as received
    // expected counts the packet bytes still due before this byte, so 0 means
-@@ -148,7 +158,7 @@
+@@ -148,7 +159,7 @@
    end
  
    // status reply
@@ -65,7 +66,7 @@ diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
    assign status_high_next = header & (header_opcode == OPCODE_STATUS);
    assign status_low_next = (expected == 2'd2) & (opcode == OPCODE_STATUS);
  
-@@ -197,4 +207,29 @@
+@@ -197,4 +208,31 @@
      end
    end
  
@@ -80,8 +81,10 @@ diff -ru a/rtl/ring_node.sv b/rtl/ring_node.sv
 +    tone_clip_seen <= tone_clip_late;
 +  end
 +
-+  assign elec_clip_change = (elec_clip_late ^ elec_clip_seen) & wave_reset_n;
-+  assign tone_clip_change = (tone_clip_late ^ tone_clip_seen) & tone_reset_n;
++  // After shift the copies hold scan bits until the ring clock has run, so a
++  // change is not taken in scan mode.
++  assign elec_clip_change = (elec_clip_late ^ elec_clip_seen) & wave_reset_n & ~scan_mode;
++  assign tone_clip_change = (tone_clip_late ^ tone_clip_seen) & tone_reset_n & ~scan_mode;
 +
 +  // clip bits clear when the reply loads them, and a change at that edge sets them again
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -389,7 +392,7 @@ diff -ru a/rtl/xpc.sv b/rtl/xpc.sv
  
    // the chains are stitched in the layout
    assign scan_out = 8'h00;
-@@ -121,16 +123,18 @@
+@@ -121,16 +123,19 @@
      .wave_busy        (wave_busy),
      .wave_dropped     (wave_dropped),
      .wave_status      (wave_status_ring),
@@ -400,7 +403,8 @@ diff -ru a/rtl/xpc.sv b/rtl/xpc.sv
      .tone_dropped     (tone_dropped),
 -    .tone_status      (tone_status_ring)
 +    .tone_status      (tone_status_ring),
-+    .tone_reset_n     (tone_reset_ring_n)
++    .tone_reset_n     (tone_reset_ring_n),
++    .scan_mode        (scan_mode)
    );
  
    ring_bridge #(
@@ -410,7 +414,7 @@ diff -ru a/rtl/xpc.sv b/rtl/xpc.sv
    ) ring_wave_bridge (
      .ring_clk    (ring_clk),
      .ring_rst_n  (ring_rst_n),
-@@ -144,12 +148,13 @@
+@@ -144,12 +149,13 @@
      .cmd_valid   (wave_cmd_valid),
      .cmd_payload (wave_cmd_payload),
      .far_status  (wave_status),
@@ -426,7 +430,7 @@ diff -ru a/rtl/xpc.sv b/rtl/xpc.sv
    ) ring_tone_bridge (
      .ring_clk    (ring_clk),
      .ring_rst_n  (ring_rst_n),
-@@ -163,7 +168,8 @@
+@@ -163,7 +169,8 @@
      .cmd_valid   (tone_cmd_valid),
      .cmd_payload (tone_cmd_payload),
      .far_status  (tone_status),
