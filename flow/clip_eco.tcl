@@ -68,15 +68,13 @@ proc limit_violations {label} {
   foreach line [split $report \n] {
     if {[regexp {^max (slew|capacitance|fanout)$} $line - kind]} { set check $kind }
     if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)} $line - name limit value]} continue
-    if {$check eq "fanout"} {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      set loads [llength [$net getBTerms]]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
-      }
-      if {$loads <= $limit} continue
-    }
-    dict incr counts $check
+    if {$check ne "fanout"} { dict incr counts $check }
+  }
+  # The constraints set no fanout limit, so STA reports none: the Liberty limit is counted here.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [loads $net] <= $::fanout_limit} continue
+    utl::warn FLW 955 "$label: [$net getName] drives [loads $net] loads"
+    dict incr counts fanout
   }
   utl::info FLW 996 "$label: [dict get $counts slew] slew, [dict get $counts capacitance] capacitance and [dict get $counts fanout] fanout violations at the limits"
   return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout]}]
@@ -393,6 +391,46 @@ foreach {name item} $registers {
   [$inst findITerm SCE] connect [pin_net [dict get $chain_peers $name] SCE]
 }
 
+# ring_out[4] and [5] in the header cycle
+# The status bits join the frozen D logic through an OR in front of the D pin, so no start cell goes dead.
+# The reply's first byte is loaded when ring_out holds a status header with no packet byte due.
+set header_low [odb::dbInst_create $block [$db findMaster sg13g2_nor4_1] clip_header_low]
+set header [odb::dbInst_create $block [$db findMaster sg13g2_and3_1] clip_header]
+set header_low_net [odb::dbNet_create $block clip_header_low_net]
+set header_net [odb::dbNet_create $block clip_status_high_next]
+foreach {pin register} {A u_ring.expected[1]$_DFFE_PN0P_ B u_ring.expected[0]$_DFFE_PN0P_ C u_ring.ring_out[6]$_DFF_PN0_ D u_ring.ring_out[5]$_DFF_PN0_} {
+  [$header_low findITerm $pin] connect [pin_net [find_inst $register] Q]
+}
+[$header_low findITerm Y] connect $header_low_net
+[$header findITerm A] connect $header_low_net
+[$header findITerm B] connect [pin_net [find_inst {u_ring.ring_out[7]$_DFF_PN0_}] Q]
+[$header findITerm C] connect [pin_net [find_inst {u_ring.ring_out[4]$_DFF_PN0_}] Q]
+[$header findITerm X] connect $header_net
+set edits {}
+foreach changed [dict get $plan changed_registers] {
+  set added [dict get $changed added_inputs]
+  if {[llength $added] == 0} continue
+  if {[llength $added] != 1 || ![dict exists $registers [lindex $added 0]]} {
+    utl::error FLW 966 "[dict get $changed name] gains $added, which this ECO does not edit"
+  }
+  set register [find_inst [dict get $changed name]]
+  set sticky [lindex [dict get $registers [lindex $added 0]] 0]
+  set d_pin [$register findITerm D]
+  set old [$d_pin getNet]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_a21o_1] clip_status_[llength $edits]]
+  set output [odb::dbNet_create $block clip_status_[llength $edits]_net]
+  $d_pin disconnect
+  [$gate findITerm A1] connect $header_net
+  [$gate findITerm A2] connect [pin_net $sticky Q]
+  [$gate findITerm B1] connect $old
+  [$gate findITerm X] connect $output
+  $d_pin connect $output
+  lappend edits $gate
+  dict set points $gate [center $register]
+}
+foreach inst [list $header_low $header] { dict set points $inst [center [find_inst {u_ring.ring_out[7]$_DFF_PN0_}]] }
+utl::info FLW 967 "[llength $edits] registers edited in front of their D pins"
+
 # A leaf net without room for its new loads hands them to a buffer of the same signal that has room.
 set moved_taps 0
 set shared_taps 0
@@ -468,46 +506,6 @@ dict for {name item} $tapped {
 }
 utl::info FLW 965 "cone taps: [dict size $tapped] frozen nets, $buffered of them under $tap_margin ns of setup slack behind a buffer"
 
-# ring_out[4] and [5] in the header cycle
-# The status bits join the frozen D logic through an OR in front of the D pin, so no start cell goes dead.
-# The reply's first byte is loaded when ring_out holds a status header with no packet byte due.
-set header_low [odb::dbInst_create $block [$db findMaster sg13g2_nor4_1] clip_header_low]
-set header [odb::dbInst_create $block [$db findMaster sg13g2_and3_1] clip_header]
-set header_low_net [odb::dbNet_create $block clip_header_low_net]
-set header_net [odb::dbNet_create $block clip_status_high_next]
-foreach {pin register} {A u_ring.expected[1]$_DFFE_PN0P_ B u_ring.expected[0]$_DFFE_PN0P_ C u_ring.ring_out[6]$_DFF_PN0_ D u_ring.ring_out[5]$_DFF_PN0_} {
-  [$header_low findITerm $pin] connect [pin_net [find_inst $register] Q]
-}
-[$header_low findITerm Y] connect $header_low_net
-[$header findITerm A] connect $header_low_net
-[$header findITerm B] connect [pin_net [find_inst {u_ring.ring_out[7]$_DFF_PN0_}] Q]
-[$header findITerm C] connect [pin_net [find_inst {u_ring.ring_out[4]$_DFF_PN0_}] Q]
-[$header findITerm X] connect $header_net
-set edits {}
-foreach changed [dict get $plan changed_registers] {
-  set added [dict get $changed added_inputs]
-  if {[llength $added] == 0} continue
-  if {[llength $added] != 1 || ![dict exists $registers [lindex $added 0]]} {
-    utl::error FLW 966 "[dict get $changed name] gains $added, which this ECO does not edit"
-  }
-  set register [find_inst [dict get $changed name]]
-  set sticky [lindex [dict get $registers [lindex $added 0]] 0]
-  set d_pin [$register findITerm D]
-  set old [$d_pin getNet]
-  set gate [odb::dbInst_create $block [$db findMaster sg13g2_a21o_1] clip_status_[llength $edits]]
-  set output [odb::dbNet_create $block clip_status_[llength $edits]_net]
-  $d_pin disconnect
-  [$gate findITerm A1] connect $header_net
-  [$gate findITerm A2] connect [pin_net $sticky Q]
-  [$gate findITerm B1] connect $old
-  [$gate findITerm X] connect $output
-  $d_pin connect $output
-  lappend edits $gate
-  dict set points $gate [center $register]
-}
-foreach inst [list $header_low $header] { dict set points $inst [center [find_inst {u_ring.ring_out[7]$_DFF_PN0_}]] }
-utl::info FLW 967 "[llength $edits] registers edited in front of their D pins"
-
 # scan: each new register enters its peer's chain just ahead of the peer, and a synchronizer's second
 # stage follows its first
 proc insert_on_chain {cells ahead_of} {
@@ -561,13 +559,17 @@ foreach inst [$block getInsts] {
   if {[string match clip_*_buffer* [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
 place_new
-set displacement 0
+set displacement -1
 dict for {inst point} $points {
   lassign $point x y
   lassign [$inst getLocation] x1 y1
-  set displacement [expr {max($displacement, abs($x1 - $x) + abs($y1 - $y))}]
+  if {abs($x1 - $x) + abs($y1 - $y) > $displacement} {
+    set displacement [expr {abs($x1 - $x) + abs($y1 - $y)}]
+    set farthest [$inst getName]
+  }
 }
-utl::info FLW 971 [format "%d new cells placed, moved at most %.1f um by legalization" [dict size $points] [expr {$displacement / double($dbu)}]]
+utl::info FLW 971 [format "%d new cells placed, moved at most %.1f um by legalization (%s)" [dict size $points] \
+  [expr {$displacement / double($dbu)}] $farthest]
 if {[info exists ::env(XPC_CLIP_PLACED)]} { write_db $::env(XPC_CLIP_PLACED) }
 
 set violations [route_touched $before clip]
