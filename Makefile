@@ -221,5 +221,5 @@ bad-worst-paths:
 ci: model-test clip-model-test function clip-function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
-include handoff.mk
 include eco.mk
+include handoff.mk

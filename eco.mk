@@ -109,10 +109,3 @@ clip-model-test: $(CLIP_SRC)/.done
 # function checks of the ECO's configuration on the patched copy, part of the landing test
 clip-function: $(CLIP_SRC)/.done
 	signoff run signoff/xpc_clip.toml --only lock,design,bench,coverage,mutants --out build/signoff/clip_function -j 4
-
-# views of release 1.1 for the chip's top level
-.PHONY: clip-handoff clip-handoff-check
-clip-handoff: $(CLIP_ECO)/6_final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_clip HANDOFF_ODB=$(CLIP_ODB) HANDOFF_GDS=$(CLIP_ECO)/6_final.gds
-clip-handoff-check: clip-handoff
-	$(MAKE) --no-print-directory handoff-check HANDOFF=build/handoff_clip HANDOFF_ODB=$(CLIP_ODB) HANDOFF_GDS=$(CLIP_ECO)/6_final.gds
