@@ -118,8 +118,8 @@ sources.VSS = [["TopMetal1", 23.68, 12.0], ["TopMetal1", 23.68, 1137.0], ["TopMe
 start = "build/flow/results/ihp-sg13g2/xpc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "ring_wave_bridge.g_status?4?.u_status_sync.*",
-  "ring_tone_bridge.g_status?5?.u_status_sync.*",
+  "ring_wave_bridge.g_status*4*.u_status_sync.*",
+  "ring_tone_bridge.g_status*5*.u_status_sync.*",
   "u_ring.elec_clip_*",
   "u_ring.elec_clipped*",
   "u_ring.tone_clip_*",
