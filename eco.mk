@@ -109,3 +109,9 @@ clip-model-test: $(CLIP_SRC)/.done
 # function checks of the ECO's configuration on the patched copy, part of the landing test
 clip-function: $(CLIP_SRC)/.done
 	signoff run signoff/xpc_clip.toml --only lock,design,bench,coverage,mutants --out build/signoff/clip_function -j 4
+
+# picture of the ECO's cells in the final layout, committed in runs/
+.PHONY: clip-picture
+clip-picture: $(CLIP_ECO)/6_final.gds
+	XPC_ODB=$(CLIP_ODB) XPC_PICTURE=runs/xpc_clip_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_picture.tcl

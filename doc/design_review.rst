@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through
-it. A second pass over the plan added R18 to R23. Each row gives the failing case, its severity, the change made
-or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+it. A second pass over the plan added R18 to R23, and the clip-flag change of release 1.1 had the same review
+before its RTL was written (E1 to E7). Each row gives the failing case, its severity, the change made or the
+reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the
+clip cases of release 1.1 by what they test.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +157,65 @@ or the reason for none, and the test or run that covers it. Bench runs are named
      - ``TONE_BUSY`` covers a running clear. A write, clear, load-done or release arriving then is refused and
        sets ``TONE_ERROR``.
      - ``tone_coef``
+   * - E1
+     - With clip flags kept in the engines and cleared by ``CLEAR_ERRORS``, a pass that clips in the 230 ns between
+       a status read and the ``CLEAR_ERRORS`` that it prompts is erased unread. While ``rst_tone_n`` is low every
+       ``CLEAR_ERRORS`` is refused, so ``ELEC_CLIPPED`` could not be cleared.
+     - serious
+     - Each engine toggles an event register once for each clipping pass or frame. The ring node sets a sticky bit
+       on each change of the synchronized toggle and clears it at the edge that loads the status reply, a change
+       at that edge winning. ``CLEAR_ERRORS`` leaves bits 12 and 13 alone.
+     - ``clip`` (its parts ``clip_cases``, ``clip_sweep`` and ``clip_resets``): an electrode pass that clips;
+       clear on read; ``CLEAR_ERRORS`` between a clip and the read; clips from ten ring cycles before a read to the
+       next read, at half-cycle steps through the reply edge; the tone domain held in reset while the electrode
+       path clips; each domain's reset and the ring reset alone with a toggle at 1, which must set no bit. Every
+       other run checks bits 12 to 15 of each reply.
+   * - E2
+     - The plan named ``s`` as a saturation point, but the RTL saturates ``g = 32768 + s``. With a diagonal
+       ``M``, every ``a`` at 9,051 except ``a[3]`` = 1,000 and ``C[3][j]`` = 32,767, ``g[3]`` = 70,298 is
+       clipped to 65,535 and ``z[3]`` reads 2,000 for 2,145, while no ``y``, ``p`` or ``z`` saturates.
+     - serious
+     - ``TONE_CLIPPED`` is set at ``y``, ``p``, ``g`` and ``z``, the points of the interface manual's tone table.
+     - ``clip_cases``, built from the model: a frame in which only ``g`` saturates (this case), frames in which
+       only ``p`` or only ``z`` does, frames that saturate ``y`` (a saturated ``y`` always saturates ``p`` too),
+       and full-scale frames that land on the limits and set no bit
+   * - E3
+     - ``ring_out[4]`` and ``[5]`` change function, and removing their old input gates fails the frozen placement,
+       which counts a removed start cell.
+     - serious
+     - The edit stands in front of each D pin, so no start cell goes dead. A start cell removed all the same is
+       listed under the frozen table's ``except`` with its reason.
+     - sign-off ``frozen`` on the ECO's database
+   * - E4
+     - The routed database reads back the clock nets with a non-default rule with spacing markers, so every route
+       of release 1.0's timing ECO also routes 123 clock nets again. A goal that counts only changed nets fails,
+       and a route of only those nets stops on the markers.
+     - serious
+     - The ECO routes the changed nets and the clock nets with a non-default rule, its goals count both, and skew
+       and hold are judged again.
+     - sign-off ``goals`` (``cells_added``, ``nets_rerouted``); skew and insertion script on the ECO's database
+   * - E5
+     - The sign-off checks ``rtl``, ``bench`` and ``gatesim`` read the design file, which names release 1.0's RTL
+       and bench. ``rtl`` then fails at ``ring_out[4]``, and the saturation run trips the bench's check that
+       status bits 15 to 12 are 0.
+     - serious
+     - The ECO's configuration has a design file of its own that names the patched RTL and bench.
+     - sign-off ``rtl``, ``bench`` and ``gatesim`` of the ECO's configuration
+   * - E6
+     - Registering the clip condition from its inputs loads the same tight nets, 208 accumulator bits for the
+       electrode path.
+     - minor
+     - The copied gates load the leaf nets directly. A leaf net at the fanout limit hands its new loads and its
+       sinks with the most slack to a buffer beside its driver, and a leaf with under 0.15 ns of setup slack would
+       feed the copy through a buffer of its own. Slack stays non-negative everywhere.
+     - sign-off ``slack`` of the ECO; worst-path excerpt on both databases
+   * - E7
+     - The copied cones repeat the lanes' round-and-compare logic. The crossing entries name status registers one
+       by one. A synchronizer stage may not end a chain. A qualifier by the coefficient-valid bit had no effect.
+       The own checks read only release 1.0's database.
+     - minor
+     - The cells-added goal counts the copied logic. The crossing entries name both toggles. New synchronizer
+       stages enter a chain ahead of a peer, the second after the first. The qualifier is dropped.
+       ``make signoff`` runs the own checks on both final databases.
+     - sign-off ``goals`` and ``crossings`` of the ECO; scan shift simulation with a 0011 flush on the ECO's
+       final netlist, against release 1.0's chains

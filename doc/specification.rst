@@ -529,3 +529,232 @@ the tone reset tree missed recovery at the crosstalk memory's capture registers 
 round that repaired no timing (run 12). Antenna repair
 rounds follow, judged the same way.
 
+Release 1.1: clip flags
+-----------------------
+
+Release 1.1 adds two status bits, ``ELEC_CLIPPED`` (bit 12) and ``TONE_CLIPPED`` (bit 13), which tell the software
+that a pass or frame saturated an output. What they show at the ring is given in the interface manual (Clip bits).
+The change is a functional ECO on release 1.0's final database. Release 1.0's RTL, bench, model and flow scripts
+stay as they are, so ``make`` still rebuilds release 1.0, and the change is a set of patches in ``eco/clip/`` that
+``make`` applies to a copy under ``build/clip/src``. The ECO has a sign-off configuration of its own,
+``signoff/xpc_clip.toml``, with the locked limits, a design file that names the patched RTL and bench, a
+``[frozen]`` table whose start is release 1.0's final database, and the goals derived below.
+
+Clip logic
+~~~~~~~~~~
+
+Each engine toggles one event register of its own domain for each pass or frame that clips. An electrode pass is
+64 ``clk_wave`` cycles (465 ns) and a tone frame 272 ``clk_tone`` cycles (2.2 us), so a toggle changes at most once
+in eleven ring cycles and every change survives its two-flop synchronizer.
+
+- ``wave_out`` toggles ``u_wave.u_out.clip_toggle`` at ``pass_done`` when the rounded sum of any lane overflows,
+  the same ``overflow`` that selects the saturated code. The lane test is written as a compare of the top bits,
+  with the rounding carry decoded from ``sums[29:14]``, which is equal to the sum's overflow and shallower.
+- ``tone_engine`` sets ``u_tone.frame_clipped`` on any ``y``, ``p`` or ``g`` row write that saturates
+  (``tone_vec``) and on any ``z`` write that saturates (``tone_out``). At the frame's last ``z`` write
+  (``write_index`` 7) it clears ``frame_clipped`` and toggles ``u_tone.clip_toggle`` if the frame clipped, that
+  last write included.
+- Each bridge carries its toggle as one more status bit (``STATUS`` 4 to 5 for ``ring_wave_bridge``, 5 to 6 for
+  ``ring_tone_bridge``), through ``g_status[4].u_status_sync`` and ``g_status[5].u_status_sync``. It also exports
+  its synchronized far reset ``far_reset_ring_n`` to the ring node.
+- The ring node follows each synchronized toggle with two more registers (``u_ring.elec_clip_late`` and
+  ``elec_clip_seen``, ``tone_clip_late`` and ``tone_clip_seen``) that have no reset. A difference between the two
+  sets the sticky bit (``u_ring.elec_clipped``, ``tone_clipped``) while the engine's reset as the ring sees it is
+  high and ``scan_mode`` is 0. The sticky bit clears at the edge at which ``status_high_next`` loads the reply's
+  first byte, and a change at that edge sets it again. The ring reset clears it.
+
+An engine's domain reset clears its toggle at the moment that it reaches the input of the bridge's far-reset
+synchronizer. The toggle then passes three ring registers before ``*_clip_late`` changes, and the reset two, so the
+synchronized reset is low no later than the edge at which the copy changes, one ring cycle before the sticky bit
+samples the change. No engine reset therefore sets a bit. The copies follow the toggles through a ring reset, so a
+toggle left at 1 sets nothing when the ring domain runs again. ``CLEAR_ERRORS`` does not reach the clip bits.
+
+In scan mode the resets come from their pins and can clear a domain with every clock stopped, while the
+synchronizer stages and copies, which have no reset, still hold shifted bits. A change is therefore not taken while
+``scan_mode`` is 1, so a status read after the resets in capture returns 0 in bits 12 and 13, as in release 1.0.
+The ring runs at least four edges in capture before the tester leaves scan mode, and these flush the copies. The
+gate from ``scan_mode`` leaves the change detector untested by capture, which costs the faults of its two
+exclusive-OR gates.
+
+.. list-table:: Ports changed by release 1.1
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - release 1.1
+   * - ``wave_engine``
+     - ``status[4:0]``, with ``status[4]`` the clip toggle
+   * - ``tone_engine``
+     - ``status[5:0]``, with ``status[5]`` the clip toggle
+   * - ``ring_bridge``
+     - adds the output ``far_reset_ring_n``
+   * - ``ring_node``
+     - ``wave_status[4:0]`` and ``tone_status[5:0]``; adds the inputs ``wave_reset_n``, ``tone_reset_n`` and
+       ``scan_mode``
+
+Cones
+~~~~~
+
+No tool computes a functional patch. The patched copy is synthesized with release 1.0's settings, and
+``flow/clip_cones.py`` traces the D cone of each new register in that netlist down to registers, macros and ports.
+Register names are the same in both netlists while gate and net names are not, so the cones are copied gate by
+gate and joined to the frozen database only at the output pins of the registers and ports where they end. The
+buffers that synthesis puts in are passed through, as release 1.0's flow removes them at the floorplan, so no
+copied cell is a buffer. The same script compares the support of every register with that of release 1.0's
+synthesis to find the changed registers.
+
+.. list-table:: Cone plan of the patched synthesis
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - cone
+     - new registers
+     - copied cells
+     - frozen leaves
+   * - electrode clip toggle
+     - 1
+     - 436
+     - 209: ``acc[39:14]`` of the eight lanes (208) and ``pass_done`` (``u_wave.u_seq.last_step[6]``)
+   * - tone ``frame_clipped`` and clip toggle
+     - 2
+     - 74
+     - 27: ``acc[39:30]`` of both lanes (20), ``write_index[2:0]``, ``phase_pipe[10]``, ``phase_pipe[11]``,
+       ``valid_pipe[6]`` and ``last_pipe[6]`` of ``u_tone.u_seq``
+   * - ring node sticky bits
+     - 2
+     - 14
+     - 9: ``ring_out[7:4]``, ``expected[1:0]``, ``u_far_reset_ring.second`` of both bridges, and the port
+       ``scan_mode``
+   * - status synchronizers, ``*_clip_late``, ``*_clip_seen``
+     - 8
+     - 0
+     - none, each reads a new register
+   * - total
+     - 13
+     - 524
+     - 244 register outputs and 1 port
+
+The electrode cone repeats the round-and-compare logic of every lane: the rounding carry out of ``sums[29:14]``
+and the test of the top ten bits. Release 1.0's gates that compute ``overflow`` cannot be found by name, so all 26
+bits of each lane are leaves.
+
+The two changed registers are ``ring_out[4]`` and ``ring_out[5]``, which gain the clip bits. One more register,
+``u_tone.g_lane[1].u_lane.partial_middle[22]``, differs in support only because resynthesis dropped three inputs
+that do not change its value. Its release 1.0 logic is left as it is, and sign-off's equivalence check with the
+patched synthesis covers it.
+
+A leaf net takes the new input pins of the copied gates that it feeds. The kit's Liberty limits fanout to 8, so a
+leaf net that would exceed it hands its new loads and its frozen sinks with the most setup slack to an
+``sg13g2_buf_2`` beside its driver, and its critical sinks keep their load. A leaf whose driver pin has less than
+0.15 ns of setup slack (slow corner, ``func``, release 1.0's extracted parasitics) would feed the copy through an
+``sg13g2_buf_1`` beside its driver. Setup and hold must stay non-negative in every mode and corner.
+
+Edit, placement, scan and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_out[4]`` and ``[5]`` keep their release 1.0 input logic. An ``sg13g2_a21o_1`` in front of each D pin ORs the
+frozen D net with ``status_high_next`` AND the sticky bit. In the cycle that loads the reply's first byte, release
+1.0's logic loads status bits 12 and 13, which are 0, so the register takes the sticky bit, and in every other
+cycle it takes the frozen D net. ``status_high_next`` is rebuilt from ``expected[1:0]`` and ``ring_out[7:4]`` by an
+``sg13g2_nor4_1`` (``expected[1]``, ``expected[0]``, ``ring_out[6]``, ``ring_out[5]``) and an ``sg13g2_and3_1``
+(with ``ring_out[7]`` and ``ring_out[4]``), which is a status header in ``ring_out`` with no packet byte due. No
+start cell goes dead.
+
+The new registers are ``sg13g2_sdfrbpq_1`` scan cells with the names of the patched synthesis. The eight without a
+reset (four synchronizer stages and the four copies) each get an ``sg13g2_tiehi`` on ``RESET_B``, as every register
+without a reset has in release 1.0. Each new register takes its clock, reset and scan enable from the nets of the
+nearest scan cell that shares them in the patched synthesis and whose clock and scan enable nets have fewer than
+eight sinks, because repair adds no buffer on a clock net.
+
+Each new cell is placed at the mean of the frozen pins that it joins, refined over the new cells, and legalized
+in free sites with every start cell locked. A toggle's net into its synchronizer crosses the block, so it pulls
+neither end: the toggle stays beside its cone and the synchronizer beside the ring node. Each new register enters
+the chain of its clock peer just ahead of it, a synchronizer's second stage follows its first, and no peer is a
+synchronizer's second stage, so no new register ends a chain and none enters between two stages of a
+synchronizer.
+
+Detailed routing covers every net whose pins changed or moved and, as in release 1.0's timing ECO, every clock net
+with a non-default rule (123 in release 1.0's final database), because the router reads their wires back with
+spacing markers. The ECO then extracts and judges slew, capacitance, fanout, setup and hold on the extracted
+parasitics. Where any is missed it repairs design rules and hold by adding buffers only, for up to three rounds,
+and it stops if setup is missed. Antenna repair, fill and GDS follow.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The goals of ``signoff/xpc_clip.toml`` are sign-off's ``cells_added`` and ``nets_rerouted``, together with
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0. They are derived from the cone plan and from release
+1.0's final database. ``F``, the leaf nets at the fanout limit, is read from that database (15).
+
+.. list-table:: Cells added
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - cells
+   * - new registers (``sg13g2_sdfrbpq_1``)
+     - 13
+   * - copied cone cells, the electrode round-and-compare copy included
+     - 524
+   * - edit in front of ``ring_out[4]`` and ``[5]``: ``sg13g2_nor4_1``, ``sg13g2_and3_1``, two ``sg13g2_a21o_1``
+     - 4
+   * - ``sg13g2_tiehi`` on the ``RESET_B`` of the eight registers without a reset
+     - 8
+   * - fanout buffers, one for each leaf net at the limit (``F``)
+     - 15
+   * - allowance for hold repair, one buffer for each new register
+     - 13
+   * - allowance for antenna repair
+     - 10
+   * - total
+     - 587
+
+Every new cell has one output, so the cells above bring as many new nets. The nets routed again also hold the
+frozen nets whose pins change and the clock nets with a non-default rule. The detailed router rips up and routes
+again some neighbours of the nets that it must route, and sign-off counts those too. The development run of the
+ECO (run 15) routed 142 such nets beside 966 that the ECO changed (15%). A quarter of the planned nets is allowed
+for them.
+
+.. list-table:: Nets routed again
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - nets
+   * - outputs of the new registers, copied cells, edit cells, ties and fanout buffers
+     - 564
+   * - tapped frozen nets: 244 register outputs and the port ``scan_mode``
+     - 245
+   * - former D nets of ``ring_out[4]`` and ``[5]``, now on the edit gates
+     - 2
+   * - scan nets into the ``SCD`` pin of a clock peer: two synchronizer pairs and nine single registers
+     - 11
+   * - reset nets that five new registers join (two on the ring reset, three on the engines' resets)
+     - 5
+   * - scan enable nets that the new registers join
+     - at most 13
+   * - clock leaf nets that the new registers join (none of them has a non-default rule)
+     - at most 13
+   * - clock nets with a non-default rule, in release 1.0's final database
+     - 123
+   * - allowance for repair: two nets for each hold buffer, one for each diode
+     - 36
+   * - planned total
+     - 1,012
+   * - allowance for neighbours that the router routes again, a quarter of the planned total
+     - 253
+   * - total
+     - 1,265
+
+The hold allowance is one buffer for each new register. The short paths that end at new registers are the six
+register-to-register hops of the ring domain (each new synchronizer's second stage and the two copies behind it)
+and the 13 scan hops into new registers. A scan hop into a new register has the clocks of the release 1.0 hop that
+it splits, and the hop out of it shares one leaf clock net. Frozen paths keep their clocks, apart from the clock
+nets that are routed again. The antenna allowance follows from release 1.0's final database (run 14), which holds
+129 diodes on 45,197 nets (0.29%). At that rate the 1,000 nets routed again would need about three. The allowance
+is ten, because the two toggle nets run from their engines to the ring node at the north edge and the electrode
+cone gathers all eight lanes, so these nets are longer than the block's mean.
+
+The worst setup and hold slack of each mode, before and after the ECO, are recorded with the run that built
+release 1.1. The ECO does not judge shift and capture itself. It repairs in ``func`` only, as release 1.0's timing
+ECO does, and sign-off judges every mode.
