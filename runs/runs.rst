@@ -146,6 +146,24 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - 701,273 (cells)
+   * - 15
+     - 5069eac to f948c1b
+     - clip ECO on a development build, four attempts and three sign-off runs, the last failing only on the frozen exception patterns
+     - +0.077 (sign-off)
+     - 0
+     - +0.002 (shift)
+     - 0
+     - 0
+     - 706,215 (cells)
+   * - 16
+     - f948c1b
+     - make signoff from a clean checkout, release 1.0 and the clip ECO (release 1.1), both PASS
+     - +0.073, +0.077 (sign-off)
+     - 0
+     - +0.004, +0.002 (shift)
+     - 0
+     - 0
+     - 701,273, 706,215 (cells)
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -154,6 +172,7 @@ empty build folder, overflow at the C3 channel mouth", "Run 7: first detailed ro
 "Run 8: routing estimates fitted to extraction, the ring tree delayed", "Run 9: every cell that joins two channels
 moved out after placement (failed)", "Run 10: timing ECO on the routed database", "Run 11: clock sub-trees by SRAM
 channel and SRAM pin cells in the capture bands", "Run 12: incremental timing ECO, and make signoff from a clean
-checkout", "Run 13: recovery repaired in the timing ECO" and "Run 14: make signoff from a clean checkout, release
-1.0". From run 7 on, slack is
+checkout", "Run 13: recovery repaired in the timing ECO", "Run 14: make signoff from a clean checkout, release
+1.0", "Run 15: the clip ECO on a development build" and "Run 16: make signoff from a clean checkout, releases 1.0
+and 1.1". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.
