@@ -7,9 +7,10 @@ pin lies on the south or the north edge, and the supply enters only through vert
 chip's grid joins from TopMetal2. What the ports do is given in the interface manual, and the design itself in
 the specification.
 
-This manual describes release 1.0 (commit 60c84df, tag ``v1.0``). Each table of figures names the run that made
+This manual describes release 1.0 (commit 60c84df, tag ``v1.0``) and release 1.1 (commit f948c1b, tag ``v1.1``). Each table of figures names the run that made
 it. Run 13 ran the flow on a development build, and run 14 rebuilt release 1.0 from a clean checkout. The final
-database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures.
+database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures. Release 1.1
+changes only what its own section below lists, and every other figure in this manual is release 1.0's.
 
 Outline
 -------
@@ -438,6 +439,53 @@ Hand-off views
 The logical netlist keeps the antenna diodes, because they load their nets and the SPEF names them. Read with the
 SPEF, it gives the block's own slack with the SDC of each mode.
 The timing models were each written in a session with one corner loaded.
+
+Release 1.1
+-----------
+
+Release 1.1 adds two clip bits to the status register. It is built as an ECO on release 1.0's final database, so
+the block keeps its ports, pins, pin order, outline, supply straps and blockages, as the ECO's sign-off compares
+them with release 1.0's database. The pin, outline, supply and halo sections above hold for it unchanged.
+
+- Status bit 12 (``ELEC_CLIPPED``) and bit 13 (``TONE_CLIPPED``), which read 0 in release 1.0, are set by an
+  electrode pass or a tone frame that saturates and are cleared when a status read returns them (interface manual,
+  Clip bits). ``CLEAR_ERRORS`` does not clear them, and bits 14 and 15 stay 0. Software that expects bits 15 to
+  12 to be 0 must accept bits 12 and 13.
+- No port, frame interval, latency, port budget, reset rule or test protocol changes. Each reset pin still needs
+  160 ns, and the clip bits need no reset of their own.
+- Every hand-off view is written again from the ECO's final database. The GDS, both netlists and the SPEF carry
+  the added cells. The Liberty views are regenerated as well, because an added gate stands in front of the
+  ``ring_out[4]`` and ``[5]`` registers and because the ECO routes clock nets again, which can move the arcs of
+  every port.
+- In scan mode no clip sets a bit, so a status read in capture returns 0 in bits 12 and 13, as in release 1.0.
+- The scan chains hold 13 more cells, 4,656 in all. Each new register stands on a chain of its own domain, ahead
+  of a register that it shares a clock leaf with, and every chain keeps release 1.0's registers in their order.
+  A pattern shifts in 694 ``clk_scan`` cycles, two more than in release 1.0.
+
+.. list-table:: Chain lengths of release 1.1, from the final database of run 16
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chain
+     - domain
+     - scan cells (new)
+   * - 0, 1, 2
+     - ``clk_tone``
+     - 692, 694 (2), 690
+   * - 3
+     - ``clk_ring``
+     - 144 (10)
+   * - 4, 5, 6, 7
+     - ``clk_wave``
+     - 610 (1), 609, 609, 608
+
+The mean clock arrivals of the table under Clocks hold for release 1.1 within 5 ps in every mode and corner
+(sign-off figures ``clock_arrival_*`` of run 16), and power at the workload is 86.4 mW (estimate) as before.
+Release 1.1's hand-off views come from ``make handoff`` on the build of run 16, and ``make handoff-check`` passed
+on them: the LEF's 310 pins and size equal the ECO's database, whose pins and outline sign-off's frozen check
+holds equal to release 1.0's, every port group of the func and capture models at slow and fast lies within 5 ps of
+the flat block, and the written SDC of each mode gives exactly the slack of the mode constraints. The views of
+release 1.0 stay available from ``make handoff-1.0``.
 
 Open items
 ----------

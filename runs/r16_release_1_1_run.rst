@@ -115,9 +115,26 @@ A stricter reading of the kit's antenna deck (the one of the run 14 record) was 
 15 (outside make, 9 minutes). It finds
 the same 14 gates on the same two nets as in release 1.0, and none on a net of the ECO.
 
+Release run and hand-off
+------------------------
+
+On the same build, ``signoff run signoff/xpc_clip.toml --release`` (8 threads, 8 minutes) ended SIGNOFF PASS with
+30 checks passed, the record against ``runs/signoff.csv`` among them (21 of 21 figures), and lock, rebuilt, levels
+and faults not applicable. Beside it, ``make -j3 handoff``, ``make handoff-check`` and ``make handoff-bad-inputs``
+wrote release 1.1's views and passed:
+
+.. code-block:: text
+
+   LEF PINS 310 compared, 0 differ
+   xpc_func.sdc on the netlist at slow: worst setup 0.0768 hold 0.1673, constraints on the database 0.0768 and 0.1673
+   xpc_shift.sdc on the netlist at slow: worst setup 1.4143 hold 0.1672, constraints on the database 1.4143 and 0.1672
+   HANDOFF PASS
+
+Every port group of the func and capture models at slow and fast lies within 5 ps of the flat block, and each of
+the three bad inputs fails the check. Release 1.0 was not released again in this run: its release run is run 14's.
+
 Not checked here
 ----------------
 
-``signoff run --release`` was not run on either configuration in this run. The ECO repairs in ``func`` only, and
-the other modes rest on sign-off's judgement alone. Metal density and antenna ratios across the block's edge are
+The ECO repairs in ``func`` only, and the other modes rest on sign-off's judgement alone. Metal density and antenna ratios across the block's edge are
 left to the chip, as for release 1.0.

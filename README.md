@@ -21,7 +21,53 @@ antenna ratios across the block's edge, which depend on the chip's routing (see 
 items). A stricter reading of the kit's antenna deck finds two nets inside the block at up to 202.9 against the
 ratio of 200, which the kit's deck passes (run 14 record). The RTL is frozen. Its last change is commit fb83cb4.
 
-## Targets and results
+Release 1.1 is commit f948c1b, tagged `v1.1`. It adds two clear-on-read status bits, `ELEC_CLIPPED` (bit 12)
+and `TONE_CLIPPED` (bit 13), which tell the software that an electrode pass or a tone frame was saturated
+(interface manual, Clip bits). It is a functional ECO on release 1.0's final database: release 1.0's RTL, bench,
+model and flow scripts are unchanged, so `make` still rebuilds release 1.0, and the RTL, bench and model changes are
+patches in `eco/clip/` that `make` applies to a copy under `build/clip/src`. The ECO stage copies the new logic's
+cones from the patched synthesis into the routed database, places the 564 added cells in free sites with every
+release 1.0 cell locked, stitches the 13 new registers into chains of their own domains, and routes the changed nets
+and the clock nets with a non-default rule again. No port, pin, pin order, outline, frame interval or latency
+changes. Run 16 built both releases with one `make signoff` from a clean checkout (81 minutes on 8 threads): `signoff run
+signoff/xpc.toml` and `signoff run signoff/xpc_clip.toml` each ended SIGNOFF PASS, the ECO's frozen check held
+release 1.0's ports, pins, pin order, outline, placement and clock tree (13 new sinks excepted with their reason),
+and every own check passed on both final databases. The clone stood apart from the lock folder, so sign-off marked
+its lock check not applicable there, and `signoff lock` passed in the project's checkout. On the same build
+`signoff run signoff/xpc_clip.toml --release` ended SIGNOFF PASS (30 checks passed, the record among them), and
+`make handoff-check` passed on release 1.1's views, with each of its bad inputs failing it. `signoff/pending`
+stays empty. The specification (Release 1.1) derives the ECO's goals, and
+the run 15 and run 16 records give the ECO's development and its figures before and after.
+
+![cells added by the clip ECO, highlighted](runs/xpc_clip_eco.png)
+
+## Release 1.1 targets and results
+
+| target | required | measured | run |
+|---|---|---|---|
+| electrode and tone frame interval, latency | 256, 268, 320, 300 cycles or less | 256, 266, 272, 281 | bench `workload`, sign-off, run 16 |
+| clip bits | as the interface manual gives them | bench `clip` and every status read of the other runs pass, on the RTL and on the final netlist | sign-off `bench` and `gatesim`, run 16 |
+| outline, ports, pins, pin order | release 1.0's | unchanged | sign-off `frozen`, run 16 |
+| placement and clock tree of release 1.0's cells | unchanged | unchanged; 13 new clock sinks excepted | sign-off `frozen`, run 16 |
+| cells added | 587 or less | 564 | sign-off `frozen` and `goals`, run 16 |
+| nets routed again | 1,265 or less | 1,108 | as above |
+| cells removed, resized, moved | 0 | 0, 0, 0 | as above |
+| setup, every mode, slow, typical and fast | met | +0.077 ns (func and capture, slow) | sign-off, run 16 |
+| hold, every mode, slow, typical and fast | met | +0.002 ns (shift, fast) | sign-off, run 16 |
+| insertion delay from the block pin | 3.0 ns or less | 2.21 ns (clk_wave), 2.54 ns (clk_tone), latest sink at slow | `make clip-signoff-scripts`, run 16 |
+| skew within each fast domain | 0.6 ns or less | 0.24 ns (clk_wave), 0.35 ns (clk_tone) at slow, every mode | as above |
+| clock-pin slew at typ | 150 ps or less | 137.6 ps | sign-off, run 16 |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, run 16 |
+| routing, antennas, DRC, LVS | clean | clean | sign-off, run 16 |
+| static IR drop | 3% a rail | 0.48% (5.8 mV) | sign-off, run 16 |
+| power at the workload | reported | 86.4 mW (estimate) | sign-off, run 16 (typical corner) |
+| line and branch coverage | 90% | 100% and 100% | sign-off, run 16 |
+| mutants caught | every one, or an argument | 28 of 30 and 19 of 20; survivors 5, 17 and 107 are release 1.0's 5, 15 and 106, argued in the run 12 record | sign-off, run 16 |
+| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make clip-signoff-scripts`, run 16 |
+| scan shift, 0011 flush | every chain, release 1.0's order kept | pass, 8 chains, 13 new cells (chains 1, 3 and 4) | as above |
+| four-state simulation | no unknown control output after reset | pass | as above |
+
+## Release 1.0 targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -56,12 +102,15 @@ register on the raw clock, as the specification's clock-tree section explains.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: model tests, the bench and mutants through `signoff`, the OCC and four-state simulations, the flow through global placement with its checks, the scan flush, each own check on its bad input, and the early sign-off run |
+| `make ci` | the landing test: model tests of both releases, the bench, coverage and mutants through `signoff` for `xpc` and for `xpc_clip` on the patched copy, the clip cases against their generator, the OCC and four-state simulations, the flow through global placement with its checks, the scan flush, each own check on its bad input, and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
-| `make signoff` | rebuilds every stage to GDS, runs `signoff run signoff/xpc.toml` in full (recorded in `runs/signoff.csv`) and then the project's own checks on the same build: scan flush, four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin and clock-net report, the worst paths of each mode and the grid currents |
-| `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
+| `make signoff` | rebuilds release 1.0 to GDS and runs `signoff run signoff/xpc.toml` in full, then the clip ECO (release 1.1) on its final database and `signoff run signoff/xpc_clip.toml` (both recorded in `runs/signoff.csv`), and the project's own checks on each final database: scan flush (for the ECO also against release 1.0's chains), four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin and clock-net report, the worst paths of each mode and the grid currents |
+| `make handoff` | release 1.1's views for the chip's top level in `build/handoff/` (`make handoff-1.0` writes release 1.0's in `build/handoff_1.0/`): routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
 | `make layout-picture` | writes `runs/xpc_routed.png`, the picture of the final layout, from the final database |
 | `make function` | `signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants` |
+| `make clip-src`, `clip-synth`, `clip-eco`, `clip-final` | the patched copy under `build/clip/src`, its synthesis with release 1.0's settings, the ECO stage on release 1.0's final database, and its final database and GDS |
+| `make clip-function`, `clip-model-test` | `signoff run signoff/xpc_clip.toml --only lock,design,bench,coverage,mutants` on the patched copy; the patched model's tests and the clip cases against their generator |
+| `make clip-bad-inputs`, `clip-picture` | the ECO's own checks on their bad inputs; `runs/xpc_clip_eco.png`, the ECO's cells in the final layout |
 | `make clock-targets` | insertion and skew by mode and corner on the tree database |
 
 `.ci/run` installs what it needs and calls `make ci`, which is the project's test command. The tools come from
@@ -75,6 +124,7 @@ The installed `signoff` command is the project's sign-off and is needed to run i
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the own simulation benches |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
+| `eco/clip/` | release 1.1: patches to the RTL, bench, model and own benches, and the design file of the patched copy |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the flow's own |
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | own checks: floorplan targets, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, and the hand-off views and their check |
