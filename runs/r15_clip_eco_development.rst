@@ -92,6 +92,10 @@ databases from a clean checkout.
 Not checked here
 ----------------
 
+The patched design's bench list runs ``+test=clip +seed=6`` in place of release 1.0's second ``backpressure`` run
+(seed 6), to stay within the twelve bench runs of the design file. Release 1.0's configuration still runs that
+seed, on the unpatched RTL only.
+
 The ECO repairs in ``func`` only, as release 1.0's timing ECO does. Shift and capture are judged by sign-off
 alone. Sign-off's ``nets_rerouted`` (1,108 in the second sign-off run) exceeds the ECO's own count (966), because
 the detailed router also routes again some neighbours of the nets that it must route. The goal's allowance for
