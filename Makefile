@@ -116,6 +116,9 @@ placed-slack: $(RESULTS)/3_place.odb
 .PHONY: placed-slack model-test occ-sim xcheck-sim scan-sim bad-inputs bad-clock-targets clock-targets function ci
 model-test:
 	/usr/bin/python3 -m pytest -q tests
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/make_clip_cases.py --out build/cases
+	for file in build/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 occ-sim:
 	python3 scripts/occ_sim.py
@@ -136,6 +139,11 @@ bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/occ_sim.py --occ build/bad/occ/rtl/xpc_occ.sv --out build/bad/occ/sim | grep -q "OCC FAIL"
 	cp -r tb build/bad/xcheck/ && cd build/bad/xcheck && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_no_wave_reset.patch
 	python3 scripts/xcheck_sim.py --bench build/bad/xcheck/tb/xcheck_tb.sv --out build/bad/xcheck/sim | grep -q "XCHECK FAIL"
+	rm -rf build/bad/clip && mkdir -p build/bad/clip
+	cp -r rtl tb build/bad/clip/ && cd build/bad/clip && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_clip_unreset.patch
+	python3 -c 'import json; d = json.load(open("design.json")); d["files"] = ["build/bad/clip/" + f for f in d["files"]]; \
+	  json.dump(d, open("build/bad/clip/design.json", "w"))'
+	python3 scripts/xcheck_sim.py --design build/bad/clip/design.json --bench build/bad/clip/tb/xcheck_tb.sv --out build/bad/clip/sim | grep -q "XCHECK FAIL"
 	python3 scripts/check_floorplan.py --facts tests/cases/floorplan_mirrored_macro.json | grep -q "FAIL"
 	mkdir -p build/bad/scan
 	SCAN_CASE_DB=$(RESULTS)/3_3_place_gp.odb SCAN_CASE_NETLIST=build/bad/scan/skipped_cell.v \
@@ -162,22 +170,16 @@ clock-targets: $(RESULTS)/4_cts.odb
 function:
 	signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-# full sign-off of release 1.0 and of the clip ECO (release 1.1), each followed by the project's own
-# checks on its final database. Release 1.0's sign-off runs beside the ECO stage, 7 and 8 threads. Every
-# step runs, and the target fails at the end if any of them failed.
+# full sign-off, then the project's own checks on the final database. Every step runs, and the target
+# fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff/xpc
 FINAL_NETLIST := build/final/6_final.v
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run signoff-scripts
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_JOBS=7 > build/signoff-run.log 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory clip-final || status=1; \
-	wait $$run || status=1; \
-	cat build/signoff-run.log; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory clip-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k clip-signoff-scripts || status=1; \
 	exit $$status
 
 signoff-run:
@@ -218,8 +220,7 @@ bad-worst-paths:
 	python3 scripts/worst_paths.py build/bad/worst_paths --out build/bad/worst_paths.txt | grep -q "WORST PATHS FAIL capture/"
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
-ci: model-test clip-model-test function clip-function occ-sim xcheck-sim ci-place scan-sim bad-inputs
+ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
-include eco.mk
 include handoff.mk

@@ -89,9 +89,9 @@
       "+test=reset_ring +seed=3",
       "+test=reset_all +seed=4",
       "+test=backpressure +seed=5",
-      "+test=backpressure +seed=6",
       "+test=ring",
-      "+test=capture"
+      "+test=capture",
+      "+test=clip +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

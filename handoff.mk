@@ -1,7 +1,7 @@
-# views of the block for the chip's top level, from release 1.1's final database (the clip ECO)
+# views of the block for the chip's top level, from the final database
 HANDOFF ?= build/handoff
-HANDOFF_ODB ?= $(CLIP_ECO)/6_final.odb
-HANDOFF_GDS ?= $(CLIP_ECO)/6_final.gds
+HANDOFF_ODB ?= $(ECO)/6_final.odb
+HANDOFF_GDS ?= $(ECO)/6_final.gds
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES ?= func shift capture
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -80,10 +80,3 @@ handoff-bad-inputs: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_moved_pin.py $(HANDOFF) $(HANDOFF)/bad/moved_pin
 	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/moved_pin --odb $(HANDOFF_ODB) \
 	  --out $(HANDOFF)/bad/moved_pin/check --only layout | grep "HANDOFF FAIL xpc.lef: pin .* against the database"
-
-# release 1.0's views, from its own final database
-.PHONY: handoff-1.0 handoff-1.0-check
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1.0 HANDOFF_ODB=$(ECO)/6_final.odb HANDOFF_GDS=$(ECO)/6_final.gds
-handoff-1.0-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF=build/handoff_1.0 HANDOFF_ODB=$(ECO)/6_final.odb HANDOFF_GDS=$(ECO)/6_final.gds

@@ -3,6 +3,7 @@ NEIGHBOURS = 8
 TAPS = 8
 COEFFICIENTS = ELECTRODES * NEIGHBOURS * TAPS
 TONES = 16
+LANES = 8
 
 ELEC_CLEAR = 0x0
 ELEC_SELECT_0 = 0x1
@@ -66,13 +67,13 @@ def split_address(address):
     return (address >> 6) & 31, (address >> 3) & 7, address & 7
 
 
-def electrode_frame(page, history, frame_number):
-    """Output codes of one frame.
+def electrode_sums(page, history, frame_number):
+    """Rounded sums of one frame, before saturation.
 
     page holds 2,048 coefficients by address {e, m, k}, history[k] is the frame accepted k
     frames before the current one and frame_number counts frames since the reset from 0.
     """
-    codes = []
+    sums = []
     for electrode in range(ELECTRODES):
         total = 0
         for tap in range(min(TAPS, frame_number + 1)):
@@ -81,21 +82,45 @@ def electrode_frame(page, history, frame_number):
                 coef = page[coef_address(electrode, neighbour, tap)]
                 if coef:
                     total += coef * samples[(electrode + neighbour - 3) % ELECTRODES]
-        codes.append(sat16(round_shift(total, 15)))
-    return codes
+        sums.append(round_shift(total, 15))
+    return sums
+
+
+def electrode_frame(page, history, frame_number):
+    """Output codes of one frame."""
+    return [sat16(total) for total in electrode_sums(page, history, frame_number)]
+
+
+def clipped_passes(sums):
+    """One flag for each pass (LANES electrodes, two output beats): a code was saturated."""
+    return [any(sat16(total) != total for total in sums[first:first + LANES])
+            for first in range(0, ELECTRODES, LANES)]
 
 
 # tone arithmetic
 
+def tone_detail(crosstalk, cubic, amplitudes):
+    """Returns y, p, g and z of one frame and the set of points ("y", "p", "g", "z") that
+    saturated a value; crosstalk and cubic are 16 x 16 row lists."""
+    clipped = set()
+
+    def limit(point, saturate, value):
+        if saturate(value) != value:
+            clipped.add(point)
+        return saturate(value)
+
+    y = [limit("y", sat17, round_shift(sum(crosstalk[row][col] * amplitudes[col] for col in range(TONES)), 14))
+         for row in range(TONES)]
+    p = [limit("p", satu16, round_shift(value * value, 15)) for value in y]
+    g = [limit("g", sat17, 32768 + round_shift(sum(cubic[row][col] * p[col] for col in range(TONES)), 15))
+         for row in range(TONES)]
+    z = [limit("z", sat16, round_shift(y[row] * g[row], 15)) for row in range(TONES)]
+    return y, p, g, z, clipped
+
+
 def tone_frame(crosstalk, cubic, amplitudes):
-    """Returns y, p, g and z of one frame; crosstalk and cubic are 16 x 16 row lists."""
-    y = [sat17(round_shift(sum(crosstalk[row][col] * amplitudes[col] for col in range(TONES)), 14))
-         for row in range(TONES)]
-    p = [satu16(round_shift(value * value, 15)) for value in y]
-    g = [sat17(32768 + round_shift(sum(cubic[row][col] * p[col] for col in range(TONES)), 15))
-         for row in range(TONES)]
-    z = [sat16(round_shift(y[row] * g[row], 15)) for row in range(TONES)]
-    return y, p, g, z
+    """Returns y, p, g and z of one frame."""
+    return tone_detail(crosstalk, cubic, amplitudes)[:4]
 
 
 def zero_matrix():
@@ -150,6 +175,8 @@ class ElectrodeEngine:
         self.history = [[0] * ELECTRODES for _ in range(TAPS)]
         self.page = 0
         self.clearing = False
+        self.clips = 0
+        self.passes = [False] * (ELECTRODES // LANES)
         self.reset()
 
     def reset(self):
@@ -226,12 +253,16 @@ class ElectrodeEngine:
         self.history = [list(samples)] + self.history[:TAPS - 1]
         number = self.frames
         self.frames += 1
+        self.passes = [False] * (ELECTRODES // LANES)
         if not self.valid:
             return [0] * ELECTRODES
         page = self.pages[self.page]
         if page is None:
             raise ValueError("frame computed on a page of unknown contents")
-        return electrode_frame(page, self.history, number)
+        sums = electrode_sums(page, self.history, number)
+        self.passes = clipped_passes(sums)
+        self.clips += sum(self.passes)
+        return [sat16(total) for total in sums]
 
     def idle(self):
         """The engine has no frame in hand, so a pending selection takes effect."""
@@ -252,6 +283,8 @@ class ToneEngine:
     def __init__(self):
         self.memories = [None, None]
         self.clearing = None
+        self.clips = 0
+        self.points = set()
         self.reset()
 
     def reset(self):
@@ -338,11 +371,15 @@ class ToneEngine:
     def frame(self, amplitudes):
         if self.held:
             raise ValueError("frame computed while the engine is held")
+        self.points = set()
         if not self.valid:
             return [0] * TONES
         if None in self.memories:
             raise ValueError("frame computed on a tone memory of unknown contents")
-        return tone_frame(self.memories[CROSSTALK], self.memories[CUBIC], amplitudes)[3]
+        y, p, g, z, self.points = tone_detail(self.memories[CROSSTALK], self.memories[CUBIC], amplitudes)
+        if self.points:
+            self.clips += 1
+        return z
 
     def status(self):
         return (int(self.valid) | (int(self.held) << 1) | (int(self.busy) << 2)
@@ -350,7 +387,11 @@ class ToneEngine:
 
 
 class Block:
-    """Ring-level view: packets go to the engines as if every handshake were free."""
+    """Ring-level view: packets go to the engines as if every handshake were free.
+
+    The clip bits are untimed too: a status read shows every clipping pass or frame that the
+    engines computed before it, and clears the bits.
+    """
 
     def __init__(self):
         self.elec = ElectrodeEngine()
@@ -358,11 +399,26 @@ class Block:
         self.wave_dropped = False
         self.tone_dropped = False
         self.ring_overrun = False
+        self.elec_clipped = False
+        self.tone_clipped = False
+        self.elec_clips_seen = 0
+        self.tone_clips_seen = 0
+
+    # Engine clip counts never reset, so no reset of an engine sets a bit.
+    def collect_clips(self):
+        if self.elec.clips != self.elec_clips_seen:
+            self.elec_clipped = True
+            self.elec_clips_seen = self.elec.clips
+        if self.tone.clips != self.tone_clips_seen:
+            self.tone_clipped = True
+            self.tone_clips_seen = self.tone.clips
 
     def status(self):
+        self.collect_clips()
         return (self.elec.status() | (self.tone.status() << 4)
                 | (int(self.wave_dropped) << 8) | (int(self.tone_dropped) << 9)
-                | (int(self.ring_overrun) << 10) | (int(self.tone.hold_bit) << 11))
+                | (int(self.ring_overrun) << 10) | (int(self.tone.hold_bit) << 11)
+                | (int(self.elec_clipped) << 12) | (int(self.tone_clipped) << 13))
 
     def packet(self, data):
         """Performs one packet; returns the two reply bytes of a status read, else None."""
@@ -370,6 +426,8 @@ class Block:
         opcode = (header >> 4) & 7
         if opcode == 1:
             status = self.status()
+            self.elec_clipped = False
+            self.tone_clipped = False
             return [status >> 8, status & 0xFF]
         if opcode == 2:
             address = ((header & 7) << 8) | data[1]
@@ -381,14 +439,20 @@ class Block:
             if command == CLEAR_ERRORS:
                 self.elec.clear_errors()
                 self.tone.clear_errors()
-                self.reset_ring()
+                self.clear_ring_errors()
             elif command <= ELEC_SELECT_1:
                 self.elec.command(command)
             elif command <= TONE_LOAD_DONE:
                 self.tone.command(command)
         return None
 
-    def reset_ring(self):
+    def clear_ring_errors(self):
         self.wave_dropped = False
         self.tone_dropped = False
         self.ring_overrun = False
+
+    def reset_ring(self):
+        self.clear_ring_errors()
+        self.collect_clips()
+        self.elec_clipped = False
+        self.tone_clipped = False

@@ -14,10 +14,10 @@ module ring_bridge #(
   output logic               cmd_valid,
   output logic [PAYLOAD-1:0] cmd_payload,
   input  logic [STATUS-1:0]  far_status,
-  output logic [STATUS-1:0]  ring_status
+  output logic [STATUS-1:0]  ring_status,
+  output logic               far_reset_ring_n
 );
 
-  logic               far_reset_ring_n;
   logic               ring_side_rst_n;
   logic               request;
   logic [PAYLOAD-1:0] payload;

@@ -7,12 +7,15 @@ module ring_node (
   output logic [28:0] wave_req_payload,
   input  logic        wave_busy,
   input  logic        wave_dropped,
-  input  logic [3:0]  wave_status,
+  input  logic [4:0]  wave_status,
+  input  logic        wave_reset_n,
   output logic        tone_req_valid,
   output logic [27:0] tone_req_payload,
   input  logic        tone_busy,
   input  logic        tone_dropped,
-  input  logic [4:0]  tone_status
+  input  logic [5:0]  tone_status,
+  input  logic        tone_reset_n,
+  input  logic        scan_mode
 );
 
   localparam logic [2:0] OPCODE_STATUS = 3'd1;
@@ -33,6 +36,12 @@ module ring_node (
   logic        wave_dropped_sticky;
   logic        tone_dropped_sticky;
   logic        overrun_sticky;
+  logic        elec_clip_late;
+  logic        elec_clip_seen;
+  logic        tone_clip_late;
+  logic        tone_clip_seen;
+  logic        elec_clipped;
+  logic        tone_clipped;
 
   logic        header;
   logic [2:0]  header_opcode;
@@ -53,6 +62,8 @@ module ring_node (
   logic [15:0] status;
   logic [1:0]  wave_op;
   logic [2:0]  tone_op;
+  logic        elec_clip_change;
+  logic        tone_clip_change;
 
   // byte in ring_out, as received
   // expected counts the packet bytes still due before this byte, so 0 means
@@ -148,7 +159,7 @@ module ring_node (
   end
 
   // status reply
-  assign status = {4'd0, tone_status[4], overrun_sticky, tone_dropped_sticky, wave_dropped_sticky, tone_status[3:0], wave_status};
+  assign status = {2'd0, tone_clipped, elec_clipped, tone_status[4], overrun_sticky, tone_dropped_sticky, wave_dropped_sticky, tone_status[3:0], wave_status[3:0]};
   assign status_high_next = header & (header_opcode == OPCODE_STATUS);
   assign status_low_next = (expected == 2'd2) & (opcode == OPCODE_STATUS);
 
@@ -194,6 +205,33 @@ module ring_node (
       end else if (clear_errors) begin
         overrun_sticky <= 1'b0;
       end
+    end
+  end
+
+  // clip events
+  // The copies of the toggles follow them in every reset. Their extra stage
+  // lets an engine reset reach this side before the toggle change it makes,
+  // so no reset sets a clip bit.
+  always_ff @(posedge clk) begin
+    elec_clip_late <= wave_status[4];
+    elec_clip_seen <= elec_clip_late;
+    tone_clip_late <= tone_status[5];
+    tone_clip_seen <= tone_clip_late;
+  end
+
+  // After shift the copies hold scan bits until the ring clock has run, so a
+  // change is not taken in scan mode.
+  assign elec_clip_change = (elec_clip_late ^ elec_clip_seen) & wave_reset_n & ~scan_mode;
+  assign tone_clip_change = (tone_clip_late ^ tone_clip_seen) & tone_reset_n & ~scan_mode;
+
+  // clip bits clear when the reply loads them, and a change at that edge sets them again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elec_clipped <= 1'b0;
+      tone_clipped <= 1'b0;
+    end else begin
+      elec_clipped <= elec_clip_change | (elec_clipped & ~status_high_next);
+      tone_clipped <= tone_clip_change | (tone_clipped & ~status_high_next);
     end
   end
 

@@ -13,7 +13,7 @@ module tone_engine
   input  logic [2:0]  cmd_op,
   input  logic [8:0]  cmd_addr,
   input  logic [15:0] cmd_data,
-  output logic [4:0]  status
+  output logic [5:0]  status
 );
 
   logic                                 input_stop;
@@ -41,6 +41,11 @@ module tone_engine
   logic [TONE_LANES-1:0][16:0]          y_operand;
   logic [TONE_LANES-1:0][16:0]          g_operand;
   logic [TONE_LANES-1:0][ACC_WIDTH-1:0] acc;
+  logic                                 row_clipped;
+  logic                                 beat_clipped;
+  logic                                 frame_end;
+  logic                                 frame_clipped;
+  logic                                 clip_toggle;
 
   tone_in u_in (
     .clk           (clk),
@@ -84,7 +89,7 @@ module tone_engine
     .cmd_op         (cmd_op),
     .cmd_addr       (cmd_addr),
     .cmd_data       (cmd_data),
-    .status         (status),
+    .status         (status[4:0]),
     .input_stop     (input_stop),
     .input_idle     (input_idle),
     .sequence_busy  (sequence_busy),
@@ -131,7 +136,8 @@ module tone_engine
     .operand_index (operand_index),
     .y_operand     (y_operand),
     .g_operand     (g_operand),
-    .power         (power)
+    .power         (power),
+    .clipped       (row_clipped)
   );
 
   tone_out u_out (
@@ -141,7 +147,29 @@ module tone_engine
     .write_z        (write_z),
     .second_pair    (write_index[0]),
     .tone_out_data  (tone_out_data),
-    .tone_out_valid (tone_out_valid)
+    .tone_out_valid (tone_out_valid),
+    .clipped        (beat_clipped)
   );
+
+  // clip event, once for each frame that saturates y, p, g or z
+  assign frame_end = write_z && write_index == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_clipped <= 1'b0;
+      clip_toggle <= 1'b0;
+    end else begin
+      if (frame_end) begin
+        frame_clipped <= 1'b0;
+      end else if (row_clipped || beat_clipped) begin
+        frame_clipped <= 1'b1;
+      end
+      if (frame_end && (frame_clipped || beat_clipped)) begin
+        clip_toggle <= ~clip_toggle;
+      end
+    end
+  end
+
+  assign status[5] = clip_toggle;
 
 endmodule

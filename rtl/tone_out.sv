@@ -7,22 +7,31 @@ module tone_out
   input  logic                                 write_z,
   input  logic                                 second_pair,
   output logic [63:0]                          tone_out_data,
-  output logic                                 tone_out_valid
+  output logic                                 tone_out_valid,
+  output logic                                 clipped
 );
 
   logic [TONE_LANES-1:0][15:0] z_value;
   logic [31:0]                 first_pair;
+  logic [TONE_LANES-1:0]       lane_clipped;
 
   // round and saturate at 2^15
   for (genvar lane = 0; lane < TONE_LANES; lane++) begin : g_lane
+    logic saturated;
+
+    assign saturated = (acc[lane][39:30] != {10{acc[lane][30]}});
+    assign lane_clipped[lane] = saturated;
+
     always_comb begin
-      if (acc[lane][39:30] == {10{acc[lane][30]}}) begin
+      if (!saturated) begin
         z_value[lane] = acc[lane][30:15];
       end else begin
         z_value[lane] = acc[lane][39] ? 16'h8000 : 16'h7fff;
       end
     end
   end
+
+  assign clipped = write_z && lane_clipped != '0;
 
   // a beat leaves when its second pair of tones completes
   always_ff @(posedge clk or negedge rst_n) begin

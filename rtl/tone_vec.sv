@@ -11,13 +11,15 @@ module tone_vec
   input  logic [3:0]                         operand_index,
   output logic [TONE_LANES-1:0][16:0]        y_operand,
   output logic [TONE_LANES-1:0][16:0]        g_operand,
-  output logic [15:0]                        power
+  output logic [15:0]                        power,
+  output logic                               clipped
 );
 
   logic [TONE_LANES-1:0][16:0] y_value;
   logic [TONE_LANES-1:0][15:0] p_value;
   logic [TONE_LANES-1:0][16:0] g_value;
   logic [TONE_LANES-1:0][15:0] power_bank;
+  logic [TONE_LANES-1:0]       lane_clipped;
 
   // lane l keeps tones 2 k + l
   for (genvar lane = 0; lane < TONE_LANES; lane++) begin : g_lane
@@ -25,26 +27,36 @@ module tone_vec
     logic [15:0] p [TONES / 2];
     logic [16:0] g [TONES / 2];
 
+    logic y_saturated;
+    logic p_saturated;
+    logic g_saturated;
+
     // round and saturate, y at 2^14 and the others at 2^15
+    assign y_saturated = (acc[lane][39:30] != {10{acc[lane][30]}});
+    assign p_saturated = (acc[lane][39:31] != '0);
+    assign g_saturated = (acc[lane][39:31] != {9{acc[lane][31]}});
+
     always_comb begin
-      if (acc[lane][39:30] == {10{acc[lane][30]}}) begin
+      if (!y_saturated) begin
         y_value[lane] = acc[lane][30:14];
       end else begin
         y_value[lane] = acc[lane][39] ? 17'h10000 : 17'h0ffff;
       end
 
-      if (acc[lane][39:31] == '0) begin
+      if (!p_saturated) begin
         p_value[lane] = acc[lane][30:15];
       end else begin
         p_value[lane] = 16'hffff;
       end
 
-      if (acc[lane][39:31] == {9{acc[lane][31]}}) begin
+      if (!g_saturated) begin
         g_value[lane] = acc[lane][31:15];
       end else begin
         g_value[lane] = acc[lane][39] ? 17'h10000 : 17'h0ffff;
       end
     end
+
+    assign lane_clipped[lane] = (write_y & y_saturated) | (write_p & p_saturated) | (write_g & g_saturated);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -72,5 +84,6 @@ module tone_vec
   end
 
   assign power = power_bank[operand_index[0]];
+  assign clipped = lane_clipped != '0;
 
 endmodule

@@ -14,7 +14,7 @@ module wave_engine
   input  logic [1:0]  cmd_op,
   input  logic [10:0] cmd_addr,
   input  logic [15:0] cmd_data,
-  output logic [3:0]  status
+  output logic [4:0]  status
 );
 
   logic                            start_ok;
@@ -97,7 +97,7 @@ module wave_engine
     .read_addr   (coef_addr),
     .frame_start (frame_done),
     .coefs       (coefs),
-    .status      (status)
+    .status      (status[3:0])
   );
 
   // lanes stop while the engine is idle
@@ -125,7 +125,8 @@ module wave_engine
     .sums           (sums),
     .elec_out_data  (elec_out_data),
     .elec_out_beat  (elec_out_beat),
-    .elec_out_valid (elec_out_valid)
+    .elec_out_valid (elec_out_valid),
+    .clip_toggle    (status[4])
   );
 
 endmodule

@@ -38,19 +38,21 @@ module xpc (
   logic [28:0] wave_req_payload;
   logic        wave_busy;
   logic        wave_dropped;
-  logic [3:0]  wave_status_ring;
+  logic [4:0]  wave_status_ring;
+  logic        wave_reset_ring_n;
   logic        wave_cmd_valid;
   logic [28:0] wave_cmd_payload;
-  logic [3:0]  wave_status;
+  logic [4:0]  wave_status;
 
   logic        tone_req_valid;
   logic [27:0] tone_req_payload;
   logic        tone_busy;
   logic        tone_dropped;
-  logic [4:0]  tone_status_ring;
+  logic [5:0]  tone_status_ring;
+  logic        tone_reset_ring_n;
   logic        tone_cmd_valid;
   logic [27:0] tone_cmd_payload;
-  logic [4:0]  tone_status;
+  logic [5:0]  tone_status;
 
   // the chains are stitched in the layout
   assign scan_out = 8'h00;
@@ -121,16 +123,19 @@ module xpc (
     .wave_busy        (wave_busy),
     .wave_dropped     (wave_dropped),
     .wave_status      (wave_status_ring),
+    .wave_reset_n     (wave_reset_ring_n),
     .tone_req_valid   (tone_req_valid),
     .tone_req_payload (tone_req_payload),
     .tone_busy        (tone_busy),
     .tone_dropped     (tone_dropped),
-    .tone_status      (tone_status_ring)
+    .tone_status      (tone_status_ring),
+    .tone_reset_n     (tone_reset_ring_n),
+    .scan_mode        (scan_mode)
   );
 
   ring_bridge #(
     .PAYLOAD (29),
-    .STATUS  (4)
+    .STATUS  (5)
   ) ring_wave_bridge (
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_n),
@@ -144,12 +149,13 @@ module xpc (
     .cmd_valid   (wave_cmd_valid),
     .cmd_payload (wave_cmd_payload),
     .far_status  (wave_status),
-    .ring_status (wave_status_ring)
+    .ring_status (wave_status_ring),
+    .far_reset_ring_n (wave_reset_ring_n)
   );
 
   ring_bridge #(
     .PAYLOAD (28),
-    .STATUS  (5)
+    .STATUS  (6)
   ) ring_tone_bridge (
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_n),
@@ -163,7 +169,8 @@ module xpc (
     .cmd_valid   (tone_cmd_valid),
     .cmd_payload (tone_cmd_payload),
     .far_status  (tone_status),
-    .ring_status (tone_status_ring)
+    .ring_status (tone_status_ring),
+    .far_reset_ring_n (tone_reset_ring_n)
   );
 
 endmodule

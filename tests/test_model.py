@@ -231,3 +231,92 @@ def test_status_word_and_packets():
 @pytest.mark.parametrize("word", [0x8000_7FFF_0001_FFFF, 0x0123_4567_89AB_CDEF])
 def test_beat_packing(word):
     assert xm.pack_beat(xm.unpack_beat(word)) == word
+
+
+# clip flags
+
+def test_electrode_pass_clips_only_beyond_the_rails():
+    page = empty_page()
+    for electrode in range(xm.ELECTRODES):
+        for neighbour in (2, 3, 4):
+            page[xm.coef_address(electrode, neighbour, 0)] = 16384
+    samples = [0] * 32
+    samples[1:3] = [32767, 32767]
+    samples[18:21] = [32767, 32767, 1]
+    samples[26:29] = [-32768, -32768, -1]
+    sums = xm.electrode_sums(page, [samples] + [[0] * 32] * 7, 0)
+    # 65,535 / 2 rounds up past the rail, -65,537 / 2 rounds up onto it
+    assert sums[1] == 32767
+    assert sums[19] == 32768
+    assert sums[27] == -32768
+    assert xm.clipped_passes(sums) == [False, False, True, False]
+
+
+def test_gain_saturates_alone():
+    crosstalk = xm.zero_matrix()
+    cubic = xm.zero_matrix()
+    for row in range(xm.TONES):
+        crosstalk[row][row] = 16384
+    cubic[3] = [32767] * xm.TONES
+    amplitudes = [9051] * xm.TONES
+    amplitudes[3] = 1000
+    y, p, g, z, points = xm.tone_detail(crosstalk, cubic, amplitudes)
+    assert points == {"g"}
+    assert (y[3], p[3], g[3], z[3]) == (1000, 31, 65535, 2000)
+
+    # one tone squared into g[3] just below the rail
+    amplitudes = [0] * xm.TONES
+    amplitudes[3] = 12000
+    amplitudes[15] = 30000
+    y, p, g, z, points = xm.tone_detail(crosstalk, cubic, amplitudes)
+    assert points == set()
+    assert (p[15], g[3], z[3]) == (27466, 64628, 23667)
+
+
+def test_tone_saturation_points():
+    alternating = [30000 if tone % 2 == 0 else -30000 for tone in range(xm.TONES)]
+    assert xm.tone_detail(spillover_matrix(), xm.zero_matrix(), alternating)[4] == {"z"}
+
+    identity = xm.zero_matrix()
+    for row in range(xm.TONES):
+        identity[row][row] = 16384
+    y, p, g, z, points = xm.tone_detail(identity, xm.zero_matrix(), [32767, -32768] * 8)
+    assert points == set()
+    assert z[:2] == [32767, -32768]
+
+    # p of a saturated y is always above its own rail
+    squared = xm.zero_matrix()
+    squared[0][0] = 32767
+    squared[0][1] = 32767
+    gain = xm.zero_matrix()
+    gain[0][0] = -8200
+    y, p, g, z, points = xm.tone_detail(squared, gain, [32767, 32767] + [0] * 14)
+    assert points == {"y", "p"}
+    assert (y[0], p[0], z[0]) == (65535, 65535, 32736)
+
+
+def test_clip_bits_clear_on_read_and_survive_clear_errors():
+    block = xm.Block()
+    block.elec.pages[1] = empty_page()
+    block.elec.pages[1][xm.coef_address(0, 3, 0)] = -32768
+    block.elec.select(1)
+    block.tone.memories = [spillover_matrix(), xm.zero_matrix()]
+    block.tone.valid = True
+
+    # -1.0 times -1.0 is one code above full scale
+    assert block.elec.frame([-32768] + [0] * 31)[0] == 32767
+    assert block.elec.passes == [True, False, False, False]
+    block.tone.frame([30000 if tone % 2 == 0 else -30000 for tone in range(xm.TONES)])
+    assert block.tone.points == {"z"}
+    block.packet(xm.command_packet(xm.CLEAR_ERRORS))
+    assert block.packet(xm.status_read_packet())[0] & 0x30 == 0x30
+    assert block.packet(xm.status_read_packet())[0] & 0x30 == 0x00
+
+    # resets set nothing, and the ring reset clears
+    block.elec.reset()
+    block.tone.reset()
+    assert block.packet(xm.status_read_packet())[0] & 0x30 == 0x00
+    block.elec.select(1)
+    block.elec.frame([-32768] + [0] * 31)
+    block.reset_ring()
+    assert block.packet(xm.status_read_packet())[0] & 0x30 == 0x00
