@@ -15,7 +15,7 @@ SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
 PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl capture_bands.tcl sram_regions.tcl scan_stitch.tcl connect_supplies.tcl)
-CTS_INPUTS := flow/config.mk $(addprefix flow/,pre_cts.tcl post_cts.tcl capture_bands.tcl sram_regions.tcl) constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
+CTS_INPUTS := flow/config.mk $(addprefix flow/,pre_cts.tcl post_cts.tcl clock_power.tcl capture_bands.tcl sram_regions.tcl) constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place ci-place cts grt route eco final check-floorplan early clean-flow FORCE
 all: place
@@ -70,12 +70,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # timing ECO on the routed database, with extracted parasitics: cells of failing paths out of the SRAM
 # channels, then setup and hold in func, and the block routed again
 ECO := $(WORK_HOME)/results/ihp-sg13g2/xpc/eco
-INPUTS_eco = flow/config.mk $(addprefix flow/,eco.tcl channel_escape.tcl capture_bands.tcl sram_regions.tcl layer_rc.tcl) $(CONSTRAINTS) constraints/xpc_func.sdc
+INPUTS_eco = flow/config.mk $(addprefix flow/,eco.tcl channel_escape.tcl capture_bands.tcl sram_regions.tcl layer_rc.tcl) $(CONSTRAINTS) constraints/xpc_flow_shift.sdc
 eco: $(ECO)/5_route.odb
 $(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl FLOW_VARIANT=eco RUN_LOG_NAME_STEM=5_4_eco \
-	  XPC_ECO_IN=$(RESULTS)/5_route.odb XPC_ECO_OUT=$(ECO)/5_4_eco.odb XPC_ECO_SDC=$(CURDIR)/constraints/xpc_func.sdc
+	  XPC_ECO_IN=$(RESULTS)/5_route.odb XPC_ECO_OUT=$(ECO)/5_4_eco.odb XPC_ECO_SDC=$(CURDIR)/constraints/xpc_flow.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
 	cp $(ECO)/5_4_eco.odb $@
 

@@ -73,6 +73,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPC_ROOT)/flow/post_cts.tcl
 # sg13g2_buf_16 repeaters that delay the ring tree to the others, 1.2 ns at about 0.12 ns each
 export XPC_RING_DELAY = 10
+# clock buffers are sized to their loads after the tree (flow/clock_power.tcl): leaves to 0.150 ns of slew at
+# the slow corner (about 0.105 ns at typ against the 150 ps limit on clock pins) and at most 30 ps later than
+# sg13g2_buf_16, branches to 0.100 ns and 10 ps. Sized by slew alone, the tree reached 3.8 ns of insertion at slow.
+export XPC_CLOCK_SLEW = 0.150
+export XPC_CLOCK_BRANCH_SLEW = 0.100
+export XPC_CLOCK_LEAF_DELAY = 0.030
+export XPC_CLOCK_BRANCH_DELAY = 0.010
 export SETUP_SLACK_MARGIN = 0.05
 # the SRAM pins' slew and capacitance limits were missed by up to 29% on extracted wiring
 export SLEW_MARGIN = 20

@@ -2,9 +2,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(XPC_ECO_IN)
 
-# one mode's constraints on the built tree
+# the flow's constraints on the built tree, with the shift tester window, so that hold is repaired in shift
+# as well as in func (the func constraints alone left shift hold at +0.002 ns in release 1.1)
 set ::clock_tree_built 1
 source $::env(XPC_ECO_SDC)
+source $::env(XPC_ROOT)/constraints/xpc_flow_shift.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(XPC_ROOT)/flow/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)

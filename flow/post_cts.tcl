@@ -292,6 +292,7 @@ source $::env(XPC_SDC)
 source $::env(XPC_ROOT)/constraints/xpc_flow_shift.sdc
 
 estimate_parasitics -placement
+source $::env(XPC_ROOT)/flow/clock_power.tcl
 repair_timing_helper
 source $::env(XPC_ROOT)/flow/capture_bands.tcl
 detailed_placement
