@@ -62,6 +62,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(XPC_ROOT)/flow/global_place.tcl
 export POST_RESIZE_TCL = $(XPC_ROOT)/flow/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(XPC_ROOT)/flow/sync_hold.tcl
+export POST_DETAIL_PLACE_TCL = $(XPC_ROOT)/flow/sync_release.tcl
 
 # clock tree and repair
 # buffers 300 um apart, because at closer spacing the delay of sg13g2_buf_16 itself, not the wire,

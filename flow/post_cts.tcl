@@ -294,6 +294,7 @@ source $::env(XPC_ROOT)/constraints/xpc_flow_shift.sdc
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(XPC_ROOT)/flow/capture_bands.tcl
+source $::env(XPC_ROOT)/flow/sync_pairs.tcl
 detailed_placement
 check_placement -verbose
 global_connect
