@@ -159,6 +159,11 @@ bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	! $(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=build/bad/pins/moved.odb XPC_REPORT=build/bad/pins/moved.txt \
 	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl 2>&1 | grep -q "PIN REPORT PASS"
 	grep -q "outside the capture band: 1$$" build/bad/pins/moved.txt
+	XPC_ODB=$(RESULTS)/3_3_place_gp.odb XPC_EDITED_ODB=build/bad/pins/sync_moved.odb \
+	  openroad -no_init -exit tests/cases/sync_stage_moved.tcl > build/bad/pins/sync_edit.log
+	! $(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=build/bad/pins/sync_moved.odb XPC_REPORT=build/bad/pins/sync_moved.txt \
+	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl 2>&1 | grep -q "PIN REPORT PASS"
+	grep -q "more than 25.0 um apart or alone: 1$$" build/bad/pins/sync_moved.txt
 
 # the clock-tree targets need a built tree, so their bad input is not part of the landing test
 bad-clock-targets: $(RESULTS)/4_cts.odb

@@ -1,7 +1,8 @@
-# SRAM pin nets, capture bands and clock nets of one database
+# SRAM pin nets, capture bands, clock nets and synchronizer stages of one database
 # Writes the report to XPC_REPORT and stops with an error if a capture register or an SRAM input's driver
-# stands outside its macro's capture band, or if a clock net runs round a macro. With XPC_SPEF, the ten worst
-# clock-pin slews at the typical corner are listed too. With XPC_BEFORE_TREE set, the clock nets are listed but not judged.
+# stands outside its macro's capture band, if a clock net runs round a macro, or if a synchronizer's stages
+# stand apart. With XPC_SPEF, the ten worst clock-pin slews at the typical corner are listed too. With
+# XPC_BEFORE_TREE set, the clock nets are listed but not judged.
 read_db $::env(XPC_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -141,6 +142,29 @@ if {$judge_clocks} {
 }
 foreach line $crossing { puts $out "  $line" }
 
+# synchronizer stages
+# the limit allows two abutting scan flops one row's step of legalization
+source $::env(XPC_ROOT)/flow/synchronizers.tcl
+set stage_limit [expr {25 * $dbu}]
+set synchronizers [synchronizer_pairs $block]
+set apart {}
+puts $out "synchronizer stages, centre to centre (um, x plus y), first stage and second stage"
+foreach pair $synchronizers {
+  lassign $pair name first second
+  if {$second eq ""} {
+    puts $out "  - $name [$first getName] none"
+    lappend apart $name
+    continue
+  }
+  set distance [stage_distance $first $second]
+  puts $out "  [microns $distance] $name [$first getName] [$second getName]"
+  if {$distance > $stage_limit} { lappend apart $name }
+}
+if {[llength $synchronizers] == 0} { lappend apart "none found" }
+puts $out "synchronizers found: [llength $synchronizers]"
+puts $out "synchronizers whose stages stand more than [microns $stage_limit] um apart or alone: [llength $apart]"
+foreach name $apart { puts $out "  $name" }
+
 # clock-pin slew at the typical corner
 if {[info exists ::env(XPC_SPEF)]} {
   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -172,7 +196,8 @@ if {[info exists ::env(XPC_SPEF)]} {
 }
 close $out
 
-if {[llength $outside] || [llength $crossing]} {
-  error "PIN REPORT FAIL: [llength $outside] SRAM pin cells outside their band, [llength $crossing] clock pins reached round a macro"
+if {[llength $outside] || [llength $crossing] || [llength $apart]} {
+  error "PIN REPORT FAIL: [llength $outside] SRAM pin cells outside their band, [llength $crossing] clock pins reached round a macro,\
+    [llength $apart] synchronizers with their stages apart"
 }
 puts "PIN REPORT PASS"
