@@ -310,6 +310,19 @@ Legalization and repair can still use those rows.
 No signal layer crosses an SRAM upright, so a net from one channel to another channel of the same column runs out
 through both mouths, while the global placer prices it as a straight line through the macro.
 
+The two stages of every synchronizer stand side by side in one row. This covers the reset synchronizers, the
+request, acknowledge and status synchronizers of both ring handshakes, and each OCC's ``capture_sync`` and
+``capture_start``, 24 pairs in all. After global placement, and before the chains are stitched, each first stage is
+moved to the site beside its second stage, on the side from which it came. The placement improver that follows
+legalization pulls a first stage back towards its driver in the other domain. On run 16's placement it left 11 of
+the 22 pairs of release 1.0 no longer abutting, one of them 24.9 um apart, so both stages are held fixed for that
+step and released after it. The move is made again after the repair that follows the clock tree.
+
+The pin report fails when the centres of a synchronizer's stages lie more than 25 um apart, counted as x plus y.
+Two abutting scan flip-flops stand 16.8 um apart, and 20.6 um when legalization puts one of them in the next row,
+so the limit allows that step and nothing more. Release 1.1's final database has 11 synchronizers beyond it, the
+farthest 145.9 um apart.
+
 Power grid
 ----------
 
