@@ -14,8 +14,10 @@ CONSTRAINTS := $(addprefix constraints/,xpc_flow.sdc xpc_ports.sdc xpc_hub.sdc x
 SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
-PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl capture_bands.tcl sram_regions.tcl scan_stitch.tcl connect_supplies.tcl)
-CTS_INPUTS := flow/config.mk $(addprefix flow/,pre_cts.tcl post_cts.tcl clock_power.tcl capture_bands.tcl sram_regions.tcl) constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
+PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl capture_bands.tcl sram_regions.tcl scan_stitch.tcl connect_supplies.tcl \
+  sync_pairs.tcl synchronizers.tcl sync_hold.tcl sync_release.tcl)
+CTS_INPUTS := flow/config.mk $(addprefix flow/,pre_cts.tcl post_cts.tcl clock_power.tcl capture_bands.tcl sram_regions.tcl sync_pairs.tcl \
+  synchronizers.tcl) constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place ci-place cts grt route eco final check-floorplan early clean-flow FORCE
 all: place
@@ -157,6 +159,11 @@ bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	! $(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=build/bad/pins/moved.odb XPC_REPORT=build/bad/pins/moved.txt \
 	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl 2>&1 | grep -q "PIN REPORT PASS"
 	grep -q "outside the capture band: 1$$" build/bad/pins/moved.txt
+	XPC_ODB=$(RESULTS)/3_3_place_gp.odb XPC_EDITED_ODB=build/bad/pins/sync_moved.odb \
+	  openroad -no_init -exit tests/cases/sync_stage_moved.tcl > build/bad/pins/sync_edit.log
+	! $(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=build/bad/pins/sync_moved.odb XPC_REPORT=build/bad/pins/sync_moved.txt \
+	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl 2>&1 | grep -q "PIN REPORT PASS"
+	grep -q "more than 25.0 um apart or alone: 1$$" build/bad/pins/sync_moved.txt
 
 # the clock-tree targets need a built tree, so their bad input is not part of the landing test
 bad-clock-targets: $(RESULTS)/4_cts.odb

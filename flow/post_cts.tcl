@@ -295,6 +295,7 @@ estimate_parasitics -placement
 source $::env(XPC_ROOT)/flow/clock_power.tcl
 repair_timing_helper
 source $::env(XPC_ROOT)/flow/capture_bands.tcl
+source $::env(XPC_ROOT)/flow/sync_pairs.tcl
 detailed_placement
 check_placement -verbose
 global_connect
