@@ -67,8 +67,8 @@ GATES = [
     ("page 1 capture", "u_wave.u_coef.capture", (128, 255),
      "u_wave.u_coef.g_page[1].g_half[0].u_sram.read | u_wave.u_coef.g_page[1].g_half[1].u_sram.read", 1),
     ("electrode codes", "u_wave.u_out.codes", None, "u_wave.u_out.pass_done", 0),
-    ("electrode output data", "u_wave.u_out.elec_out_data", None, "u_wave.u_out.low_beat | u_wave.u_out.high_beat", 0),
-    ("electrode output beat", "u_wave.u_out.elec_out_beat", None, "u_wave.u_out.low_beat | u_wave.u_out.high_beat", 0),
+    ("electrode output beat", ("u_wave.u_out.elec_out_data", "u_wave.u_out.elec_out_beat"), None,
+     "u_wave.u_out.low_beat | u_wave.u_out.high_beat", 0),
 ]
 
 
@@ -1230,7 +1230,8 @@ def main():
         gate_part = gate_count * (rate * gate_energy * 1e-12 + gate_cell.leakage)
         saving = register_part + leaf_part - gate_part
         gate_saving += saving
-        gate_rows.append([label, shown(bank) + (f"[{bits[0]}:{bits[1]}]" if bits else ""), len(members), mw(power_of(members)),
+        named = " + ".join(shown(one) for one in ((bank,) if isinstance(bank, str) else bank))
+        gate_rows.append([label, named + (f"[{bits[0]}:{bits[1]}]" if bits else ""), len(members), mw(power_of(members)),
                           enable + (", one cycle earlier" if delay else ""), percent(enabled, cycles),
                           percent(changed, bank_cycles) if bank_cycles else "-", len(leaves), gate_count,
                           mw(register_part), mw(leaf_part), mw(gate_part), mw(saving)])
@@ -1307,8 +1308,7 @@ def main():
 
 
 def banks_for(shown_banks, banks, bank):
-    concrete = shown_banks.get(shown(bank), [])
-    return [name for path in concrete for name in banks[path]]
+    return [name for one in ((bank,) if isinstance(bank, str) else bank) for path in shown_banks.get(shown(one), []) for name in banks[path]]
 
 
 if __name__ == "__main__":
