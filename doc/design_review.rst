@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through
 it. A second pass over the plan added R18 to R23, and the clip-flag change of release 1.1 had the same review
-before its RTL was written (E1 to E7). Each row gives the failing case, its severity, the change made or the
+before its RTL was written (E1 to E7), as did the power recovery of release 1.2 before its RTL and flow changes (P1
+to P5). Each row gives the failing case, its severity, the change made or the
 reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the
 clip cases of release 1.1 by what they test.
 
@@ -219,3 +220,46 @@ clip cases of release 1.1 by what they test.
        ``make signoff`` runs the own checks on both final databases.
      - sign-off ``goals`` and ``crossings`` of the ECO; scan shift simulation with a 0011 flush on the ECO's
        final netlist, against release 1.0's chains
+   * - P1
+     - A gate beside its bank of 16 or more registers needs a buffer level below it under the fanout limit of 8,
+       which makes the bank about 0.43 ns later at slow (gate 0.23 ns, ``sg13g2_buf_2`` leaf 0.20 ns, against the
+       old leaf's 0.13 ns). Gating ``ring_tone_bridge.cmd_payload``, already the tone domain's latest sink at
+       2.54 ns, gives 2.97 ns of insertion and 0.79 ns of skew. Balancing the rest of the domain to it spends the
+       power saved.
+     - serious
+     - Each gate drives its bank's leaf buffers directly and climbs to the net two levels above its neighbours'
+       leaves, in the place of a branch buffer, so its bank arrives about 0.1 ns after its ungated place. Each
+       gated bank's arrival is budgeted in the specification (Clock trees, Clock gates). Bridge payloads and
+       ring-domain registers are not gated.
+     - clock targets (insertion and skew by domain, mode and corner) on the tree database and on sign-off's
+       parasitics; sign-off ``clocks``
+   * - P2
+     - The 72 mW target rested on buffer sizing that the plan did not count, and its SRAM item saved nothing: the
+       memories already enable only on access, and their 20.1 mW is read energy.
+     - serious
+     - Gating extended to the banks that hold most cycles, the SRAM item reduced to idle port enables, clock cells
+       counted by level, cell and domain in run 16's per-instance power, and each fix's saving derived in the
+       specification (Power) and measured after the run.
+     - power breakdown of run 16's database (``scripts/power_breakdown.py``); sign-off ``power`` and its groups
+       before and after
+   * - P3
+     - A ``sg13g2_buf_1`` leaf sized for six capture registers (99 ps at typ) reaches 163 ps once a two-port
+       macro's two clock pins 55 um away join it after the tree is built. At slow the same sizing takes about
+       0.1 ns from the worst setup path.
+     - minor
+     - Buffers are sized after the SRAM clock pins join their leaves, never below ``sg13g2_buf_2``, within a slew
+       bound of 0.150 ns at slow and a delay bound against ``sg13g2_buf_16``.
+     - sign-off clock-pin slew at typ; worst paths of each mode
+   * - P4
+     - Chains are stitched by location, so a scan hop from an ungated register into a gated one captures about
+       0.17 ns late at fast, about -0.16 ns of shift hold, which a func-only repair does not see.
+     - minor
+     - Hold is repaired in shift as well as in func, after the tree and in the timing ECO. Chains stay stitched by
+       location, and no step makes a gated bank one contiguous segment of its chain.
+     - sign-off hold in shift at fast; scan flush on the final netlist
+   * - P5
+     - Resizing the ten ring delay buffers shortens the shift crossing whose hold was +0.002 ns by about 0.04 ns
+       to save 0.04 mW, and gating ring-domain registers saves under 0.07 mW.
+     - minor
+     - Both left out: the ring delay chain keeps ``sg13g2_buf_16`` and the ring domain has no gate.
+     - sign-off hold in shift

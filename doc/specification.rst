@@ -246,7 +246,7 @@ capture its control registers, which run on the raw functional clock and are hel
 synchronize the fall of ``scan_en`` and open the gate for exactly two cycles when ``capture_enable`` is 1. The
 gate's own test enable is tied low, so the functional input of the OCC's mux stays low through shift. The mux
 selects ``clk_scan`` while ``scan_mode`` and ``scan_en`` are both 1, so it switches only while both inputs are
-low. The lane clock gates have ``scan_en`` as their test enable.
+low. The lane clock gates and the bank clock gates (Clock gates, below) have ``scan_en`` as their test enable.
 
 Each reset pin passes through ``xpc_reset_sync`` in its own domain: two flip-flops without an asynchronous clear,
 so the domain reset asserts and releases on the domain's clock. In ``scan_mode`` the domain reset comes from its
@@ -500,14 +500,135 @@ register. On ``clk_wave`` the sign-off spread is 0.608 ns and also ends on an OC
 ``u_wave.u_hist.samples[1]``. In shift the spread under ``clk_scan`` is 0.577 ns at slow, from
 ``u_wave.u_coef.capture[103]`` in the wave domain to ``ring_tone_bridge.cmd_payload[10]`` in the tone domain.
 
-The OCC control registers run on the raw functional clock ahead of the OCC gate. The tree builder's latency
-balancing puts a chain of ``sg13g2_buf_16`` cells ahead of them (23 on ``clk_wave`` and 26 on ``clk_tone`` in run
-11, about 0.1 ns each at the slow corner), so they are clocked later than every sink of their domain. They are
-left out of the domain's skew because no data path joins them to a register of the domain. Their inputs are a
-constant, ``scan_en`` as their clear and each other's outputs. Their outputs reach only each other and the enable
-of the OCC clock gate, which is checked against the gate's own clock pin on the raw clock. In func ``scan_mode``
-holds that enable at 1, and in capture at the slow corner it meets the gate with at least 3.7 ns of setup slack
-and 2.8 ns of hold slack.
+The OCC control registers run on the raw functional clock ahead of the OCC gate. No data path joins them to a
+register of their domain. Their inputs are a constant, ``scan_en`` as their clear and each other's outputs, and
+their outputs reach only each other and the enable of the OCC clock gate, which is checked against the gate's own
+clock pin. The tree builder's latency balancing put a chain of ``sg13g2_buf_16`` cells ahead of them (23 on
+``clk_wave`` and 26 on ``clk_tone`` in release 1.1), which only burned power and made them the latest clock pins of
+sign-off's ``clock_skew_ns``. After the tree they therefore join the net of their own OCC gate's clock pin, and the
+chain and the small tree below it are removed. The enable then meets the gate with several nanoseconds of setup
+slack in capture and about a tenth of a nanosecond of hold slack at the fast corner, since launch and capture
+share one net.
+
+The tree builder also evens out branch loads with dummy loads, cells whose outputs are left open (451 in release
+1.1, 2.45 mW at the workload). Every buffer is sized to its own load after the tree, so they are removed first.
+
+Clock buffers sized to their loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder gives every branch and leaf the strongest buffer, ``sg13g2_buf_16``. After the SRAM clock pins
+have joined their leaves, each buffer of the tree is sized from the leaves up to the smallest of ``sg13g2_buf_2``,
+``_4``, ``_8`` and ``_16`` that keeps two bounds at the slow corner on placement parasitics: the slew at every pin
+that it drives, and the delay to those pins against the same buffer as ``sg13g2_buf_16``. A leaf that also clocks
+SRAM pins is therefore sized with their capacitance in place (design review, P3), and no leaf is smaller than
+``sg13g2_buf_2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - buffers
+     - slew at slow
+     - delay against ``sg13g2_buf_16``
+     - reason
+   * - leaves
+     - 0.150 ns
+     - +30 ps
+     - about 105 ps at typ against the 150 ps limit on clock pins, which leaves room for extracted wiring
+   * - branches above the leaves
+     - 0.100 ns
+     - +10 ps
+     - a branch's delay reaches every sink below it, so its bound is tighter
+
+Sized by slew alone, release 1.1's tree reached 3.8 ns of insertion and 1.1 ns of skew at slow. With both bounds it
+gave 2.49 ns (``clk_wave``) and 2.78 ns (``clk_tone``) of insertion and 0.44 and 0.37 ns of skew, on placement
+parasitics. The root repeaters, the region mouth buffers and the ring delay chain keep ``sg13g2_buf_16``, because
+they drive the long trunk wires and set the ring tree's delay in shift (design review, P5). Non-default rules stay
+where the tree builder puts them, on the root nets of each tree.
+
+Clock gates
+~~~~~~~~~~~
+
+Fifty ``xpc_clock_gate`` cells stop the clock of the register banks that load in few cycles of the workload
+(Power, below). Each gate replaces its bank's enable mux, so the registers load on every edge of the gated clock.
+A gate serves 32 to 64 registers, which at the fanout limit of 8 is at most eight leaf buffers of eight registers.
+The bridge payloads and the ring domain are not gated. They save under 0.3 mW together, and a gated
+``ring_tone_bridge.cmd_payload``, already the tone domain's latest sink, would have become later still
+(design review, P1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 12 10 20
+
+   * - bank
+     - registers
+     - count
+     - gates
+     - enable
+   * - tone input buffers
+     - ``u_tone.u_in.g_gate[w].data``
+     - 512
+     - 8
+     - accepted beat of word ``w``
+   * - tone vectors y, p and g
+     - ``u_tone.u_vec.g_lane[l].g_entry[k]``
+     - 800
+     - 24
+     - vector write of entry ``k``
+   * - tone coefficient captures
+     - ``u_tone.u_coef`` crosstalk and cubic words
+     - 128
+     - 2
+     - the macro's read, one cycle late
+   * - frame ring captures
+     - ``u_wave.u_hist.g_bank[b]``
+     - 128
+     - 4
+     - history read, one cycle late
+   * - frame ring staging
+     - ``u_wave.u_hist.g_stage[g].words``
+     - 240
+     - 4
+     - staging load step
+   * - coefficient page captures
+     - ``u_wave.u_coef.g_page[p].g_half[h].captured``
+     - 256
+     - 4
+     - read of page ``p``, one cycle late
+   * - electrode codes and outputs
+     - ``u_wave.u_out``
+     - 195
+     - 4
+     - pass done, output beats
+
+Every enable comes from a register or from two to six cells after one. The gate's clock pin is clocked one leaf
+level ahead of the registers that launch the enable, about 0.15 ns at slow, which against the 7.272 and 8.0 ns
+periods leaves over 5 ns of slack.
+
+The tree builder hangs each gate on a leaf net, as if it were a register, and builds a tree of its own below the
+gate, so a gated bank comes two or more levels later than its ungated neighbours. A gate beside its bank with one
+buffer level below it is about 0.43 ns later at slow (gate 0.23 ns and ``sg13g2_buf_2`` leaf 0.20 ns, against the
+old leaf's 0.13 ns), which on the tone domain's late branches gives about 2.97 ns of insertion and 0.79 ns of skew.
+After the tree, each gate therefore drives the leaf buffers of its bank directly, any buffer between them goes, and
+the gate's clock pin climbs to the net two levels above its neighbours' leaves, in the place of a branch buffer.
+The gate then stands one level above the leaves, and its bank arrives about 0.1 ns later than an ungated register
+in its place (the gate's 0.23 ns against a sized branch buffer's 0.12 to 0.15 ns). The budget of each gated bank is
+therefore its ungated place plus 0.1 ns: within the 0.44 and 0.37 ns of skew of the sized tree, a gated bank at the
+late end of its domain gives at most 0.54 ns (``clk_wave``) and 0.47 ns (``clk_tone``) against 0.6 ns, and at most
+2.59 and 2.88 ns of insertion against 3.0 ns. The climb stops below a net at the fanout limit or at the domain's
+root, and the flow reports each gate's leaf level against its neighbours. The clock targets check every domain on
+the tree database and on sign-off's parasitics.
+
+In shift every gate is open through its test enable, so the chains and the scan flush are unchanged in content.
+Gated registers stay scan cells on their own domain's chains, stitched by location like every other register. A
+scan hop from an ungated register into a gated one is timed on ``clk_scan`` with the gated bank's arrival, and
+hold is repaired in shift as well as in func, after the tree and in the timing ECO (design review, P4).
+
+In capture the gates run on their functional enables. The gate's latch is transparent while its clock is low, the
+clocks are stopped low between captures and ``scan_en`` changes only while they are, so each OCC's two pulses reach
+a bank exactly when its enable, computed from the shifted-in state, is high. The SRAM clock pins are never gated.
+Each joins a leaf of its own domain through buffers only, as before, and where every capture register below a
+macro is gated, that leaf is the one that the bank's gate climbed from.
 
 Timing closure
 --------------
@@ -522,7 +643,9 @@ After the tree, the flow adds the shift mode's tester window on the data ports a
 constraints, so that repair also meets hold at the port registers in shift, where the tester's clock reaches them
 through the wave and tone trees.
 
-The routed database then passes through a timing ECO with extracted parasitics and the functional constraints. A
+The routed database then passes through a timing ECO with extracted parasitics, the flow's own constraints and the
+shift mode's tester window, so that it repairs hold in shift as well as in func. Repaired in func alone, release
+1.1 kept +0.002 ns of shift hold at the fast corner. A
 cell of a failing setup path that sits in an SRAM channel and has a pin in another channel of its column moves to
 its channel's mouth, setup and hold are repaired, and the SRAM pin cells are moved into their bands again. Only
 those cells move, because moving every such cell after global placement crowded the mouths until global routing
@@ -542,16 +665,928 @@ the tone reset tree missed recovery at the crosstalk memory's capture registers 
 round that repaired no timing (run 12). Antenna repair
 rounds follow, judged the same way.
 
-Release 1.1: clip flags
------------------------
+Power
+-----
 
-Release 1.1 adds two status bits, ``ELEC_CLIPPED`` (bit 12) and ``TONE_CLIPPED`` (bit 13), which tell the software
-that a pass or frame saturated an output. What they show at the ring is given in the interface manual (Clip bits).
-The change is a functional ECO on release 1.0's final database. Release 1.0's RTL, bench, model and flow scripts
-stay as they are, so ``make`` still rebuilds release 1.0, and the change is a set of patches in ``eco/clip/`` that
-``make`` applies to a copy under ``build/clip/src``. The ECO has a sign-off configuration of its own,
-``signoff/xpc_clip.toml``, with the locked limits, a design file that names the patched RTL and bench, a
-``[frozen]`` table whose start is release 1.0's final database, and the goals derived below.
+The power of ``xpc`` is judged at the bench's ``workload`` run, in mode ``func`` at ``typ_1p20V_25C``, as sign-off
+measures it (``power_mw``). Release 1.1 (run 16) draws 86.44 mW there, and release 1.2 must draw 72 mW or less with
+the same bench, workload files, mode and corner. The workload window runs from 51,558 ns to 89,118 ns. In it the
+electrode engine passes 20 frames and the tone engine 15, with ``clk_wave`` at 7.272 ns, ``clk_tone`` at 8.0 ns
+and ``clk_ring`` at 40 ns.
+
+Every figure in this section comes from run 16's final database, sign-off's per-instance power of it and the
+zero-delay activity of the workload run at the typical corner only. Each is therefore an estimate, and each table
+names run 16 as its source. ``scripts/power_breakdown.py`` produces the tables from sign-off's output folder of a
+level (``power/instances.tsv``, ``power/clocks.log``, the Liberty list in ``power/power.tcl``, the activity and the
+typical SPEF) and the final database, which it reads in ``openroad -python``. It fails on a missing or malformed
+input, and ``tests/cases/power_truncated_instances.py`` writes its bad input, an ``instances.tsv`` cut inside a
+line.
+
+.. list-table:: Power at the workload by sign-off's groups (run 16, estimate)
+   :header-rows: 1
+   :widths: 28 14 16 16 14 12
+
+   * - group
+     - instances
+     - internal mW
+     - switching mW
+     - leakage mW
+     - mW
+   * - clock network
+     - 1,679
+     - 24.30
+     - 11.45
+     - 0.002
+     - 35.75
+   * - registers (sequential)
+     - 4,664
+     - 24.11
+     - 1.03
+     - 0.003
+     - 25.14
+   * - combinational
+     - 124,244
+     - 1.43
+     - 4.03
+     - 0.005
+     - 5.46
+   * - SRAM macros
+     - 10
+     - 20.07
+     - 0.02
+     - 0.002
+     - 20.09
+   * - total
+     - 130,597
+     - 69.90
+     - 16.53
+     - 0.011
+     - 86.44
+
+The groups are sign-off's own. The clock group holds every cell with an output on a functional clock, which
+includes the OCC gates and muxes, the two lane gates and the dummy loads, and a trace of the database from the
+clock ports finds exactly the same 1,679 cells. The combinational count includes fill, tap and antenna cells.
+
+Clock network
+~~~~~~~~~~~~~
+
+Each domain's tree starts at its root, the OCC mux ``u_clocks.u_occ_wave.u_mux.u_cell`` or
+``u_clocks.u_occ_tone.u_mux.u_cell`` or the ring's test mux ``u_clocks.u_ring_mux.u_cell``. The cells between a
+clock port and its root (the OCC gate, its trunk buffers and the chain to the OCC's control registers) are counted
+with that port. A leaf is a clock cell that drives register or SRAM clock pins. Every buffer in run 16's trees is
+``sg13g2_buf_16``, leaves included.
+
+.. list-table:: Clock cells by domain (run 16, estimate)
+   :header-rows: 1
+   :widths: 16 12 12 12 14 14 20
+
+   * - domain
+     - cells
+     - leaves
+     - dummy loads
+     - wire pF
+     - sink pins pF
+     - mW
+   * - ``clk_wave``
+     - 1,032
+     - 546
+     - 313
+     - 12.1
+     - 7.2
+     - 22.48
+   * - ``clk_tone``
+     - 571
+     - 321
+     - 111
+     - 10.8
+     - 6.1
+     - 13.02
+   * - ``clk_ring``
+     - 76
+     - 32
+     - 26
+     - 0.7
+     - 0.4
+     - 0.25
+   * - ``clk_scan`` (not a clock of ``func``)
+     - 4
+     - 0
+     - 1
+     - 0.0
+     - 0.0
+     - 0.00
+
+Wire is the typical SPEF's capacitance of the cells' output nets, and sink pins are the register and SRAM clock
+pins. Of the 35.75 mW, 34.71 mW is spent in ``sg13g2_buf_16`` cells and 22.85 mW in the 899 leaves alone. A leaf
+drives 4.5 sinks and 35 fF on ``clk_wave`` on average, 6.5 sinks and 41 fF on ``clk_tone`` and 4.5 sinks and 30 fF
+on ``clk_ring``, which a ``sg13g2_buf_2`` drives within 100 ps.
+
+.. list-table:: Clock cells other than dummy loads by level below the root (run 16, estimate)
+   :header-rows: 1
+   :widths: 13 9 9 11 9 9 11 9 9 11
+
+   * - level
+     - wave cells
+     - wave leaves
+     - wave mW
+     - tone cells
+     - tone leaves
+     - tone mW
+     - ring cells
+     - ring leaves
+     - ring mW
+   * - ahead of the root
+     - 30
+     - 2
+     - 0.687
+     - 33
+     - 2
+     - 0.716
+     -
+     -
+     -
+   * - 0 (root)
+     - 1
+     - 0
+     - 0.007
+     - 1
+     - 0
+     - 0.007
+     - 1
+     - 0
+     - 0.001
+   * - 1 to 4
+     - 7
+     - 0
+     - 0.217
+     - 7
+     - 0
+     - 0.207
+     - 4
+     - 0
+     - 0.017
+   * - 5
+     - 4
+     - 0
+     - 0.086
+     - 4
+     - 0
+     - 0.081
+     - 1
+     - 0
+     - 0.004
+   * - 6
+     - 4
+     - 0
+     - 0.147
+     - 5
+     - 0
+     - 0.114
+     - 1
+     - 0
+     - 0.004
+   * - 7
+     - 8
+     - 0
+     - 0.368
+     - 6
+     - 0
+     - 0.158
+     - 1
+     - 0
+     - 0.004
+   * - 8
+     - 26
+     - 0
+     - 0.966
+     - 8
+     - 0
+     - 0.225
+     - 1
+     - 0
+     - 0.004
+   * - 9
+     - 77
+     - 20
+     - 3.014
+     - 14
+     - 1
+     - 0.535
+     - 1
+     - 0
+     - 0.005
+   * - 10
+     - 280
+     - 256
+     - 7.422
+     - 63
+     - 53
+     - 1.497
+     - 1
+     - 0
+     - 0.004
+   * - 11
+     - 96
+     - 82
+     - 3.319
+     - 19
+     - 0
+     - 0.641
+     - 1
+     - 0
+     - 0.005
+   * - 12
+     - 186
+     - 186
+     - 4.848
+     - 35
+     - 6
+     - 1.748
+     - 1
+     - 0
+     - 0.005
+   * - 13
+     -
+     -
+     -
+     - 217
+     - 211
+     - 5.543
+     - 1
+     - 0
+     - 0.007
+   * - 14
+     -
+     -
+     -
+     - 48
+     - 48
+     - 1.209
+     - 4
+     - 0
+     - 0.039
+   * - 15
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32
+     - 32
+     - 0.152
+
+Level 5 of each fast domain holds its lane gate (``sg13g2_slgcp_1``), and the cells ahead of each fast root
+include its OCC gate. Apart from those gates and the three root muxes, every cell in the table is a
+``sg13g2_buf_16``. Levels 1 to 12 of ``clk_ring`` are the ten ring delay buffers and the two ring root buffers in
+series. The script also writes the per-cell listing (domain, level, cell, leaf, sinks, wire and power) as
+``clock_cells.tsv`` and the sizing of each buffer as ``sizing.tsv``.
+
+.. list-table:: Dummy loads of the trees, cells whose output is unconnected (run 16, estimate)
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - domain
+     - cells
+     - input pF
+     - own mW
+     - mW with the drivers' nets
+   * - ``clk_wave``
+     - 29 ``buf_16``, 61 ``buf_8``, 84 ``inv_4``, 68 ``inv_2``, 60 ``inv_1``, 10 ``inv_8``, 1 ``inv_16``
+     - 2.79
+     - 1.389
+     - 1.941
+   * - ``clk_tone``
+     - 9 ``buf_16``, 12 ``buf_8``, 33 ``inv_4``, 19 ``inv_2``, 36 ``inv_1``, 1 ``inv_8``, 1 ``inv_16``
+     - 0.90
+     - 0.335
+     - 0.499
+   * - ``clk_ring``
+     - 26 ``inv_1``
+     - 0.07
+     - 0.002
+     - 0.005
+
+The tree builder placed the dummy loads to balance branches. The flow now removes them before the buffers are sized
+(Clock trees), but none of the savings below counts them, although a tree
+built from sized buffers will balance with different ones.
+
+Balance chains
+~~~~~~~~~~~~~~
+
+A chain is a run of clock buffers in which each drives exactly one clock buffer and nothing else. The OCC's
+control registers (``capture_sync``, ``capture_start``, ``pulse_first`` and ``pulse_second``) run on the raw
+functional clock ahead of the root, and the tree builder delayed them to the domain's insertion through a chain of
+``delaybuf_*`` cells on a non-default-rule net.
+
+.. list-table:: Chains of clock buffers (run 16, estimate)
+   :header-rows: 1
+   :widths: 40 12 14 10 12 12
+
+   * - chain
+     - domain
+     - kind
+     - cells
+     - mW
+     - sinks fed
+   * - ``delaybuf_11_clk_wave`` to ``clkbuf_regs_0_clk_wave``
+     - ``clk_wave``
+     - OCC control
+     - 24
+     - 0.566
+     - 4
+   * - ``delaybuf_15_clk_tone`` to ``clkbuf_regs_2_clk_tone``
+     - ``clk_tone``
+     - OCC control
+     - 27
+     - 0.600
+     - 4
+   * - ``clkbuf_ring_delay_0`` to ``clkbuf_root_5``
+     - ``clk_ring``
+     - shift delay
+     - 12
+     - 0.054
+     - 144
+   * - five chains of 2 to 4 cells, mostly ``delaybuf_*``
+     - ``clk_wave``
+     - balance
+     - 12
+     - 0.327
+     - 33 to 981
+   * - five chains of 2 to 7 cells, mostly ``delaybuf_*``
+     - ``clk_tone``
+     - balance
+     - 21
+     - 0.491
+     - 31 to 1,468
+
+Each OCC control chain holds 23 (``clk_wave``) or 26 (``clk_tone``) ``delaybuf`` cells and the buffer that feeds the
+registers' own two-leaf tree. Every cell of every chain is a ``sg13g2_buf_16``.
+
+Registers
+~~~~~~~~~
+
+A bank is one RTL register, with the copies of a generate loop (such as the lanes) counted as one bank. Its load
+fraction is the share of its domain's root clock cycles in the workload window in which at least one of its
+registers changes. The fraction comes from an RTL simulation of the bench's ``workload`` run in Verilator, with the
+bench copied unchanged and a monitor bound to it that samples every bank at the falling edge of its domain's root
+clock. A register that loads its own value is not counted, so the fraction is a lower bound of the enable's duty.
+For the 78 banks of a single register it equals the Q toggle rate of sign-off's gate-level activity.
+
+.. list-table:: Register banks of 16 or more registers (run 16, estimate)
+   :header-rows: 1
+   :widths: 46 14 12 12 16
+
+   * - bank
+     - domain
+     - registers
+     - mW
+     - load fraction %
+   * - ``u_wave.g_lane[*].u_lane.acc``
+     - ``clk_wave``
+     - 320
+     - 1.676
+     - 23.6
+   * - ``u_wave.g_lane[*].u_lane.partial_sum``
+     - ``clk_wave``
+     - 256
+     - 1.628
+     - 44.4
+   * - ``u_wave.g_lane[*].u_lane.partial_carry``
+     - ``clk_wave``
+     - 224
+     - 1.409
+     - 44.3
+   * - ``u_wave.g_lane[*].u_lane.product``
+     - ``clk_wave``
+     - 256
+     - 1.641
+     - 36.8
+   * - ``u_wave.u_hist.window``
+     - ``clk_wave``
+     - 240
+     - 2.027
+     - 82.5
+   * - ``u_wave.u_hist.staging``
+     - ``clk_wave``
+     - 240
+     - 1.259
+     - 32.3
+   * - ``u_wave.u_hist.capture``
+     - ``clk_wave``
+     - 128
+     - 0.991
+     - 31.2
+   * - ``u_wave.u_coef.capture``
+     - ``clk_wave``
+     - 256
+     - 1.655
+     - 44.5
+   * - ``u_wave.u_coef.coefs``
+     - ``clk_wave``
+     - 128
+     - 0.833
+     - 44.5
+   * - ``u_wave.u_in.data_q``
+     - ``clk_wave``
+     - 64
+     - 0.344
+     - 8.8
+   * - ``u_wave.u_out.codes``
+     - ``clk_wave``
+     - 128
+     - 0.592
+     - 1.5
+   * - ``u_wave.u_out.elec_out_data``
+     - ``clk_wave``
+     - 64
+     - 0.300
+     - 3.1
+   * - ``ring_wave_bridge.cmd_payload``
+     - ``clk_wave``
+     - 29
+     - 0.174
+     - 0.0
+   * - ``u_tone.u_in.buffer``
+     - ``clk_tone``
+     - 512
+     - 2.225
+     - 1.3
+   * - ``u_tone.u_in.port_data``
+     - ``clk_tone``
+     - 64
+     - 0.322
+     - 20.0
+   * - ``u_tone.u_vec.g_lane[*].y``
+     - ``clk_tone``
+     - 272
+     - 1.151
+     - 2.6
+   * - ``u_tone.u_vec.g_lane[*].p``
+     - ``clk_tone``
+     - 256
+     - 1.104
+     - 2.6
+   * - ``u_tone.u_vec.g_lane[*].g``
+     - ``clk_tone``
+     - 272
+     - 1.304
+     - 2.6
+   * - ``u_tone.u_coef.crosstalk_word``
+     - ``clk_tone``
+     - 64
+     - 0.340
+     - 9.3
+   * - ``u_tone.u_coef.cubic_word``
+     - ``clk_tone``
+     - 64
+     - 0.334
+     - 6.4
+   * - ``u_tone.u_out.tone_out_data``
+     - ``clk_tone``
+     - 64
+     - 0.272
+     - 1.3
+   * - ``u_tone.u_out.first_pair``
+     - ``clk_tone``
+     - 32
+     - 0.136
+     - 1.2
+   * - ``u_tone.g_lane[*].u_lane``, seven banks
+     - ``clk_tone``
+     - 352
+     - 1.875
+     - 23.5 to 83.9
+   * - ``u_tone.u_seq.index_pipe``
+     - ``clk_tone``
+     - 18
+     - 0.083
+     - 35.8
+   * - ``ring_tone_bridge.cmd_payload``
+     - ``clk_tone``
+     - 28
+     - 0.152
+     - 0.0
+   * - ``ring_wave_bridge.payload``, ``ring_tone_bridge.payload``
+     - ``clk_ring``
+     - 57
+     - 0.063
+     - 0.0
+   * - 118 banks of fewer than 16 registers
+     - all
+     - 276
+     - 1.24
+     - 0.0 to 99.1
+   * - total
+     -
+     - 4,664
+     - 25.14
+     -
+
+``u_wave.u_hist.window`` includes the 128 registers that synthesis named ``u_wave.u_hist.samples``. An idle
+register costs 4.6 to 6.0 uW on ``clk_wave``, 4.2 to 5.5 uW on ``clk_tone`` and about 1 uW on ``clk_ring``, almost
+all of it at its clock pin, and the spread follows the static probabilities of its D and Q. The lanes change in
+fewer cycles than they load because many coefficients of the workload are zero. Their clock is already gated, and
+their enable is high in every cycle of a frame.
+
+SRAMs
+~~~~~
+
+Every SRAM clock runs in every cycle, and each port's power depends on the state of its enables at the clock's
+rising edge. A cycle without access is one in which ``MEN`` is low.
+
+.. list-table:: SRAM power and enable duty in the workload window, in % of ``clk_wave`` or ``clk_tone`` cycles (run 16, estimate)
+   :header-rows: 1
+   :widths: 34 10 8 8 8 8 12 12
+
+   * - instance
+     - mW
+     - port
+     - MEN
+     - WEN
+     - REN
+     - WEN without access
+     - REN without access
+   * - ``u_wave.u_coef.g_page[1].g_half[0..1]`` (active page, each)
+     - 6.712
+     - A
+     - 99.1
+     - 0.0
+     - 99.1
+     - 0.0
+     - 0.0
+   * - ``u_wave.u_coef.g_page[0].g_half[0..1]`` (shadow page, each)
+     - 0.073
+     - A
+     - 0.0
+     - 100.0
+     - 0.0
+     - 100.0
+     - 0.0
+   * - ``u_wave.u_hist.g_bank[0..3]`` (each)
+     - 1.519
+     - A
+     - 1.5
+     - 100.0
+     - 0.0
+     - 98.5
+     - 0.0
+   * -
+     -
+     - B
+     - 37.2
+     - 0.0
+     - 100.0
+     - 0.0
+     - 62.8
+   * - ``u_tone.u_coef.u_crosstalk``, ``u_cubic`` (each)
+     - 0.223
+     - A
+     - 20.4
+     - 0.0
+     - 20.4
+     - 0.0
+     - 0.0
+
+The duties agree with the static probabilities of the same pins in sign-off's gate-level activity. The workload
+runs on page 1. The shadow page's whole 0.073 mW per macro is its ``WEN`` held high without access, and the two-port
+macros' port A ``WEN`` and port B ``REN`` are tied high in the wrapper.
+
+Estimation
+~~~~~~~~~~
+
+The savings below are taken from the platform's typical Liberty, the copy that sign-off reads. The kit's later
+revision gives the same figures for the cells used here. The timer sums a pin's internal power over every table
+without a condition and over each conditional table in the share of time that its condition holds, with each pin
+at its static probability. A register's clock pin has both kinds of table, so an idle ``sg13g2_sdfrbpq_1``
+register is charged 0.0423 pJ a cycle, twice the 0.021 pJ of its unconditional table, and the estimates follow the
+timer because the target is measured with it.
+
+.. list-table:: Liberty figures at typ with a 100 ps input slew
+   :header-rows: 1
+   :widths: 34 18 14 17 17
+
+   * - cell
+     - pJ a cycle at 20 fF
+     - input fF
+     - slew at 20 fF, ps
+     - slew at 100 fF, ps
+   * - ``sg13g2_buf_2``
+     - 0.0193
+     - 2.62
+     - 54
+     - 212
+   * - ``sg13g2_buf_4``
+     - 0.0360
+     - 3.70
+     - 40
+     - 114
+   * - ``sg13g2_buf_8``
+     - 0.0719
+     - 8.57
+     - 27
+     - 65
+   * - ``sg13g2_buf_16``
+     - 0.1427
+     - 17.05
+     - 23
+     - 42
+   * - ``sg13g2_slgcp_1``, open
+     - 0.0292
+     - 4.98
+     - 93
+     - 413
+   * - ``sg13g2_sdfrbpq_1`` clock pin, idle
+     - 0.0423
+     - 2.93
+     -
+     -
+
+Each cell's own cycle rate in run 16 is its internal power over its internal energy a cycle, which gives 138 to 145
+MHz on ``clk_wave``, 109 to 132 MHz on ``clk_tone`` (below 113 MHz under the tone lane gate) and 25 to 26 MHz on
+``clk_ring``. Each saving is taken at that rate.
+
+Expected saving of each fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Clock buffers sized to their loads.** Each clock buffer below a root is given the smallest of ``sg13g2_buf_2``,
+``buf_4``, ``buf_8`` and ``buf_16`` whose output slew stays at or below 100 ps at typ for a 100 ps input slew, a
+margin of 50 ps below the 150 ps clock-pin slew limit. Its load is its net's wire capacitance in the typical SPEF
+plus the pin capacitance of its loads, after those are sized, so buffers are sized from the leaves up. Leaves with
+SRAM clock pins are ``buf_2`` or larger by this rule. The buffers on non-default-rule trunks, ``clkbuf_root_*`` and
+``clkbuf_region_*``, the chains above and the lane gates stay as they are (89 cells). The saving is the difference of
+internal energy of the old and new cell at the buffer's load and of its input capacitance on the parent's net.
+
+.. list-table:: Clock buffers sized to their loads (run 16, estimate)
+   :header-rows: 1
+   :widths: 14 10 10 36 14 16
+
+   * - domain
+     - role
+     - buffers
+     - sized to
+     - largest load fF
+     - saving mW
+   * - ``clk_wave``
+     - leaf
+     - 544
+     - 510 ``buf_2``, 27 ``buf_4``, 6 ``buf_8``, 1 ``buf_16``
+     - 193
+     - 10.72
+   * - ``clk_wave``
+     - inner
+     - 106
+     - 59 ``buf_2``, 43 ``buf_4``, 3 ``buf_8``, 1 ``buf_16``
+     - 262
+     - 2.00
+   * - ``clk_tone``
+     - leaf
+     - 319
+     - 277 ``buf_2``, 39 ``buf_4``, 2 ``buf_8``, 1 ``buf_16``
+     - 242
+     - 5.55
+   * - ``clk_tone``
+     - inner
+     - 69
+     - 9 ``buf_2``, 45 ``buf_4``, 13 ``buf_8``, 2 ``buf_16``
+     - 270
+     - 1.02
+   * - ``clk_ring``
+     - leaf and inner
+     - 36
+     - 30 ``buf_2``, 6 ``buf_4``
+     - 63
+     - 0.13
+   * - total
+     -
+     - 1,074
+     - 885 ``buf_2``, 160 ``buf_4``, 24 ``buf_8``, 5 ``buf_16``
+     -
+     - 19.41
+
+The flow's rule (Clock trees, Clock buffers sized to their loads) bounds the delay of each buffer as well as its
+slew, at the slow corner on placement parasitics, so it keeps more strength than this estimate on long branches and
+saves somewhat less. Smaller buffers are slower. Before the tree is balanced again, the sized cells add up to 0.30 ns (mean 0.22 ns) to
+the insertion delay of ``clk_wave`` at the slow corner and up to 0.41 ns (mean 0.28 ns) to that of ``clk_tone``,
+from the slow Liberty with a 150 ps input slew and without wire delay. The leaves alone add at most 0.09 ns and
+0.10 ns. The inner levels therefore cost most of the delay for 3.0 mW of the saving. Run 16's clock targets give
+``clk_tone`` 2.54 ns of insertion at slow (2.67 ns with the late derate) and ``clk_wave`` 2.21 ns, so the inner
+levels of ``clk_tone`` have little room under the 3.0 ns cap. Inner levels are sized only as far as the insertion
+budget of each domain allows.
+
+**OCC balance chains removed.** The OCC control registers share no data path with their domain, so they are left
+out of latency balancing. The 24 and 27 buffers of the two chains then go, and the registers' own two-leaf trees
+hang on the clock port's net. This saves the chains' 1.17 mW.
+
+**Clock gates on banks that load in few cycles.** Each listed bank gets an ``xpc_clock_gate`` in place of its
+enable mux. A gate drives at most eight leaf buffers of its bank, so the bank's leaves stop with it. In a cycle in
+which the gate is closed, the registers' clock-pin energy (at each register's own static probabilities in
+sign-off's activity) and the bank's share of its sized leaves (internal energy, output net and input pin) are
+saved. Each gate costs its clock pin and input capacitance every cycle and its output with 10 fF of wire when open.
+No credit is taken for the enable muxes that the gates replace. The enable duty is the share of root clock cycles in
+the window in which the RTL enable is high, from the same simulation as the load fractions. A capture register
+behind an SRAM read loads one cycle after the read, so its gate takes the read enable of the cycle before.
+
+.. list-table:: Clock gates on banks that load in few cycles (run 16, estimate)
+   :header-rows: 1
+   :widths: 30 10 30 10 8 12
+
+   * - bank
+     - registers
+     - gate enable (RTL)
+     - enable %
+     - gates
+     - saving mW
+   * - ``u_tone.u_in.buffer``
+     - 512
+     - ``accept``
+     - 1.3
+     - 11
+     - 2.804
+   * - ``u_tone.u_vec.g_lane[*].y``
+     - 272
+     - ``write_y``
+     - 2.6
+     - 8
+     - 1.587
+   * - ``u_tone.u_vec.g_lane[*].p``
+     - 256
+     - ``write_p``
+     - 2.6
+     - 6
+     - 1.393
+   * - ``u_tone.u_vec.g_lane[*].g``
+     - 272
+     - ``write_g``
+     - 2.6
+     - 7
+     - 1.623
+   * - ``u_tone.u_coef.crosstalk_word``
+     - 64
+     - ``crosstalk_enable & ~memory_write``, a cycle earlier
+     - 20.4
+     - 2
+     - 0.337
+   * - ``u_tone.u_coef.cubic_word``
+     - 64
+     - ``cubic_enable & ~memory_write``, a cycle earlier
+     - 20.4
+     - 2
+     - 0.348
+   * - ``u_tone.u_out.first_pair``
+     - 32
+     - ``write_z & ~second_pair``
+     - 1.3
+     - 3
+     - 0.166
+   * - ``u_tone.u_out.tone_out_data``
+     - 64
+     - ``write_z & second_pair``
+     - 1.3
+     - 4
+     - 0.341
+   * - ``u_wave.u_hist.capture``
+     - 128
+     - ``read_enable``, a cycle earlier
+     - 37.2
+     - 4
+     - 0.522
+   * - ``u_wave.u_hist.staging``, words 0 to 2
+     - 48
+     - ``stage_load[0]``
+     - 12.4
+     - 2
+     - 0.262
+   * - ``u_wave.u_hist.staging``, words 3 to 10
+     - 128
+     - ``stage_load[1]``
+     - 12.4
+     - 7
+     - 0.743
+   * - ``u_wave.u_hist.staging``, words 11 to 14
+     - 64
+     - ``stage_load[2]``
+     - 12.4
+     - 4
+     - 0.366
+   * - ``u_wave.u_coef.capture``, page 0 (shadow in the workload)
+     - 128
+     - ``read`` of page 0, a cycle earlier
+     - 0.0
+     - 5
+     - 1.029
+   * - ``u_wave.u_coef.capture``, page 1 (active in the workload)
+     - 128
+     - ``read`` of page 1, a cycle earlier
+     - 99.1
+     - 4
+     - -0.019
+   * - ``u_wave.u_out.codes``
+     - 128
+     - ``pass_done``
+     - 1.5
+     - 4
+     - 0.869
+   * - ``u_wave.u_out.elec_out_data``, ``elec_out_beat``
+     - 67
+     - ``low_beat | high_beat``
+     - 3.1
+     - 3
+     - 0.429
+   * - total
+     - 2,355
+     -
+     -
+     - 76
+     - 12.80
+
+Of the 12.80 mW, register clock pins give 9.19 mW and leaf buffers 3.86 mW, and the gates cost 0.25 mW. The capture
+of each page is gated, because either page can be the shadow one. The gate count is an upper bound taken from the
+leaves that the banks occupy in run 16, and a tree built for the gates needs fewer.
+
+**Idle SRAM port enables.** A port whose write or read enable stays high without access still takes energy at each
+rising clock edge, and none with every enable low. Tying the two-port macros' ``A_WEN`` and ``B_REN`` to their
+port's access, and the shadow page's ``WEN`` to its writes, removes that energy.
+
+.. list-table:: Idle SRAM port enables (run 16, estimate)
+   :header-rows: 1
+   :widths: 36 12 16 16 20
+
+   * - macros
+     - enable
+     - pJ an idle cycle
+     - idle cycles %
+     - saving mW
+   * - ``u_wave.u_coef.g_page[0]`` (2)
+     - ``A_WEN``
+     - 0.5268
+     - 100.0
+     - 0.145
+   * - ``u_wave.u_hist.g_bank[0..3]`` (4)
+     - ``A_WEN``
+     - 0.5036
+     - 98.5
+     - 0.273
+   * - ``u_wave.u_hist.g_bank[0..3]`` (4)
+     - ``B_REN``
+     - 0.3024
+     - 62.8
+     - 0.105
+   * - total
+     -
+     -
+     -
+     - 0.522
+
+The tone memories and the active page already enable only on access, and their power is read energy.
+
+Derivation of the target
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Expected power after the fixes (run 16, estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - mW
+   * - run 16 at the workload
+     - 86.44
+   * - clock buffers sized to their loads, leaves
+     - -16.38
+   * - clock buffers sized to their loads, inner levels
+     - -3.03
+   * - OCC balance chains removed
+     - -1.17
+   * - clock gates on banks that load in few cycles
+     - -12.80
+   * - idle SRAM port enables
+     - -0.52
+   * - expected
+     - 52.55
+   * - target
+     - 72.0
+   * - margin
+     - 19.45
+
+With the inner levels left at ``sg13g2_buf_16`` the expected figure is 55.58 mW and the margin 16.42 mW. The leaf
+sizing alone gives 70.06 mW, and with the gates 57.26 mW, so the target holds even if the gates save half of their
+estimate. The margin covers what the estimate leaves out, which is the buffers and dummy loads that the tree
+builder adds to balance slower branches, hold buffers on the gated banks, the gates' enable logic and a rebuilt
+tree's different wire. The measured saving of each fix replaces these estimates after the run.
+
+The 72 mW target is 17% below release 1.1's 86.4 mW. The estimate above reaches it with any one of the gates or the
+inner levels' sizing left out. The breakdown rests on run 16's sign-off output and final database and on an RTL
+simulation of the bench's workload with a load monitor, whose window and bench figures match sign-off's. Wire delay
+is not counted in the insertion-delay growth of the sizing.
+
+Clip flags
+----------
+
+Two status bits, ``ELEC_CLIPPED`` (bit 12) and ``TONE_CLIPPED`` (bit 13), tell the software that a pass or frame
+saturated an output. What they show at the ring is given in the interface manual (Clip bits). They came with
+release 1.1 as a functional ECO on release 1.0's final database, and that release's commit holds the ECO stage, its
+configuration and the derivation of its goals. From release 1.2 the clip logic is part of the RTL and goes through
+the whole flow with the rest of the block.
 
 Clip logic
 ~~~~~~~~~~
@@ -589,12 +1624,12 @@ The ring runs at least four edges in capture before the tester leaves scan mode,
 gate from ``scan_mode`` leaves the change detector untested by capture, which costs the faults of its two
 exclusive-OR gates.
 
-.. list-table:: Ports changed by release 1.1
+.. list-table:: Ports that the clip flags changed
    :header-rows: 1
    :widths: 20 80
 
    * - module
-     - release 1.1
+     - ports
    * - ``wave_engine``
      - ``status[4:0]``, with ``status[4]`` the clip toggle
    * - ``tone_engine``
@@ -604,170 +1639,3 @@ exclusive-OR gates.
    * - ``ring_node``
      - ``wave_status[4:0]`` and ``tone_status[5:0]``; adds the inputs ``wave_reset_n``, ``tone_reset_n`` and
        ``scan_mode``
-
-Cones
-~~~~~
-
-No tool computes a functional patch. The patched copy is synthesized with release 1.0's settings, and
-``flow/clip_cones.py`` traces the D cone of each new register in that netlist down to registers, macros and ports.
-Register names are the same in both netlists while gate and net names are not, so the cones are copied gate by
-gate and joined to the frozen database only at the output pins of the registers and ports where they end. The
-buffers that synthesis puts in are passed through, as release 1.0's flow removes them at the floorplan, so no
-copied cell is a buffer. The same script compares the support of every register with that of release 1.0's
-synthesis to find the changed registers.
-
-.. list-table:: Cone plan of the patched synthesis
-   :header-rows: 1
-   :widths: 24 12 12 52
-
-   * - cone
-     - new registers
-     - copied cells
-     - frozen leaves
-   * - electrode clip toggle
-     - 1
-     - 436
-     - 209: ``acc[39:14]`` of the eight lanes (208) and ``pass_done`` (``u_wave.u_seq.last_step[6]``)
-   * - tone ``frame_clipped`` and clip toggle
-     - 2
-     - 74
-     - 27: ``acc[39:30]`` of both lanes (20), ``write_index[2:0]``, ``phase_pipe[10]``, ``phase_pipe[11]``,
-       ``valid_pipe[6]`` and ``last_pipe[6]`` of ``u_tone.u_seq``
-   * - ring node sticky bits
-     - 2
-     - 14
-     - 9: ``ring_out[7:4]``, ``expected[1:0]``, ``u_far_reset_ring.second`` of both bridges, and the port
-       ``scan_mode``
-   * - status synchronizers, ``*_clip_late``, ``*_clip_seen``
-     - 8
-     - 0
-     - none, each reads a new register
-   * - total
-     - 13
-     - 524
-     - 244 register outputs and 1 port
-
-The electrode cone repeats the round-and-compare logic of every lane: the rounding carry out of ``sums[29:14]``
-and the test of the top ten bits. Release 1.0's gates that compute ``overflow`` cannot be found by name, so all 26
-bits of each lane are leaves.
-
-The two changed registers are ``ring_out[4]`` and ``ring_out[5]``, which gain the clip bits. One more register,
-``u_tone.g_lane[1].u_lane.partial_middle[22]``, differs in support only because resynthesis dropped three inputs
-that do not change its value. Its release 1.0 logic is left as it is, and sign-off's equivalence check with the
-patched synthesis covers it.
-
-A leaf net takes the new input pins of the copied gates that it feeds. The kit's Liberty limits fanout to 8, so a
-leaf net that would exceed it hands its new loads and its frozen sinks with the most setup slack to an
-``sg13g2_buf_2`` beside its driver, and its critical sinks keep their load. A leaf whose driver pin has less than
-0.15 ns of setup slack (slow corner, ``func``, release 1.0's extracted parasitics) would feed the copy through an
-``sg13g2_buf_1`` beside its driver. Setup and hold must stay non-negative in every mode and corner.
-
-Edit, placement, scan and routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``ring_out[4]`` and ``[5]`` keep their release 1.0 input logic. An ``sg13g2_a21o_1`` in front of each D pin ORs the
-frozen D net with ``status_high_next`` AND the sticky bit. In the cycle that loads the reply's first byte, release
-1.0's logic loads status bits 12 and 13, which are 0, so the register takes the sticky bit, and in every other
-cycle it takes the frozen D net. ``status_high_next`` is rebuilt from ``expected[1:0]`` and ``ring_out[7:4]`` by an
-``sg13g2_nor4_1`` (``expected[1]``, ``expected[0]``, ``ring_out[6]``, ``ring_out[5]``) and an ``sg13g2_and3_1``
-(with ``ring_out[7]`` and ``ring_out[4]``), which is a status header in ``ring_out`` with no packet byte due. No
-start cell goes dead.
-
-The new registers are ``sg13g2_sdfrbpq_1`` scan cells with the names of the patched synthesis. The eight without a
-reset (four synchronizer stages and the four copies) each get an ``sg13g2_tiehi`` on ``RESET_B``, as every register
-without a reset has in release 1.0. Each new register takes its clock, reset and scan enable from the nets of the
-nearest scan cell that shares them in the patched synthesis and whose clock and scan enable nets have fewer than
-eight sinks, because repair adds no buffer on a clock net.
-
-Each new cell is placed at the mean of the frozen pins that it joins, refined over the new cells, and legalized
-in free sites with every start cell locked. A toggle's net into its synchronizer crosses the block, so it pulls
-neither end: the toggle stays beside its cone and the synchronizer beside the ring node. Each new register enters
-the chain of its clock peer just ahead of it, a synchronizer's second stage follows its first, and no peer is a
-synchronizer's second stage, so no new register ends a chain and none enters between two stages of a
-synchronizer.
-
-Detailed routing covers every net whose pins changed or moved and, as in release 1.0's timing ECO, every clock net
-with a non-default rule (123 in release 1.0's final database), because the router reads their wires back with
-spacing markers. The ECO then extracts and judges slew, capacitance, fanout, setup and hold on the extracted
-parasitics. Where any is missed it repairs design rules and hold by adding buffers only, for up to three rounds,
-and it stops if setup is missed. Antenna repair, fill and GDS follow.
-
-Targets of the ECO
-~~~~~~~~~~~~~~~~~~
-
-The goals of ``signoff/xpc_clip.toml`` are sign-off's ``cells_added`` and ``nets_rerouted``, together with
-``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0. They are derived from the cone plan and from release
-1.0's final database. ``F``, the leaf nets at the fanout limit, is read from that database (15).
-
-.. list-table:: Cells added
-   :header-rows: 1
-   :widths: 70 30
-
-   * - item
-     - cells
-   * - new registers (``sg13g2_sdfrbpq_1``)
-     - 13
-   * - copied cone cells, the electrode round-and-compare copy included
-     - 524
-   * - edit in front of ``ring_out[4]`` and ``[5]``: ``sg13g2_nor4_1``, ``sg13g2_and3_1``, two ``sg13g2_a21o_1``
-     - 4
-   * - ``sg13g2_tiehi`` on the ``RESET_B`` of the eight registers without a reset
-     - 8
-   * - fanout buffers, one for each leaf net at the limit (``F``)
-     - 15
-   * - allowance for hold repair, one buffer for each new register
-     - 13
-   * - allowance for antenna repair
-     - 10
-   * - total
-     - 587
-
-Every new cell has one output, so the cells above bring as many new nets. The nets routed again also hold the
-frozen nets whose pins change and the clock nets with a non-default rule. The detailed router rips up and routes
-again some neighbours of the nets that it must route, and sign-off counts those too. The development run of the
-ECO (run 15) routed 142 such nets beside 966 that the ECO changed (15%). A quarter of the planned nets is allowed
-for them.
-
-.. list-table:: Nets routed again
-   :header-rows: 1
-   :widths: 70 30
-
-   * - item
-     - nets
-   * - outputs of the new registers, copied cells, edit cells, ties and fanout buffers
-     - 564
-   * - tapped frozen nets: 244 register outputs and the port ``scan_mode``
-     - 245
-   * - former D nets of ``ring_out[4]`` and ``[5]``, now on the edit gates
-     - 2
-   * - scan nets into the ``SCD`` pin of a clock peer: two synchronizer pairs and nine single registers
-     - 11
-   * - reset nets that five new registers join (two on the ring reset, three on the engines' resets)
-     - 5
-   * - scan enable nets that the new registers join
-     - at most 13
-   * - clock leaf nets that the new registers join (none of them has a non-default rule)
-     - at most 13
-   * - clock nets with a non-default rule, in release 1.0's final database
-     - 123
-   * - allowance for repair: two nets for each hold buffer, one for each diode
-     - 36
-   * - planned total
-     - 1,012
-   * - allowance for neighbours that the router routes again, a quarter of the planned total
-     - 253
-   * - total
-     - 1,265
-
-The hold allowance is one buffer for each new register. The short paths that end at new registers are the six
-register-to-register hops of the ring domain (each new synchronizer's second stage and the two copies behind it)
-and the 13 scan hops into new registers. A scan hop into a new register has the clocks of the release 1.0 hop that
-it splits, and the hop out of it shares one leaf clock net. Frozen paths keep their clocks, apart from the clock
-nets that are routed again. The antenna allowance follows from release 1.0's final database (run 14), which holds
-129 diodes on 45,197 nets (0.29%). At that rate the 1,000 nets routed again would need about three. The allowance
-is ten, because the two toggle nets run from their engines to the ring node at the north edge and the electrode
-cone gathers all eight lanes, so these nets are longer than the block's mean.
-
-The worst setup and hold slack of each mode, before and after the ECO, are recorded with the run that built
-release 1.1. The ECO does not judge shift and capture itself. It repairs in ``func`` only, as release 1.0's timing
-ECO does, and sign-off judges every mode.

@@ -135,11 +135,17 @@ foreach gate [$block getInsts] {
   }
   set leaves [lsort -unique $leaves]
   set gate_net [clock_output $gate]
-  if {[llength $leaves] > $max_fanout} { utl::error FLW 1014 "[$gate getName] has [llength $leaves] leaves" }
+  if {[llength $leaves] > $max_fanout} {
+    utl::warn FLW 1014 "[$gate getName] has [llength $leaves] leaves and keeps the tree built below it"
+    continue
+  }
+  set direct 0
   foreach iterm [$gate_net getITerms] {
-    if {![$iterm isOutputSignal] && ![is_clock_buffer [$iterm getInst]]} {
-      utl::error FLW 1015 "[$gate getName] drives [[$iterm getInst] getName] without a leaf buffer"
-    }
+    if {![$iterm isOutputSignal] && ![is_clock_buffer [$iterm getInst]]} { incr direct }
+  }
+  if {$direct} {
+    utl::warn FLW 1015 "[$gate getName] drives $direct sinks without a leaf buffer and keeps the tree built below it"
+    continue
   }
   foreach buffer $leaves {
     set input [$buffer findITerm A]

@@ -39,15 +39,29 @@ dict for {inst_name pins} $macros {
   lassign [iterm_point [$inst findITerm [lindex $pins 0 0]]] x y
   set root [lindex $pins 0 1]
   set key [list $root $inst_name]
-  if {![dict exists $::xpc_region_nets $key]} {
-    utl::error FLW 961 "the $root tree has no sub-tree under $inst_name"
+  if {[dict exists $::xpc_region_nets $key]} {
+    set candidates [sink_nets [$block findNet [dict get $::xpc_region_nets $key]]]
+  } else {
+    # every capture register under the macro is behind a bank clock gate, so the macro takes the net that
+    # clocks one of those gates, which is a leaf of its domain's tree
+    set candidates {}
+    dict for {region_key region_net} $::xpc_region_nets {
+      lassign $region_key gated macro
+      if {$macro ne $inst_name} continue
+      set gated_net [$block findNet $gated]
+      set gate [[$gated_net getFirstOutput] getInst]
+      if {![string match *slgcp* [[$gate getMaster] getName]]} continue
+      lappend candidates [[$gate findITerm CLK] getNet]
+    }
+    if {[llength $candidates] == 0} { utl::error FLW 961 "the $root tree has no sub-tree or gated bank under $inst_name" }
+    utl::info FLW 977 "$inst_name clocked beside the bank clock gates of its capture registers"
   }
 
   set leaf_net ""
   set leaf_distance 0
   set full_net ""
   set full_distance 0
-  foreach net [sink_nets [$block findNet [dict get $::xpc_region_nets $key]]] {
+  foreach net [lsort -unique $candidates] {
     lassign [inst_point [[$net getFirstOutput] getInst]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {[llength [$net getITerms]] - 1 + [llength $pins] > $max_fanout} {
