@@ -116,10 +116,33 @@ foreach inst [$block getInsts] {
 utl::info FLW 1020 "$dummies dummy clock loads removed"
 
 # bank clock gates one level above the leaves
-# The tree builder hangs each bank gate on a leaf net, as if it were a register, and builds a tree of its
-# own below it, so a gated bank came two or more levels later than its ungated neighbours. The gate now
-# drives the leaf buffers of its bank directly and climbs to the net two levels above the neighbours'
-# leaves, in the place of a branch buffer.
+# The tree builder hangs each bank gate on a leaf net, as if it were a register, and builds a tree of its own
+# below it, so a gated bank came two or more levels later than its ungated neighbours. Each gate's registers are
+# split by position into groups of at most eight, each driven by a leaf buffer at its centre, the gate drives
+# those leaves directly, and its clock pin climbs to the net two levels above its neighbours' leaves, in the
+# place of a branch buffer.
+proc split_by_position {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set ordered {}
+  foreach point [lsort -integer -index $index $points] { lappend ordered [lindex $point 2] }
+  set half [expr {([llength $ordered] + 1) / 2}]
+  return [concat [split_by_position [lrange $ordered 0 [expr {$half - 1}]] $size] \
+    [split_by_position [lrange $ordered $half end] $size]]
+}
+
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set gates 0
 set climbs {}
 foreach gate [$block getInsts] {
@@ -127,33 +150,28 @@ foreach gate [$block getInsts] {
   lassign [gate_subtree $gate] buffers sinks
   if {[llength $sinks] > $max_fanout * $max_fanout} continue
 
-  set leaves {}
-  foreach buffer $buffers {
-    foreach iterm [[clock_output $buffer] getITerms] {
-      if {![$iterm isOutputSignal] && ![is_clock_buffer [$iterm getInst]]} { lappend leaves $buffer; break }
-    }
-  }
-  set leaves [lsort -unique $leaves]
   set gate_net [clock_output $gate]
-  if {[llength $leaves] > $max_fanout} {
-    utl::warn FLW 1014 "[$gate getName] has [llength $leaves] leaves and keeps the tree built below it"
-    continue
-  }
-  set direct 0
-  foreach iterm [$gate_net getITerms] {
-    if {![$iterm isOutputSignal] && ![is_clock_buffer [$iterm getInst]]} { incr direct }
-  }
-  if {$direct} {
-    utl::warn FLW 1015 "[$gate getName] drives $direct sinks without a leaf buffer and keeps the tree built below it"
-    continue
-  }
-  foreach buffer $leaves {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $gate_net
-  }
-  foreach buffer $buffers {
-    if {$buffer ni $leaves} { remove_buffer $buffer }
+  foreach iterm $sinks { $iterm disconnect }
+  foreach buffer $buffers { remove_buffer $buffer }
+  set leaves {}
+  foreach group [split_by_position $sinks $max_fanout] {
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_gate_${gates}_[llength $leaves]]
+    set leaf_net [odb::dbNet_create $block clknet_gate_${gates}_[llength $leaves]]
+    $leaf_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $group {
+      $iterm connect $leaf_net
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    $leaf setSourceType TIMING
+    [$leaf findITerm A] connect $gate_net
+    [$leaf findITerm X] connect $leaf_net
+    lappend leaves $leaf
   }
 
   # depth of the neighbours' leaves: the net that the gate hangs on, or the first leaf below it
@@ -168,7 +186,7 @@ foreach gate [$block getInsts] {
       set inst [$iterm getInst]
       if {[is_clock_buffer $inst]} {
         set next [clock_output $inst]
-      } elseif {![string match *slgcp* [[$inst getMaster] getName]]} {
+      } else {
         set leaf_depth [clock_depth [[$probe getFirstOutput] getInst]]
         break
       }
