@@ -65,6 +65,30 @@ proc gate_subtree {gate} {
   return [list $buffers $sinks]
 }
 
+# latency balancing
+# The tree builder balances each gated branch as it built it, a gate with a tree of its own below, and delays
+# the rest of its domain to match with chains of sg13g2_buf_16 (238 cells with the bank gates, against 76 without).
+# Each gate is set one level above its leaves below, which removes the depth that the chains balance, so every
+# chain goes and the clock targets judge the result.
+set chains 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [clock_input $inst]
+  set output [clock_output $inst]
+  if {$input eq "NULL" || $output eq "NULL"} continue
+  set above [$input getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength [$above getITerms]] - 2 + [llength $loads] > $max_fanout} continue
+  foreach iterm $loads { $iterm disconnect }
+  remove_buffer $inst
+  foreach iterm $loads { $iterm connect $above }
+  incr chains
+}
+utl::info FLW 1021 "$chains latency-balancing delay buffers removed"
+
 # OCC control registers off latency balancing
 # The capture control flops of each OCC run on the raw clock and share no data path with their domain, so
 # the tree builder's chains of sg13g2_buf_16 that delay them to the domain's insertion only burn power.
@@ -174,26 +198,33 @@ foreach gate [$block getInsts] {
     lappend leaves $leaf
   }
 
-  # depth of the neighbours' leaves: the net that the gate hangs on, or the first leaf below it
+  # depth of the neighbours' leaves: the nearest net below the gate's own net, or below a net above it, that
+  # clocks a register, a macro or another gate
   set clock [$gate findITerm CLK]
   set net [$clock getNet]
   set leaf_depth ""
-  set probe $net
-  while {$leaf_depth eq ""} {
-    set next ""
-    foreach iterm [$probe getITerms] {
-      if {[$iterm isOutputSignal] || $iterm eq $clock} continue
-      set inst [$iterm getInst]
-      if {[is_clock_buffer $inst]} {
-        set next [clock_output $inst]
-      } else {
-        set leaf_depth [clock_depth [[$probe getFirstOutput] getInst]]
-        break
+  set start $net
+  while {$leaf_depth eq "" && $start ne "NULL"} {
+    set pending [list $start]
+    while {[llength $pending] && $leaf_depth eq ""} {
+      set probe [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$probe getITerms] {
+        if {[$iterm isOutputSignal] || $iterm eq $clock} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+          if {[clock_output $inst] ne "NULL"} { lappend pending [clock_output $inst] }
+        } else {
+          set leaf_depth [clock_depth [[$probe getFirstOutput] getInst]]
+          break
+        }
       }
     }
-    if {$leaf_depth eq "" && $next eq ""} { utl::error FLW 1016 "no register below [$net getName]" }
-    set probe $next
+    set driver [[$start getFirstOutput] getInst]
+    set above [clock_input $driver]
+    set start [expr {$above eq "NULL" || [string match u_clocks.* [$driver getName]] ? "NULL" : [$above getNet]}]
   }
+  if {$leaf_depth eq ""} { utl::error FLW 1016 "no register found near [$gate getName]" }
 
   set target $net
   while {[clock_depth [[$target getFirstOutput] getInst]] > $leaf_depth - 2} {
@@ -206,9 +237,12 @@ foreach gate [$block getInsts] {
   if {$target ne $net} {
     $clock disconnect
     $clock connect $target
-    if {[llength [$net getITerms]] == 1} {
+    while {$net ne $target && [llength [$net getITerms]] == 1} {
       set driver [[$net getFirstOutput] getInst]
-      if {[is_clock_buffer $driver]} { remove_buffer $driver }
+      if {![is_clock_buffer $driver]} break
+      set above [[clock_input $driver] getNet]
+      remove_buffer $driver
+      set net $above
     }
   }
 
