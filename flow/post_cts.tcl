@@ -28,6 +28,10 @@ proc sink_nets {net} {
   return $found
 }
 
+source $::env(XPC_ROOT)/flow/bank_gates.tcl
+bank_gates_attach
+set regions [sram_regions]
+
 set sram_branches 0
 set macros {}
 foreach entry $::xpc_sram_clocks {
@@ -39,29 +43,46 @@ dict for {inst_name pins} $macros {
   lassign [iterm_point [$inst findITerm [lindex $pins 0 0]]] x y
   set root [lindex $pins 0 1]
   set key [list $root $inst_name]
-  if {[dict exists $::xpc_region_nets $key]} {
-    set candidates [sink_nets [$block findNet [dict get $::xpc_region_nets $key]]]
-  } else {
-    # every capture register under the macro is behind a bank clock gate, so the macro takes the net that
-    # clocks one of those gates, which is a leaf of its domain's tree
-    set candidates {}
-    dict for {region_key region_net} $::xpc_region_nets {
-      lassign $region_key gated macro
-      if {$macro ne $inst_name} continue
-      set gated_net [$block findNet $gated]
-      set gate [[$gated_net getFirstOutput] getInst]
-      if {![string match *slgcp* [[$gate getMaster] getName]]} continue
-      lappend candidates [[$gate findITerm CLK] getNet]
+  if {![dict exists $::xpc_region_nets $key]} {
+    # every capture register under the macro is behind a bank clock gate, so the macro takes a buffer of its
+    # own beside the nearest such gate, from the gate's own net, and arrives at the level of its registers
+    set gate_net ""
+    set gate_distance 0
+    foreach entry $::xpc_bank_gates {
+      set gate [$block findInst [lindex $entry 0]]
+      lassign [inst_point $gate] gx gy
+      set region [region_of $regions $gx $gy]
+      if {$region < 0 || [lindex $regions $region 0] ne $inst_name} continue
+      set net [[$gate findITerm CLK] getNet]
+      if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$gate_net eq "" || $distance < $gate_distance} {
+        set gate_net $net
+        set gate_distance $distance
+      }
     }
-    if {[llength $candidates] == 0} { utl::error FLW 961 "the $root tree has no sub-tree or gated bank under $inst_name" }
+    if {$gate_net eq ""} { utl::error FLW 961 "the $root tree has no sub-tree or bank gate under $inst_name" }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_sram_gate_$sram_branches]
+    set branch_net [odb::dbNet_create $block clknet_sram_gate_$sram_branches]
+    $branch_net setSigType CLOCK
+    $buffer setLocation $x [expr {$y - 10 * [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $branch_net
+    incr sram_branches
+    foreach entry $pins {
+      [$inst findITerm [lindex $entry 0]] connect $branch_net
+    }
     utl::info FLW 977 "$inst_name clocked beside the bank clock gates of its capture registers"
+    continue
   }
 
   set leaf_net ""
   set leaf_distance 0
   set full_net ""
   set full_distance 0
-  foreach net [lsort -unique $candidates] {
+  foreach net [sink_nets [$block findNet [dict get $::xpc_region_nets $key]]] {
     lassign [inst_point [[$net getFirstOutput] getInst]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {[llength [$net getITerms]] - 1 + [llength $pins] > $max_fanout} {
