@@ -46,22 +46,19 @@ dict for {inst_name pins} $macros {
   if {![dict exists $::xpc_region_nets $key]} {
     # every capture register under the macro is behind a bank clock gate, so the macro takes a buffer of its
     # own beside the nearest such gate, from the gate's own net, and arrives at the level of its registers
-    set gate_net ""
-    set gate_distance 0
+    set ranked {}
     foreach entry $::xpc_bank_gates {
       set gate [$block findInst [lindex $entry 0]]
-      lassign [inst_point $gate] gx gy
-      set region [region_of $regions $gx $gy]
-      if {$region < 0 || [lindex $regions $region 0] ne $inst_name} continue
       set net [[$gate findITerm CLK] getNet]
       if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
-      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-      if {$gate_net eq "" || $distance < $gate_distance} {
-        set gate_net $net
-        set gate_distance $distance
-      }
+      lassign [inst_point $gate] gx gy
+      set region [region_of $regions $gx $gy]
+      set outside [expr {$region >= 0 && [lindex $regions $region 0] eq $inst_name ? 0 : 1}]
+      lappend ranked [list $outside [expr {abs($gx - $x) + abs($gy - $y)}] $net [$gate getName]]
     }
-    if {$gate_net eq ""} { utl::error FLW 961 "the $root tree has no sub-tree or bank gate under $inst_name" }
+    if {[llength $ranked] == 0} { utl::error FLW 961 "the $root tree has no sub-tree or bank gate under $inst_name" }
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] outside - gate_net gate_name
+    if {$outside} { utl::warn FLW 978 "$inst_name clocked beside $gate_name, outside the region under it" }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_sram_gate_$sram_branches]
     set branch_net [odb::dbNet_create $block clknet_sram_gate_$sram_branches]
     $branch_net setSigType CLOCK
