@@ -49,29 +49,39 @@ dict for {inst_name pins} $macros {
     set ranked {}
     foreach entry $::xpc_bank_gates {
       set gate [$block findInst [lindex $entry 0]]
-      set net [[$gate findITerm CLK] getNet]
-      if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
       lassign [inst_point $gate] gx gy
       set region [region_of $regions $gx $gy]
       set outside [expr {$region >= 0 && [lindex $regions $region 0] eq $inst_name ? 0 : 1}]
-      lappend ranked [list $outside [expr {abs($gx - $x) + abs($gy - $y)}] $net [$gate getName]]
+      lappend ranked [list $outside [expr {abs($gx - $x) + abs($gy - $y)}] [$gate getName]]
     }
     if {[llength $ranked] == 0} { utl::error FLW 961 "the $root tree has no sub-tree or bank gate under $inst_name" }
-    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] outside - gate_net gate_name
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] outside - gate_name
     if {$outside} { utl::warn FLW 978 "$inst_name clocked beside $gate_name, outside the region under it" }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_sram_gate_$sram_branches]
-    set branch_net [odb::dbNet_create $block clknet_sram_gate_$sram_branches]
-    $branch_net setSigType CLOCK
-    $buffer setLocation $x [expr {$y - 10 * [$block getDbUnitsPerMicron]}]
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm X] connect $branch_net
+
+    # one buffer in the place of the gate, and one more for each level climbed to a net with room
+    set net [[[$block findInst $gate_name] findITerm CLK] getNet]
+    set depth 1
+    while {[llength [$net getITerms]] - 1 >= $max_fanout} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      incr depth
+    }
+    set sram_master [[ord::get_db] findMaster sg13g2_buf_4]
+    for {set level 0} {$level < $depth} {incr level} {
+      set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_gate_${sram_branches}_$level]
+      set branch_net [odb::dbNet_create $block clknet_sram_gate_${sram_branches}_$level]
+      $branch_net setSigType CLOCK
+      $buffer setLocation $x [expr {$y - 10 * [$block getDbUnitsPerMicron]}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch_net
+      set net $branch_net
+    }
     incr sram_branches
     foreach entry $pins {
-      [$inst findITerm [lindex $entry 0]] connect $branch_net
+      [$inst findITerm [lindex $entry 0]] connect $net
     }
-    utl::info FLW 977 "$inst_name clocked beside the bank clock gates of its capture registers"
+    utl::info FLW 977 "$inst_name clocked beside $gate_name through $depth buffers"
     continue
   }
 
