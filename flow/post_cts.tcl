@@ -48,6 +48,7 @@ dict for {inst_name pins} $macros {
     # own beside the nearest such gate, from the gate's own net, and arrives at the level of its registers
     set ranked {}
     foreach entry $::xpc_bank_gates {
+      if {[lindex $entry 1] ne $root} continue
       set gate [$block findInst [lindex $entry 0]]
       lassign [inst_point $gate] gx gy
       set region [region_of $regions $gx $gy]
