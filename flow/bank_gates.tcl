@@ -2,9 +2,9 @@
 # The tree builder hangs each gate on a leaf net, as if it were a register, builds a tree of its own below it and
 # delays the rest of the domain to match (238 delay buffers with the bank gates, against 76 without). The gates'
 # clock pins are therefore left off while the tree is built. Afterwards each gate's registers are split by
-# position into groups of at most eight under leaf buffers that the gate drives, and the gate's clock pin joins
-# the net two levels above the nearest leaf of its domain, in the place of a branch buffer, so its bank arrives at
-# about the level of its ungated neighbours.
+# position into groups of at most eight under leaf buffers, which a strong buffer after the gate drives, and the
+# gate's clock pin joins the net three levels above the nearest leaf of its domain, in the place of a branch
+# buffer, so its bank arrives at about the level of its ungated neighbours.
 
 proc bank_gate_sinks {gate} {
   set sinks {}
@@ -37,9 +37,9 @@ proc bank_gates_hold {} {
     if {[llength $sinks] > 64} continue
     set clock [$gate findITerm CLK]
     lappend ::xpc_bank_gates [list [$gate getName] [[$clock getNet] getName]]
-    $clock disconnect
+    if {$::env(XPC_BANK_GATES) eq "held"} { $clock disconnect }
   }
-  utl::info FLW 1030 "[llength $::xpc_bank_gates] bank clock gates held off the tree"
+  utl::info FLW 1030 "[llength $::xpc_bank_gates] bank clock gates, $::env(XPC_BANK_GATES) by the tree builder"
 }
 
 # cells from the domain's root mux to this one
@@ -124,7 +124,13 @@ proc bank_gates_attach {} {
       odb::dbInst_destroy $buffer
       if {$output ne "NULL" && [llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
     }
-    set gate_net [[$gate findITerm GCLK] getNet]
+    # the gate's own cell is too weak for a bank's leaves, so one strong buffer stands between them
+    set gate_net [odb::dbNet_create $block clknet_gate_${index}]
+    $gate_net setSigType CLOCK
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_gate_${index}]
+    $driver setSourceType TIMING
+    [$driver findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [$driver findITerm X] connect $gate_net
     set leaves {}
     set cx 0
     set cy 0
@@ -155,6 +161,8 @@ proc bank_gates_attach {} {
     set cy [expr {$cy / [llength $leaves]}]
     $gate setLocation $cx $cy
     $gate setPlacementStatus PLACED
+    $driver setLocation $cx $cy
+    $driver setPlacementStatus PLACED
     set home [region_of $regions $cx $cy]
 
     # nearest leaf of the domain, in the bank's own region where it has one, and the net two levels above it
@@ -169,7 +177,7 @@ proc bank_gates_attach {} {
       set leaf_net [lindex $candidate 2]
       set leaf_depth [bank_clock_depth [[$leaf_net getFirstOutput] getInst]]
       set net $leaf_net
-      for {set climb 0} {$climb < 2} {incr climb} {
+      for {set climb 0} {$climb < 3} {incr climb} {
         set driver [[$net getFirstOutput] getInst]
         if {[string match u_clocks.* [$driver getName]]} break
         set net [[$driver findITerm A] getNet]
@@ -181,7 +189,7 @@ proc bank_gates_attach {} {
     }
     if {$target eq ""} { utl::error FLW 1032 "no net with room above a leaf of $root_name for $gate_name" }
     [$gate findITerm CLK] connect $target
-    dict incr levels [expr {[bank_clock_depth $gate] + 1 - $leaf_depth}]
+    dict incr levels [expr {[bank_clock_depth $gate] + 2 - $leaf_depth}]
     incr index
   }
   utl::info FLW 1033 "$index bank clock gates set above their leaves; leaf level against the nearest leaf: $levels"

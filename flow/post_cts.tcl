@@ -29,7 +29,7 @@ proc sink_nets {net} {
 }
 
 source $::env(XPC_ROOT)/flow/bank_gates.tcl
-bank_gates_attach
+if {$::env(XPC_BANK_GATES) eq "held"} { bank_gates_attach }
 set regions [sram_regions]
 
 set sram_branches 0
