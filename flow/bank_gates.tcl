@@ -173,18 +173,21 @@ proc bank_gates_attach {} {
       lappend ranked [list $outside [expr {abs($x - $cx) + abs($y - $cy)}] $net]
     }
     set target ""
-    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
-      set leaf_net [lindex $candidate 2]
-      set leaf_depth [bank_clock_depth [[$leaf_net getFirstOutput] getInst]]
-      set net $leaf_net
-      for {set climb 0} {$climb < 3} {incr climb} {
-        set driver [[$net getFirstOutput] getInst]
-        if {[string match u_clocks.* [$driver getName]]} break
-        set net [[$driver findITerm A] getNet]
-      }
-      if {[llength [$net getITerms]] - 1 < $max_fanout} {
-        set target $net
-        break
+    set ranked [lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
+    for {set climbs 3} {$climbs >= 0 && $target eq ""} {incr climbs -1} {
+      foreach candidate $ranked {
+        set leaf_net [lindex $candidate 2]
+        set leaf_depth [bank_clock_depth [[$leaf_net getFirstOutput] getInst]]
+        set net $leaf_net
+        for {set climb 0} {$climb < $climbs} {incr climb} {
+          set driver [[$net getFirstOutput] getInst]
+          if {[string match u_clocks.* [$driver getName]]} break
+          set net [[$driver findITerm A] getNet]
+        }
+        if {[llength [$net getITerms]] - 1 < $max_fanout} {
+          set target $net
+          break
+        }
       }
     }
     if {$target eq ""} { utl::error FLW 1032 "no net with room above a leaf of $root_name for $gate_name" }
