@@ -159,8 +159,6 @@ proc bank_gates_attach {} {
     }
     set cx [expr {$cx / [llength $leaves]}]
     set cy [expr {$cy / [llength $leaves]}]
-    $gate setLocation $cx $cy
-    $gate setPlacementStatus PLACED
     $driver setLocation $cx $cy
     $driver setPlacementStatus PLACED
     set home [region_of $regions $cx $cy]
@@ -192,6 +190,13 @@ proc bank_gates_attach {} {
     }
     if {$target eq ""} { utl::error FLW 1032 "no net with room above a leaf of $root_name for $gate_name" }
     [$gate findITerm CLK] connect $target
+
+    # the gate and its buffer stand at the branch point, where the buffer that they replace would stand, so
+    # the gate's weak output drives only the buffer beside it and the buffer drives the wire to the bank
+    lassign [[[$target getFirstOutput] getInst] getLocation] bx by
+    $gate setLocation $bx $by
+    $gate setPlacementStatus PLACED
+    $driver setLocation $bx $by
     dict incr levels [expr {[bank_clock_depth $gate] + 2 - $leaf_depth}]
     incr index
   }

@@ -59,9 +59,10 @@ dict for {inst_name pins} $macros {
     lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] outside - gate_name
     if {$outside} { utl::warn FLW 978 "$inst_name clocked beside $gate_name, outside the region under it" }
 
-    # two buffers in the place of the gate and its leaf, and one more for each level climbed to a net with room
+    # three buffers in the place of the gate, its buffer and its leaf, and one more for each level climbed to a
+    # net with room
     set net [[[$block findInst $gate_name] findITerm CLK] getNet]
-    set depth 2
+    set depth 3
     while {[llength [$net getITerms]] - 1 >= $max_fanout} {
       set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
       incr depth
