@@ -41,7 +41,7 @@ module tone_in (
 
   assign accept = port_valid && offered;
 
-  // beat count and buffer select
+  // beat count and buffer writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;

@@ -56,22 +56,22 @@ module wave_engine
   );
 
   wave_seq u_seq (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .frame_done   (frame_done),
-    .frame_slot   (frame_slot),
-    .start_ok     (start_ok),
-    .coef_read    (coef_read),
-    .coef_addr    (coef_addr),
-    .hist_read    (hist_read),
-    .hist_addr    (hist_addr),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .frame_done  (frame_done),
+    .frame_slot  (frame_slot),
+    .start_ok    (start_ok),
+    .coef_read   (coef_read),
+    .coef_addr   (coef_addr),
+    .hist_read   (hist_read),
+    .hist_addr   (hist_addr),
     .capture_load (capture_load),
-    .stage_load   (stage_load),
-    .window_load  (window_load),
-    .window_mask  (window_mask),
-    .lane_enable  (lane_enable),
-    .lane_first   (lane_first),
-    .pass_done    (pass_done)
+    .stage_load  (stage_load),
+    .window_load (window_load),
+    .window_mask (window_mask),
+    .lane_enable (lane_enable),
+    .lane_first  (lane_first),
+    .pass_done   (pass_done)
   );
 
   wave_hist u_hist (
