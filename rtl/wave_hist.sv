@@ -54,14 +54,14 @@ module wave_hist
   end
 
   // next window from three aligned words, element i is window position i + 5
-  for (genvar group = 0; group < 4; group++) begin : g_stage
-    // group's first window element, length and first capture word
-    localparam int FIRST = (group == 0) ? 0 : (group == 1) ? 3 : (group == 2) ? 7 : 11;
-    localparam int LENGTH = (group == 0) ? 3 : 4;
-    localparam int SOURCE = (group == 0) ? 5 : (group == 2) ? 4 : 0;
+  // staging groups, one gate each: first element, length, first capture word
+  localparam int STAGE_FIRST [4] = '{0, 3, 7, 11};
+  localparam int STAGE_LENGTH [4] = '{3, 4, 4, 4};
+  localparam int STAGE_SOURCE [4] = '{5, 0, 4, 0};
 
-    logic                    stage_clk;
-    logic [LENGTH-1:0][15:0] words;
+  for (genvar group = 0; group < 4; group++) begin : g_stage
+    logic                                stage_clk;
+    logic [STAGE_LENGTH[group]-1:0][15:0] words;
 
     // the middle load of eight words takes groups 1 and 2
     xpc_clock_gate u_gate (
@@ -72,10 +72,10 @@ module wave_hist
     );
 
     always_ff @(posedge stage_clk) begin
-      words <= capture[SOURCE +: LENGTH];
+      words <= capture[STAGE_SOURCE[group] +: STAGE_LENGTH[group]];
     end
 
-    assign staging[FIRST +: LENGTH] = words;
+    assign staging[STAGE_FIRST[group] +: STAGE_LENGTH[group]] = words;
   end
 
   // Masked taps load zeros, so no history from before the reset reaches a lane.
