@@ -3,7 +3,6 @@ module wave_coef
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
   input  logic                   cmd_valid,
   input  logic [1:0]             cmd_op,
   input  logic [10:0]            cmd_addr,
@@ -28,7 +27,6 @@ module wave_coef
   logic                  read_valid;
   logic [2:1]            page_step;
   logic [2:1]            valid_step;
-  logic                  read_step;
   logic                  clearing;
   logic [7:0]            clear_addr;
   logic                  write_go;
@@ -110,8 +108,6 @@ module wave_coef
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic        active;
       logic [63:0] mask;
-      logic        capture_clk;
-      logic [63:0] captured;
 
       assign active = (read_page == 1'(macro_page));
 
@@ -128,32 +124,19 @@ module wave_coef
         .wmask  (mask),
         .rdata  (read_word[macro_page][half])
       );
-
-      // A macro's output changes only when it is read as the active page, so its captures load in the
-      // cycle after such a read and the shadow page's captures hold.
-      xpc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (read_step & (page_step[1] == 1'(macro_page))),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-      );
-
-      always_ff @(posedge capture_clk) begin
-        captured <= read_word[macro_page][half];
-      end
-
-      assign capture[macro_page][half] = captured;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    capture <= read_word;
   end
 
   // page select one stage after the capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_step <= 1'b0;
       page_step <= '0;
       valid_step <= '0;
     end else begin
-      read_step <= read_enable;
       page_step <= {page_step[1], read_page};
       valid_step <= {valid_step[1], read_valid};
     end

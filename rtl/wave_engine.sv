@@ -28,7 +28,6 @@ module wave_engine
   logic [7:0]                      coef_addr;
   logic                            hist_read;
   logic [7:0]                      hist_addr;
-  logic                            capture_load;
   logic [2:0]                      stage_load;
   logic                            window_load;
   logic                            window_mask;
@@ -65,7 +64,6 @@ module wave_engine
     .coef_addr   (coef_addr),
     .hist_read   (hist_read),
     .hist_addr   (hist_addr),
-    .capture_load (capture_load),
     .stage_load  (stage_load),
     .window_load (window_load),
     .window_mask (window_mask),
@@ -76,14 +74,12 @@ module wave_engine
 
   wave_hist u_hist (
     .clk          (clk),
-    .scan_en      (scan_en),
     .write_enable (write_enable),
     .write_half   (write_half),
     .write_addr   (write_addr),
     .write_data   (write_data),
     .read_enable  (hist_read),
     .read_addr    (hist_addr),
-    .capture_load (capture_load),
     .stage_load   (stage_load),
     .window_load  (window_load),
     .window_mask  (window_mask),
@@ -93,7 +89,6 @@ module wave_engine
   wave_coef u_coef (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .cmd_valid   (cmd_valid),
     .cmd_op      (cmd_op),
     .cmd_addr    (cmd_addr),
@@ -126,7 +121,6 @@ module wave_engine
   wave_out u_out (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .pass_done      (pass_done),
     .sums           (sums),
     .elec_out_data  (elec_out_data),

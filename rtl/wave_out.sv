@@ -3,7 +3,6 @@ module wave_out
 (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            scan_en,
   input  logic                            pass_done,
   input  logic [LANES-1:0][ACC_WIDTH-1:0] sums,
   output logic [63:0]                     elec_out_data,
@@ -17,21 +16,6 @@ module wave_out
   logic                   high_beat;
   logic [1:0]             pass;
   logic [LANES-1:0]       lane_overflow;
-  logic [LANES/4-1:0]     codes_clk;
-  logic                   beat_load;
-  logic [1:0]             beat_clk;
-  logic [31:0]            data_low;
-  logic [31:0]            data_high;
-
-  // codes of four lanes behind each gate, loaded at the end of a pass
-  for (genvar group = 0; group < LANES / 4; group++) begin : g_codes_gate
-    xpc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (pass_done),
-      .test_enable (scan_en),
-      .gated_clk   (codes_clk[group])
-    );
-  end
 
   // round, drop 15 fraction bits, saturate
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -39,7 +23,6 @@ module wave_out
     logic [24:0] scaled;
     logic        overflow;
     logic        round_carry;
-    logic [15:0] code;
 
     assign rounded = sums[lane][39:14] + 26'd1;
     assign scaled = rounded[25:1];
@@ -51,15 +34,15 @@ module wave_out
     assign round_carry = (sums[lane][29:14] == '1);
     assign lane_overflow[lane] = round_carry ? (sums[lane][39:31] != '1) : (sums[lane][39:30] != {10{sums[lane][39]}});
 
-    always_ff @(posedge codes_clk[lane / 4]) begin
-      if (overflow) begin
-        code <= {scaled[24], {15{~scaled[24]}}};
-      end else begin
-        code <= scaled[15:0];
+    always_ff @(posedge clk) begin
+      if (pass_done) begin
+        if (overflow) begin
+          codes[lane] <= {scaled[24], {15{~scaled[24]}}};
+        end else begin
+          codes[lane] <= scaled[15:0];
+        end
       end
     end
-
-    assign codes[lane] = code;
   end
 
   // clip event, once for each pass that saturates a code
@@ -77,53 +60,23 @@ module wave_out
       low_beat <= 1'b0;
       high_beat <= 1'b0;
       pass <= 2'd0;
+      elec_out_data <= 64'd0;
+      elec_out_beat <= 3'd0;
       elec_out_valid <= 1'b0;
     end else begin
       low_beat <= pass_done;
       high_beat <= low_beat;
       elec_out_valid <= low_beat | high_beat;
+      if (low_beat) begin
+        elec_out_data <= codes[3:0];
+        elec_out_beat <= {pass, 1'b0};
+      end
       if (high_beat) begin
+        elec_out_data <= codes[7:4];
+        elec_out_beat <= {pass, 1'b1};
         pass <= pass + 2'd1;
       end
     end
   end
-
-  // output registers on two gates, the low half alone and the high half with the beat index
-  assign beat_load = low_beat | high_beat;
-
-  for (genvar half = 0; half < 2; half++) begin : g_beat_gate
-    xpc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (beat_load),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk[half])
-    );
-  end
-
-  always_ff @(posedge beat_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      data_low <= '0;
-    end else if (high_beat) begin
-      data_low <= codes[5:4];
-    end else begin
-      data_low <= codes[1:0];
-    end
-  end
-
-  always_ff @(posedge beat_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      data_high <= '0;
-      elec_out_beat <= 3'd0;
-    end else begin
-      if (high_beat) begin
-        data_high <= codes[7:6];
-      end else begin
-        data_high <= codes[3:2];
-      end
-      elec_out_beat <= {pass, high_beat};
-    end
-  end
-
-  assign elec_out_data = {data_high, data_low};
 
 endmodule

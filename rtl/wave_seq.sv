@@ -8,7 +8,6 @@ module wave_seq (
   output logic [7:0] coef_addr,
   output logic       hist_read,
   output logic [7:0] hist_addr,
-  output logic       capture_load,
   output logic [2:0] stage_load,
   output logic       window_load,
   output logic       window_mask,
@@ -105,8 +104,6 @@ module wave_seq (
     end
   end
 
-  // every read feeds one stage load, so its words are captured in the cycle before that load
-  assign capture_load = load_delay != '0;
   assign stage_load = load_step;
   assign window_load = window_step[2];
   assign window_mask = mask_step[2];
