@@ -3,7 +3,6 @@ module tone_coef
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         scan_en,
   input  logic                         cmd_valid,
   input  logic [2:0]                   cmd_op,
   input  logic [8:0]                   cmd_addr,
@@ -54,8 +53,6 @@ module tone_coef
   logic [63:0] crosstalk_word;
   logic [63:0] cubic_word;
   logic [63:0] word;
-  logic [1:0]  read_done;
-  logic [1:0]  capture_clk;
 
   // requests
   assign change_allowed = held && !clearing;
@@ -162,37 +159,13 @@ module tone_coef
     .rdata  (cubic_rdata)
   );
 
-  // The macro output changes only after a read and holds until the next one,
-  // so each capture loads in the cycle after its macro's read.
+  // capture every cycle, since the macro holds its output between reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_done <= '0;
-    end else begin
-      read_done <= {cubic_enable && !memory_write, crosstalk_enable && !memory_write};
-    end
-  end
-
-  for (genvar memory = 0; memory < 2; memory++) begin : g_gate
-    xpc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_done[memory]),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clk[memory])
-    );
-  end
-
-  always_ff @(posedge capture_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
       crosstalk_word <= '0;
-    end else begin
-      crosstalk_word <= crosstalk_rdata;
-    end
-  end
-
-  always_ff @(posedge capture_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
       cubic_word <= '0;
     end else begin
+      crosstalk_word <= crosstalk_rdata;
       cubic_word <= cubic_rdata;
     end
   end

@@ -50,7 +50,6 @@ module tone_engine
   tone_in u_in (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .tone_in_data  (tone_in_data),
     .tone_in_valid (tone_in_valid),
     .tone_in_ready (tone_in_ready),
@@ -86,7 +85,6 @@ module tone_engine
   tone_coef u_coef (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_op         (cmd_op),
     .cmd_addr       (cmd_addr),
@@ -130,7 +128,6 @@ module tone_engine
   tone_vec u_vec (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .acc           (acc),
     .write_y       (write_y),
     .write_p       (write_p),

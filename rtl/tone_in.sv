@@ -1,7 +1,6 @@
 module tone_in (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic [63:0]        tone_in_data,
   input  logic               tone_in_valid,
   output logic               tone_in_ready,
@@ -54,30 +53,16 @@ module tone_in (
     end
   end
 
-  // buffer words, each gated open by the beat that fills it
-  for (genvar word = 0; word < 8; word++) begin : g_gate
-    logic        load;
-    logic        word_clk;
-    logic [63:0] data;
-
-    assign load = accept && write_buffer == 1'(word / 4) && beat == 2'(word % 4);
-
-    xpc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= port_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        for (int word = 0; word < 4; word++) begin
+          buffer[index][word] <= '0;
+        end
       end
+    end else if (accept) begin
+      buffer[write_buffer][beat] <= port_data;
     end
-
-    assign buffer[word / 4][word % 4] = data;
   end
 
   // ready is registered, so it must suit both the beat expected now and the

@@ -3,7 +3,6 @@ module tone_vec
 (
   input  logic                               clk,
   input  logic                               rst_n,
-  input  logic                               scan_en,
   input  logic [TONE_LANES-1:0][ACC_WIDTH-1:0] acc,
   input  logic                               write_y,
   input  logic                               write_p,
@@ -21,33 +20,6 @@ module tone_vec
   logic [TONE_LANES-1:0][16:0] g_value;
   logic [TONE_LANES-1:0][15:0] power_bank;
   logic [TONE_LANES-1:0]       lane_clipped;
-  logic [TONES/2-1:0]          y_clk;
-  logic [TONES/2-1:0]          p_clk;
-  logic [TONES/2-1:0]          g_clk;
-
-  // one gate a pair for each of y, p and g, over the word of both lanes
-  for (genvar pair = 0; pair < TONES / 2; pair++) begin : g_pair
-    xpc_clock_gate u_y_gate (
-      .clk         (clk),
-      .enable      (write_y && write_index == 3'(pair)),
-      .test_enable (scan_en),
-      .gated_clk   (y_clk[pair])
-    );
-
-    xpc_clock_gate u_p_gate (
-      .clk         (clk),
-      .enable      (write_p && write_index == 3'(pair)),
-      .test_enable (scan_en),
-      .gated_clk   (p_clk[pair])
-    );
-
-    xpc_clock_gate u_g_gate (
-      .clk         (clk),
-      .enable      (write_g && write_index == 3'(pair)),
-      .test_enable (scan_en),
-      .gated_clk   (g_clk[pair])
-    );
-  end
 
   // lane l keeps tones 2 k + l
   for (genvar lane = 0; lane < TONE_LANES; lane++) begin : g_lane
@@ -86,38 +58,24 @@ module tone_vec
 
     assign lane_clipped[lane] = (write_y & y_saturated) | (write_p & p_saturated) | (write_g & g_saturated);
 
-    for (genvar pair = 0; pair < TONES / 2; pair++) begin : g_entry
-      logic [16:0] y_word;
-      logic [15:0] p_word;
-      logic [16:0] g_word;
-
-      always_ff @(posedge y_clk[pair] or negedge rst_n) begin
-        if (!rst_n) begin
-          y_word <= '0;
-        end else begin
-          y_word <= y_value[lane];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int pair = 0; pair < TONES / 2; pair++) begin
+          y[pair] <= '0;
+          p[pair] <= '0;
+          g[pair] <= '0;
+        end
+      end else begin
+        if (write_y) begin
+          y[write_index] <= y_value[lane];
+        end
+        if (write_p) begin
+          p[write_index] <= p_value[lane];
+        end
+        if (write_g) begin
+          g[write_index] <= g_value[lane];
         end
       end
-
-      always_ff @(posedge p_clk[pair] or negedge rst_n) begin
-        if (!rst_n) begin
-          p_word <= '0;
-        end else begin
-          p_word <= p_value[lane];
-        end
-      end
-
-      always_ff @(posedge g_clk[pair] or negedge rst_n) begin
-        if (!rst_n) begin
-          g_word <= '0;
-        end else begin
-          g_word <= g_value[lane];
-        end
-      end
-
-      assign y[pair] = y_word;
-      assign p[pair] = p_word;
-      assign g[pair] = g_word;
     end
 
     assign y_operand[lane] = y[operand_index[2:0]];
