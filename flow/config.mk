@@ -78,8 +78,6 @@ export XPC_RING_DELAY = 10
 # clock buffers are sized to their loads after the tree (flow/clock_power.tcl): leaves to 0.150 ns of slew at
 # the slow corner (about 0.105 ns at typ against the 150 ps limit on clock pins) and at most 30 ps later than
 # sg13g2_buf_16, branches to 0.100 ns and 10 ps. Sized by slew alone, the tree reached 3.8 ns of insertion at slow.
-# bank clock gates: "held" off the tree builder and set above their leaves after it, or "built" by it
-export XPC_BANK_GATES ?= held
 export XPC_CLOCK_SLEW = 0.150
 export XPC_CLOCK_BRANCH_SLEW = 0.100
 export XPC_CLOCK_LEAF_DELAY = 0.030

@@ -28,10 +28,6 @@ proc sink_nets {net} {
   return $found
 }
 
-source $::env(XPC_ROOT)/flow/bank_gates.tcl
-if {$::env(XPC_BANK_GATES) eq "held"} { bank_gates_attach }
-set regions [sram_regions]
-
 set sram_branches 0
 set macros {}
 foreach entry $::xpc_sram_clocks {
@@ -44,47 +40,7 @@ dict for {inst_name pins} $macros {
   set root [lindex $pins 0 1]
   set key [list $root $inst_name]
   if {![dict exists $::xpc_region_nets $key]} {
-    # every capture register under the macro is behind a bank clock gate, so the macro takes a buffer of its
-    # own beside the nearest such gate, from the gate's own net, and arrives at the level of its registers
-    set ranked {}
-    foreach entry $::xpc_bank_gates {
-      if {[lindex $entry 1] ne $root} continue
-      set gate [$block findInst [lindex $entry 0]]
-      lassign [inst_point $gate] gx gy
-      set region [region_of $regions $gx $gy]
-      set outside [expr {$region >= 0 && [lindex $regions $region 0] eq $inst_name ? 0 : 1}]
-      lappend ranked [list $outside [expr {abs($gx - $x) + abs($gy - $y)}] [$gate getName]]
-    }
-    if {[llength $ranked] == 0} { utl::error FLW 961 "the $root tree has no sub-tree or bank gate under $inst_name" }
-    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] outside - gate_name
-    if {$outside} { utl::warn FLW 978 "$inst_name clocked beside $gate_name, outside the region under it" }
-
-    # three buffers in the place of the gate, its buffer and its leaf, and one more for each level climbed to a
-    # net with room
-    set net [[[$block findInst $gate_name] findITerm CLK] getNet]
-    set depth 3
-    while {[llength [$net getITerms]] - 1 >= $max_fanout} {
-      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-      incr depth
-    }
-    set sram_master [[ord::get_db] findMaster sg13g2_buf_4]
-    for {set level 0} {$level < $depth} {incr level} {
-      set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_gate_${sram_branches}_$level]
-      set branch_net [odb::dbNet_create $block clknet_sram_gate_${sram_branches}_$level]
-      $branch_net setSigType CLOCK
-      $buffer setLocation $x [expr {$y - 10 * [$block getDbUnitsPerMicron]}]
-      $buffer setPlacementStatus PLACED
-      $buffer setSourceType TIMING
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $branch_net
-      set net $branch_net
-    }
-    incr sram_branches
-    foreach entry $pins {
-      [$inst findITerm [lindex $entry 0]] connect $net
-    }
-    utl::info FLW 977 "$inst_name clocked beside $gate_name through $depth buffers"
-    continue
+    utl::error FLW 961 "the $root tree has no sub-tree under $inst_name"
   }
 
   set leaf_net ""

@@ -15,9 +15,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 960 "[llength $::xpc_sram_clocks] sram clock pins held off the tree"
 
-source $::env(XPC_ROOT)/flow/bank_gates.tcl
-bank_gates_hold
-
 # clock sub-trees by SRAM channel
 # The tree builder clusters sinks as if a wire could cross a macro, so a branch buffer in one channel fed
 # leaves across the next macro (run 10: 284.6 ps of clock slew at typ below H3). Every clock net with sinks
