@@ -919,6 +919,8 @@ def simulate(out, sources, banks, gates, candidates, macros, domain_clock, windo
         errors = [line for line in (build.stdout + build.stderr).splitlines() if line.startswith("%Error")]
         blamed = set()
         for line in errors:
+            if line.startswith("%Error: Exiting due to"):
+                continue
             found = re.search(r"power_monitor\.sv:(\d+):", line)
             owner = owners.get(int(found[1])) if found else None
             if owner is None or owner[0] != "bank":
