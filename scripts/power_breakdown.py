@@ -1217,7 +1217,7 @@ def banks_by_name(registers):
     for name in registers:
         banks[bank_of(name)[0]].append(name)
     shown_banks = defaultdict(list)
-    for bank, members in banks.items():
+    for bank in banks:
         shown_banks[shown(bank)].append(bank)
     return banks, shown_banks
 
@@ -1238,11 +1238,11 @@ def monitor_banks_of(shown_banks, banks, domain_of, domains):
     return monitored, index_of, unnamed
 
 
-def gate_rows(gates, instances, domain_of, network, counts, rows=None, open_rates=None):
+def gate_rows(gates, network, counts, rows=None, open_rates=None):
     table_rows = []
     for index, (name, gate) in enumerate(gates):
         paths = sorted({bank_of(register)[0] for register in gate["registers"]})
-        opened, cycles = counts["gate"].get(index, (0, 0)) if counts else (0, 0)
+        opened, cycles = counts["gate"].get(index, (0, 0))
         row = [name, network[name]["domain"], level_name(network[name]["level"]), compact(paths) if paths else "-", len(gate["registers"])]
         if rows is not None:
             row += [f"{sum(rows[register]['total'] for register in gate['registers']) * 1e3:.3f}", len(gate["buffers"]),
@@ -1263,7 +1263,7 @@ def database_only(args):
                           and not inst["master"].startswith(("sg13g2_fill", "sg13g2_decap"))}):
         fail(f"{args.liberty}: no cell {', '.join(unknown[:5])}")
     clocks = [port for port in sources["periods"] if any(name == port for name, _, _ in ports)]
-    network, sinks, loads, roots = clock_cells(instances, nets, ports, cells, clocks, functional=False)
+    network, sinks, _, roots = clock_cells(instances, nets, ports, cells, clocks, functional=False)
     if not roots:
         fail(f"{args.odb}: no clock port leads to a clock mux, so there are no domains")
     domain_of = domains_of(registers_of(instances, cells), sinks, network)
@@ -1286,7 +1286,7 @@ def database_only(args):
     out.append(table("Clock cells by domain", ["domain", "cells", "cells by kind"], master_rows))
     gated = {register: name for name, gate in gates for register in gate["registers"]}
     out.append(table("Clock gates and the registers behind them", ["gate", "domain", "level", "registers (netlist)", "count", "enable %"],
-                     gate_rows(gates, instances, domain_of, network, counts)
+                     gate_rows(gates, network, counts)
                      + [["total", "", "", "", len(gated), ""]],
                      "Enable % is the share of root clock cycles in the window in which the gate's GATE pin is high at the falling "
                      "edge, which opens it for the next rising edge."))
@@ -1523,7 +1523,7 @@ def breakdown(args):
     out.append(table("Registers by unit", ["unit", "registers", "mW"], unit_rows))
 
     # clock gates
-    rows_of_gates = gate_rows(gates, instances, domain_of, network, counts, rows, rates)
+    rows_of_gates = gate_rows(gates, network, counts, rows, rates)
     rows_of_gates.append(["total", "", "", "", len(gated), mw(power_of(gated)), sum(len(gate["buffers"]) for _, gate in gates),
                           mw(power_of([buffer for _, gate in gates for buffer in gate["buffers"]])), mw(power_of([name for name, _ in gates])), "", ""])
     out.append(table("Clock gates and the registers behind them (traced from GCLK through buffers and inverters)",
