@@ -210,6 +210,22 @@ signoff-scripts: $(FINAL_NETLIST)
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --odb $(ECO)/6_final.odb --out build/final/worst_paths.txt
 	openroad -python -no_init scripts/grid_current.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT)
 
+# power by instance at the workload from a sign-off run: clock cells by domain, level and cell, chains,
+# register banks with their load fractions and SRAM port duties. POWER_BEFORE names an earlier sign-off folder
+# (and POWER_BEFORE_ODB its final database) for a before-and-after table. A truncated instance list must fail it.
+.PHONY: power-breakdown bad-power
+POWER_BEFORE ?=
+POWER_BEFORE_ODB ?=
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT) --odb $(ECO)/6_final.odb --out build/final/power \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-odb $(POWER_BEFORE_ODB) --rst build/final/power/before_after.rst)
+bad-power:
+	rm -rf build/bad/power && mkdir -p build/bad
+	python3 tests/cases/power_truncated_instances.py $(SIGNOFF_OUT) build/bad/power
+	if python3 scripts/power_breakdown.py build/bad/power --odb $(ECO)/6_final.odb --out build/bad/power/out \
+	  > build/bad/power.log 2>&1; then exit 1; fi
+	grep -q "fields where 6 are expected" build/bad/power.log
+
 # SRAM pin nets, capture bands and clock nets
 PIN_REPORT = XPC_ROOT=$(CURDIR) XPC_CHANNEL=$(XPC_CHANNEL) XPC_CAPTURE_BAND=$(XPC_CAPTURE_BAND) FLOW_HOME=$(FLOW_HOME)
 OPENROAD_SCRIPT = openroad -no_init -threads 4 -exit

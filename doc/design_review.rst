@@ -227,19 +227,20 @@ clip cases of release 1.1 by what they test.
        2.54 ns, gives 2.97 ns of insertion and 0.79 ns of skew. Balancing the rest of the domain to it spends the
        power saved.
      - serious
-     - Each gate drives its bank's leaf buffers directly and climbs to the net two levels above its neighbours'
-       leaves, in the place of a branch buffer, so its bank arrives about 0.1 ns after its ungated place. Each
-       gated bank's arrival is budgeted in the specification (Clock trees, Clock gates). Bridge payloads and
-       ring-domain registers are not gated.
-     - clock targets (insertion and skew by domain, mode and corner) on the tree database and on sign-off's
-       parasitics; sign-off ``clocks``
+     - Each gate was to stand one level above its bank's leaves, in the place of a branch buffer, with bridge
+       payloads and ring-domain registers left ungated. No tree built with the kit's gate cells met it: in four
+       structures the gated banks came 1.0 to 1.6 ns later than their domains at slow. The gates are left out of
+       release 1.2 (specification, Register bank clock gates).
+     - clock targets on the four trees with gates (specification, Register bank clock gates); clock targets and
+       sign-off ``clocks`` on the tree without them
    * - P2
      - The 72 mW target rested on buffer sizing that the plan did not count, and its SRAM item saved nothing: the
        memories already enable only on access, and their 20.1 mW is read energy.
      - serious
-     - Gating extended to the banks that hold most cycles, the SRAM item reduced to idle port enables, clock cells
-       counted by level, cell and domain in run 16's per-instance power, and each fix's saving derived in the
-       specification (Power) and measured after the run.
+     - Clock cells counted by level, cell and domain in run 16's per-instance power before any edit, each fix's
+       saving derived in the specification (Power) and measured after the run. The SRAM item is reduced to idle
+       port enables. The gates were extended to the banks that hold most cycles and then left out (P1); the
+       clock buffers sized to their loads, the balance chains and the dummy loads carry the target.
      - power breakdown of run 16's database (``scripts/power_breakdown.py``); sign-off ``power`` and its groups
        before and after
    * - P3
@@ -254,8 +255,8 @@ clip cases of release 1.1 by what they test.
      - Chains are stitched by location, so a scan hop from an ungated register into a gated one captures about
        0.17 ns late at fast, about -0.16 ns of shift hold, which a func-only repair does not see.
      - minor
-     - Hold is repaired in shift as well as in func, after the tree and in the timing ECO. Chains stay stitched by
-       location, and no step makes a gated bank one contiguous segment of its chain.
+     - Hold is repaired in shift as well as in func, after the tree and in the timing ECO. With the gates left out
+       (P1) no gated bank exists, and chains stay stitched by location.
      - sign-off hold in shift at fast; scan flush on the final netlist
    * - P5
      - Resizing the ten ring delay buffers shortens the shift crossing whose hold was +0.002 ns by about 0.04 ns

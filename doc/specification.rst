@@ -246,7 +246,7 @@ capture its control registers, which run on the raw functional clock and are hel
 synchronize the fall of ``scan_en`` and open the gate for exactly two cycles when ``capture_enable`` is 1. The
 gate's own test enable is tied low, so the functional input of the OCC's mux stays low through shift. The mux
 selects ``clk_scan`` while ``scan_mode`` and ``scan_en`` are both 1, so it switches only while both inputs are
-low. The lane clock gates and the bank clock gates (Clock gates, below) have ``scan_en`` as their test enable.
+low. The lane clock gates have ``scan_en`` as their test enable.
 
 Each reset pin passes through ``xpc_reset_sync`` in its own domain: two flip-flops without an asynchronous clear,
 so the domain reset asserts and releases on the domain's clock. In ``scan_mode`` the domain reset comes from its
@@ -546,89 +546,48 @@ parasitics. The root repeaters, the region mouth buffers and the ring delay chai
 they drive the long trunk wires and set the ring tree's delay in shift (design review, P5). Non-default rules stay
 where the tree builder puts them, on the root nets of each tree.
 
-Clock gates
-~~~~~~~~~~~
+Register bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fifty ``xpc_clock_gate`` cells stop the clock of the register banks that load in few cycles of the workload
-(Power, below). Each gate replaces its bank's enable mux, so the registers load on every edge of the gated clock.
-A gate serves 32 to 64 registers, which at the fanout limit of 8 is at most eight leaf buffers of eight registers.
-The bridge payloads and the ring domain are not gated. They save under 0.3 mW together, and a gated
-``ring_tone_bridge.cmd_payload``, already the tone domain's latest sink, would have become later still
-(design review, P1).
+The power breakdown (Power, below) found about 2,200 registers in banks that load in under a fifth of the
+workload's cycles: the tone input buffers (512), the tone vectors y, p and g (800), the tone coefficient captures
+(128), the frame ring captures and staging (368), the coefficient page captures (256) and the electrode codes and
+output registers (195). Gating them with ``xpc_clock_gate`` cells in place of their enable muxes, at most 64
+registers to a gate, was estimated at 12.8 mW. The block carries no such gate. Each gate would have to stand one
+level above its bank's leaves, in the place of a branch buffer, so that its bank arrives within about 0.1 ns of its
+ungated place (design review, P1). With the kit's only gate cells, ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``, no
+tree structure that was built reached that. The gate drives a bank's spread leaves with up to 0.96 ns of slew, and
+with a ``sg13g2_buf_16`` after it the gate's input wire from the branch it joins still cost 0.7 ns.
 
-.. list-table::
+.. list-table:: Trees built with the bank gates, on placement parasitics at slow
    :header-rows: 1
-   :widths: 28 30 12 10 20
+   :widths: 52 16 16 16
 
-   * - bank
-     - registers
-     - count
-     - gates
-     - enable
-   * - tone input buffers
-     - ``u_tone.u_in.g_gate[w].data``
-     - 512
-     - 8
-     - accepted beat of word ``w``
-   * - tone vectors y, p and g
-     - ``u_tone.u_vec.g_lane[l].g_entry[k]``
-     - 800
-     - 24
-     - vector write of entry ``k``
-   * - tone coefficient captures
-     - ``u_tone.u_coef`` crosstalk and cubic words
-     - 128
-     - 2
-     - the macro's read, one cycle late
-   * - frame ring captures
-     - ``u_wave.u_hist.g_bank[b]``
-     - 128
-     - 4
-     - history read, one cycle late
-   * - frame ring staging
-     - ``u_wave.u_hist.g_stage[g].words``
-     - 240
-     - 4
-     - staging load step
-   * - coefficient page captures
-     - ``u_wave.u_coef.g_page[p].g_half[h].captured``
-     - 256
-     - 4
-     - read of page ``p``, one cycle late
-   * - electrode codes and outputs
-     - ``u_wave.u_out``
-     - 195
-     - 4
-     - pass done, output beats
+   * - tree
+     - insertion ``clk_wave`` / ``clk_tone``
+     - skew ``clk_wave`` / ``clk_tone``
+     - delay buffers of the tree builder
+   * - gates built by the tree builder, which balances the domain to them
+     - 3.06 / 4.60 ns
+     - 1.25 / 1.63 ns
+     - 238
+   * - gates held off the tree builder, each then driving leaf groups of its own from the net two levels above
+       its neighbours' leaves
+     - 3.60 / 4.76 ns
+     - 1.46 / 1.43 ns
+     - 107
+   * - as above, with a ``sg13g2_buf_16`` after each gate, three levels above the leaves
+     - 3.21 / 4.33 ns
+     - 1.04 / 1.05 ns
+     - 107
+   * - as above, with the gate and its buffer at the branch point that they join
+     - 3.10 / 4.66 ns
+     - 0.97 / 1.32 ns
+     - 107
 
-Every enable comes from a register or from two to six cells after one. The gate's clock pin is clocked one leaf
-level ahead of the registers that launch the enable, about 0.15 ns at slow, which against the 7.272 and 8.0 ns
-periods leaves over 5 ns of slack.
-
-The tree builder hangs each gate on a leaf net, as if it were a register, and builds a tree of its own below the
-gate, so a gated bank comes two or more levels later than its ungated neighbours. A gate beside its bank with one
-buffer level below it is about 0.43 ns later at slow (gate 0.23 ns and ``sg13g2_buf_2`` leaf 0.20 ns, against the
-old leaf's 0.13 ns), which on the tone domain's late branches gives about 2.97 ns of insertion and 0.79 ns of skew.
-After the tree, each gate therefore drives the leaf buffers of its bank directly, any buffer between them goes, and
-the gate's clock pin climbs to the net two levels above its neighbours' leaves, in the place of a branch buffer.
-The gate then stands one level above the leaves, and its bank arrives about 0.1 ns later than an ungated register
-in its place (the gate's 0.23 ns against a sized branch buffer's 0.12 to 0.15 ns). The budget of each gated bank is
-therefore its ungated place plus 0.1 ns: within the 0.44 and 0.37 ns of skew of the sized tree, a gated bank at the
-late end of its domain gives at most 0.54 ns (``clk_wave``) and 0.47 ns (``clk_tone``) against 0.6 ns, and at most
-2.59 and 2.88 ns of insertion against 3.0 ns. The climb stops below a net at the fanout limit or at the domain's
-root, and the flow reports each gate's leaf level against its neighbours. The clock targets check every domain on
-the tree database and on sign-off's parasitics.
-
-In shift every gate is open through its test enable, so the chains and the scan flush are unchanged in content.
-Gated registers stay scan cells on their own domain's chains, stitched by location like every other register. A
-scan hop from an ungated register into a gated one is timed on ``clk_scan`` with the gated bank's arrival, and
-hold is repaired in shift as well as in func, after the tree and in the timing ECO (design review, P4).
-
-In capture the gates run on their functional enables. The gate's latch is transparent while its clock is low, the
-clocks are stopped low between captures and ``scan_en`` changes only while they are, so each OCC's two pulses reach
-a bank exactly when its enable, computed from the shifted-in state, is high. The SRAM clock pins are never gated.
-Each joins a leaf of its own domain through buffers only, as before, and where every capture register below a
-macro is gated, that leaf is the one that the bank's gate climbed from.
+The targets are 3.0 ns and 0.6 ns, and the tree without gates meets them (Clock buffers sized to their loads). The
+power target holds without the gates (Power, Measured saving), so release 1.2 leaves them out. A gate cell with a
+stronger output, or gating inside the register cell, would be needed first.
 
 Timing closure
 --------------
@@ -1574,7 +1533,9 @@ estimate. The margin covers what the estimate leaves out, which is the buffers a
 builder adds to balance slower branches, hold buffers on the gated banks, the gates' enable logic and a rebuilt
 tree's different wire. The measured saving of each fix replaces these estimates after the run.
 
-The 72 mW target is 17% below release 1.1's 86.4 mW. The estimate above reaches it with any one of the gates or the
+Without the bank clock gates, which release 1.2 leaves out (Clock trees, Register bank clock gates), the same
+estimate gives 86.44 - 16.38 - 3.03 - 1.17 - 0.52 = 65.34 mW, and 62.89 mW with the 2.45 mW of dummy loads that the
+flow also removes, a margin of 6.7 to 9.1 mW against the target. The 72 mW target is 17% below release 1.1's 86.4 mW. The estimate above reaches it with any one of the gates or the
 inner levels' sizing left out. The breakdown rests on run 16's sign-off output and final database and on an RTL
 simulation of the bench's workload with a load monitor, whose window and bench figures match sign-off's. Wire delay
 is not counted in the insertion-delay growth of the sizing.
