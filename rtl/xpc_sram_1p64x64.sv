@@ -8,17 +8,14 @@ module xpc_sram_1p64x64 (
   output logic [63:0] rdata
 );
 
-  logic write_access;
   logic read;
 
-  // A write enable left set on idle cycles still costs clock power in the macro.
-  assign write_access = enable & write;
   assign read = enable & ~write;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write_access),
+    .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),

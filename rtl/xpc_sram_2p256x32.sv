@@ -8,12 +8,11 @@ module xpc_sram_2p256x32 (
   output logic [31:0] b_rdata
 );
 
-  // Port a only writes and port b only reads. Each write or read enable follows its port's access,
-  // because the macro takes clock power on idle cycles while one is set.
+  // port a only writes, port b only reads
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (a_enable),
-    .A_WEN       (a_enable),
+    .A_WEN       (1'b1),
     .A_REN       (1'b0),
     .A_ADDR      (a_addr),
     .A_DIN       (a_wdata),
@@ -31,7 +30,7 @@ module xpc_sram_2p256x32 (
     .B_CLK       (clk),
     .B_MEN       (b_enable),
     .B_WEN       (1'b0),
-    .B_REN       (b_enable),
+    .B_REN       (1'b1),
     .B_ADDR      (b_addr),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
