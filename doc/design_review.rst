@@ -238,8 +238,8 @@ clip cases of release 1.1 by what they test.
        memories already enable only on access, and their 20.1 mW is read energy.
      - serious
      - Clock cells counted by level, cell and domain in run 16's per-instance power before any edit, each fix's
-       saving derived in the specification (Power) and measured after the run. The SRAM item is reduced to idle
-       port enables. The gates were extended to the banks that hold most cycles and then left out (P1); the
+       saving derived in the specification (Power) and measured after the run. The SRAM item was reduced to idle
+       port enables and then left out, since with them the global placement stopped converging. The gates were extended to the banks that hold most cycles and then left out (P1); the
        clock buffers sized to their loads, the balance chains and the dummy loads carry the target.
      - power breakdown of run 16's database (``scripts/power_breakdown.py``); sign-off ``power`` and its groups
        before and after

@@ -1533,9 +1533,11 @@ estimate. The margin covers what the estimate leaves out, which is the buffers a
 builder adds to balance slower branches, hold buffers on the gated banks, the gates' enable logic and a rebuilt
 tree's different wire. The measured saving of each fix replaces these estimates after the run.
 
-Without the bank clock gates, which release 1.2 leaves out (Clock trees, Register bank clock gates), the same
-estimate gives 86.44 - 16.38 - 3.03 - 1.17 - 0.52 = 65.34 mW, and 62.89 mW with the 2.45 mW of dummy loads that the
-flow also removes, a margin of 6.7 to 9.1 mW against the target. The 72 mW target is 17% below release 1.1's 86.4 mW. The estimate above reaches it with any one of the gates or the
+Release 1.2 leaves out the bank clock gates (Clock trees, Register bank clock gates) and the idle SRAM port
+enables. With the enables tied to their access, the block's global placement stopped converging in two runs
+(overflow held at 0.38 to 0.40 for 24,000 iterations), and they were worth 0.5 mW. Without both, the same estimate
+gives 86.44 - 16.38 - 3.03 - 1.17 = 65.86 mW, and 63.41 mW with the 2.45 mW of dummy loads that the flow also
+removes, a margin of 6.1 to 8.6 mW against the target. The 72 mW target is 17% below release 1.1's 86.4 mW. The estimate above reaches it with any one of the gates or the
 inner levels' sizing left out. The breakdown rests on run 16's sign-off output and final database and on an RTL
 simulation of the bench's workload with a load monitor, whose window and bench figures match sign-off's. Wire delay
 is not counted in the insertion-delay growth of the sizing.

@@ -102,20 +102,27 @@ register on the raw clock, as the specification's clock-tree section explains.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: model tests of both releases, the bench, coverage and mutants through `signoff` for `xpc` and for `xpc_clip` on the patched copy, the clip cases against their generator, the OCC and four-state simulations, the flow through global placement with its checks, the scan flush, each own check on its bad input, and the early sign-off run |
+| `make ci` | the landing test: model tests and the clip cases against their generator, the bench, coverage and mutants through `signoff` (with the extra back-pressure run), the OCC and four-state simulations, the flow through global placement with its checks, the scan flush, each own check on its bad input, and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
-| `make signoff` | rebuilds release 1.0 to GDS and runs `signoff run signoff/xpc.toml` in full, then the clip ECO (release 1.1) on its final database and `signoff run signoff/xpc_clip.toml` (both recorded in `runs/signoff.csv`), and the project's own checks on each final database: scan flush (for the ECO also against release 1.0's chains), four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin and clock-net report, the worst paths of each mode and the grid currents |
-| `make handoff` | release 1.1's views for the chip's top level in `build/handoff/` (`make handoff-1.0` writes release 1.0's in `build/handoff_1.0/`): routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
+| `make signoff` | rebuilds the block to GDS, runs `signoff run signoff/xpc.toml` in full (recorded in `runs/signoff.csv`) and the project's own checks on the final database: scan flush, four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin, clock-net and synchronizer report, the worst paths of each mode and the grid currents |
+| `make power-breakdown`, `bad-power` | power by instance from the sign-off run: clock cells by domain, level and cell, chains, register banks with their load fractions, SRAM port duties, and with `POWER_BEFORE` and `POWER_BEFORE_ODB` a before-and-after table against an earlier run; the breakdown on a truncated instance list |
+| `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
 | `make layout-picture` | writes `runs/xpc_routed.png`, the picture of the final layout, from the final database |
 | `make function` | `signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants` |
-| `make clip-src`, `clip-synth`, `clip-eco`, `clip-final` | the patched copy under `build/clip/src`, its synthesis with release 1.0's settings, the ECO stage on release 1.0's final database, and its final database and GDS |
-| `make clip-function`, `clip-model-test` | `signoff run signoff/xpc_clip.toml --only lock,design,bench,coverage,mutants` on the patched copy; the patched model's tests and the clip cases against their generator |
-| `make clip-bad-inputs`, `clip-picture` | the ECO's own checks on their bad inputs; `runs/xpc_clip_eco.png`, the ECO's cells in the final layout |
 | `make clock-targets` | insertion and skew by mode and corner on the tree database |
+
+Releases 1.0 and 1.1 rebuild from their own commits. `git checkout v1.0` (commit 60c84df) and `make signoff`
+rebuild release 1.0 and sign it off. `git checkout v1.1` (commit f948c1b) and `make signoff` rebuild release 1.0,
+run the clip ECO on its final database and sign both off, and `make handoff` there writes release 1.1's views.
 
 `.ci/run` installs what it needs and calls `make ci`, which is the project's test command. The tools come from
 the machine: OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit.
 The installed `signoff` command is the project's sign-off and is needed to run it.
+
+The bench holds twelve runs, the most that sign-off takes, and the clip run took the place of the second
+back-pressure run (seed 6). That run stands in `signoff/xpc.toml` as an extra bench of the same bench with its
+plusargs, so it counts for coverage and mutants in every sign-off run, and it does not run at `--release`, where
+sign-off takes the design file's twelve runs alone.
 
 ## Where things are
 
@@ -123,11 +130,10 @@ The installed `signoff` command is the project's sign-off and is needed to run i
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the own simulation benches |
-| `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `eco/clip/` | release 1.1: patches to the RTL, bench, model and own benches, and the design file of the patched copy |
+| `model/` | the bit-exact reference model and the generators of `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the flow's own |
 | `flow/` | flow settings and hook scripts |
-| `scripts/` | own checks: floorplan targets, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, and the hand-off views and their check |
+| `scripts/` | own checks: floorplan targets, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, the power breakdown, and the hand-off views and their check |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface manual, integration notes, design review |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout pictures |
