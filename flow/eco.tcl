@@ -124,6 +124,7 @@ proc limit_violations {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set report [utl::redirectStringEnd]
   set counts {slew 0 capacitance 0 fanout 0}
+  set ::xpc_capacitance_drivers {}
   set check ""
   foreach line [split $report \n] {
     if {[regexp {^max (slew|capacitance|fanout)$} $line - kind]} { set check $kind }
@@ -136,6 +137,7 @@ proc limit_violations {label} {
       }
       if {$loads <= $limit} continue
     }
+    if {$check eq "capacitance"} { lappend ::xpc_capacitance_drivers $name }
     dict incr counts $check
   }
   utl::info FLW 996 "$label: [dict get $counts slew] slew, [dict get $counts capacitance] capacitance and [dict get $counts fanout] fanout violations at the limits"
@@ -330,6 +332,24 @@ while {([llength $misses] > 0 || $limits > 0 || $timing) && $round < 3} {
   # incremental global route, which holds no complete route for most nets after a detailed route (RSZ-0074).
   est::set_parasitics_src placement
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  # repair_design judges the nets that it rebuffers on placement estimates, so a driver that stays over its
+  # capacitance limit on the routed wiring (a scan register's output at 0.31 pF against 0.30 pF at slow) takes
+  # the next drive strength of its cell
+  foreach name [lsort -unique $::xpc_capacitance_drivers] {
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { utl::error FLW 988 "no instance $inst_name" }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master - stem strength]} continue
+    foreach next {2 4 8} {
+      if {$next > $strength && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+        $inst swapMaster [[ord::get_db] findMaster $stem$next]
+        utl::info FLW 989 "$master of [$inst getName] over its capacitance limit, now $stem$next"
+        break
+      }
+    }
+  }
   set pin_buffers [buffer_sram_pins $misses]
   # the design-rule repair of run 12 took the tone reset tree 0.76 ns back past recovery, so timing is
   # repaired again in every round
