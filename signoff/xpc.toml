@@ -94,6 +94,11 @@ scheme = "synchroniser"
 from = ["u_wave.u_coef.g_page[1].g_half[0].active", "u_wave.u_coef.read_valid", "u_wave.u_coef.busy$*", "u_wave.u_coef.error$*", "u_tone.u_coef.valid$*", "u_tone.u_coef.held$*", "u_tone.u_coef.clearing$*", "u_tone.u_coef.error$*", "u_tone.u_coef.hold$*"]
 reason = "engine status bits, each a register of its domain, into two-flop synchronizers on the ring side. Synthesis merges the valid and page bits with equal registers, whose names are listed"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wave.u_out.clip_toggle", "u_tone.clip_toggle"]
+reason = "clip event toggles, one register of each engine's domain, into the two-flop status synchronizers on the ring side"
+
 # the twelve bench runs hold the clip run in place of release 1.0's second back-pressure run, which runs
 # here again; an extra bench counts for coverage and mutants, not at a release
 [[extra_bench]]
