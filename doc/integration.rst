@@ -7,7 +7,8 @@ pin lies on the south or the north edge, and the supply enters only through vert
 chip's grid joins from TopMetal2. What the ports do is given in the interface manual, and the design itself in
 the specification.
 
-This manual describes release 1.0 (commit 60c84df, tag ``v1.0``) and release 1.1 (commit f948c1b, tag ``v1.1``). Each table of figures names the run that made
+This manual describes release 1.0 (commit 60c84df, tag ``v1.0``), release 1.1 (commit f948c1b, tag ``v1.1``) and
+release 1.2 (commit e97d5f2, section below). Each table of figures names the run that made
 it. Run 13 ran the flow on a development build, and run 14 rebuilt release 1.0 from a clean checkout. The final
 database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures. Release 1.1
 changes only what its own section below lists, and every other figure in this manual is release 1.0's.
@@ -486,6 +487,22 @@ on them: the LEF's 310 pins and size equal the ECO's database, whose pins and ou
 holds equal to release 1.0's, every port group of the func and capture models at slow and fast lies within 5 ps of
 the flat block, and the written SDC of each mode gives exactly the slack of the mode constraints. The views of
 release 1.0 stay available from ``make handoff-1.0``.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power at the workload (66.9 mW at typ, an estimate, against 86.4 mW) and keeps release 1.1's
+function, ports, pins, pin order and outline. The 310 pins of run 18's final database lie exactly where run 16's
+lie, on the same die. Its RTL is release 1.1's. What changes for the chip:
+
+- The clock trees are rebuilt with buffers sized to their loads, so the mean clock arrivals of the table under
+  Clocks move, and the Liberty views must be taken from release 1.2's hand-off. The latest register of each fast
+  domain lies 2.39 ns (``clk_wave``) and 2.76 ns (``clk_tone``) after its pin at slow, within 3.0 ns (run 18).
+- The OCC control registers now hang on the clock net of their own OCC gate, near the clock pin, rather than behind
+  a delay chain, so sign-off's ``clock_skew_ns`` no longer ends on them.
+- Power figures in the Liberty views fall with the clock power. No port budget, reset rule or test protocol
+  changes. Scan chains are stitched by location as before, so their lengths can differ by a few cells from
+  release 1.1's.
 
 Open items
 ----------

@@ -1542,6 +1542,14 @@ inner levels' sizing left out. The breakdown rests on run 16's sign-off output a
 simulation of the bench's workload with a load monitor, whose window and bench figures match sign-off's. Wire delay
 is not counted in the insertion-delay growth of the sizing.
 
+Measured saving
+~~~~~~~~~~~~~~~
+
+Run 18 measured 66.95 mW at the workload in sign-off's power check, against run 16's 86.44 mW, a saving of 19.5 mW
+from the sized clock buffers, the OCC chains and the dummy loads together. The estimate above gave 23.0 mW for the
+same fixes. The breakdown by sign-off's groups and by instance (``make power-breakdown`` with run 16 as
+``POWER_BEFORE``) was not run for release 1.2.
+
 Clip flags
 ----------
 

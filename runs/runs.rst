@@ -164,6 +164,24 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - 701,273, 706,215 (cells)
+   * - 17
+     - e16f47e to 8849594
+     - power recovery on development builds: clock buffer sizing rules, four trees with bank clock gates, SRAM enables that stopped placement, global-route overflow
+     - not routed
+     - not routed
+     - not routed
+     - 60, then 0 after the layer adjustments
+     - not routed
+     - not measured
+   * - 18
+     - 8849594, f67e67c, e97d5f2
+     - make signoff from a clean checkout, continued in the same build after the ECO's capacitance step and the crossing entry; 66.9 mW at the workload
+     - +0.148 (sign-off)
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -174,5 +192,5 @@ moved out after placement (failed)", "Run 10: timing ECO on the routed database"
 channel and SRAM pin cells in the capture bands", "Run 12: incremental timing ECO, and make signoff from a clean
 checkout", "Run 13: recovery repaired in the timing ECO", "Run 14: make signoff from a clean checkout, release
 1.0", "Run 15: the clip ECO on a development build" and "Run 16: make signoff from a clean checkout, releases 1.0
-and 1.1". From run 7 on, slack is
+and 1.1", "Run 17: power recovery on development builds" and "Run 18: release 1.2". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.

@@ -10,6 +10,21 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
+Release 1.2 is commit e97d5f2. It recovers power at the bench's workload: 66.9 mW at the typical corner
+(estimate), against release 1.1's 86.4 mW and the goal of 72 mW. Function, ports, pins, pin order and outline are
+release 1.1's, and the RTL is release 1.1's too. The savings come from the clock tree: every clock buffer is sized
+to its load after the SRAM clock pins join their leaves, the latency-balancing chains ahead of the OCC control
+registers and the tree builder's dummy loads are removed, and the timing ECO repairs hold in shift as well as in
+func. Clock gates on the register banks that load in few cycles and idle SRAM port enables were built and left out
+(specification, Register bank clock gates and Power; run 17 record). Run 18 built it from a clean checkout of
+commit 8849594 on 8 threads. The timing ECO stopped on one register output at 0.31 pF against its 0.30 pF limit, the
+ECO gained a drive-strength step for such drivers (commit f67e67c), and `make signoff` went on in the same build
+folder, where every earlier stage kept its database because its inputs' content had not changed. Sign-off then
+failed only on the crossings check, because the clip toggles' crossing entry had stayed in release 1.1's ECO
+configuration. With that entry (commit e97d5f2) `signoff run signoff/xpc.toml --record` ran again on the same build.
+Every own check passed on the final database. The run 18 record gives the figures, the before-and-after tables and
+what was not completed.
+
 Release 1.0 is commit 60c84df, tagged `v1.0`. Run 14 built it with one `make signoff` from a clean checkout
 (72 minutes on 8 threads): `signoff run signoff/xpc.toml --record` ended SIGNOFF PASS (29 checks passed) and
 every own check passed on the same build. On that build `signoff run signoff/xpc.toml --release` ended SIGNOFF
@@ -40,6 +55,22 @@ stays empty. The specification (Release 1.1) derives the ECO's goals, and
 the run 15 and run 16 records give the ECO's development and its figures before and after.
 
 ![cells added by the clip ECO, highlighted](runs/xpc_clip_eco.png)
+
+## Release 1.2 targets and results
+
+| target | required | release 1.1 (run 16) | release 1.2 (run 18) |
+|---|---|---|---|
+| power at the workload, func, typical | 72 mW or less | 86.4 mW | 66.9 mW (estimate) |
+| setup, every mode and corner | met | +0.077 ns | +0.148 ns |
+| hold, every mode and corner | met | +0.002 ns (shift, fast) | +0.026 ns |
+| insertion delay at slow, wave / tone | 3.0 ns or less | 2.21 / 2.54 ns | 2.39 / 2.76 ns |
+| skew at slow, wave / tone | 0.6 ns or less | 0.24 / 0.35 ns | 0.37 / 0.49 ns |
+| frame intervals and latencies | 256, 268, 320, 300 cycles or less | 256, 266, 272, 281 | 256, 266, 272, 281 |
+| synchronizer stages side by side | 25 um or less apart (pin report) | 94 um at most | pass |
+| ports, pins, pin order, outline | release 1.1's | | unchanged |
+
+Run 18's figures come from `make signoff` and the sign-off runs named in its record. Power rests on zero-delay
+activity and is an estimate.
 
 ## Release 1.1 targets and results
 
