@@ -22,7 +22,8 @@ five registers and ended clean in its first round.
 Sign-off in that ``make signoff`` passed 28 checks and failed ``crossings``: the clip toggles into their status
 synchronizers had no entry, because release 1.1 held it in the ECO's configuration, which left main with the ECO.
 With the entry (commit e97d5f2), ``signoff run signoff/xpc.toml --record`` ran again on the same build, and
-``--release`` beside it; their results are in the run table and ``runs/signoff.csv``. Every own check passed on
+``--release`` beside it ended SIGNOFF PASS (30 checks passed, the record among them). ``make handoff
+handoff-check handoff-bad-inputs`` passed on release 1.2's views, and each bad input failed the check. Every own check passed on
 the final database in that ``make signoff``: the 0011 flush through all eight chains, the four-state simulation, the
 OCC simulation on the RTL and the final netlist, the clock targets, the floorplan targets, the pin report with
 every synchronizer's stages side by side, and the grid currents.
@@ -84,7 +85,6 @@ every synchronizer's stages side by side, and the grid currents.
 The worst setup path runs from a tone lane accumulator into a tone vector register (+0.148 ns). The 72 mW goal
 holds without the bank clock gates and the SRAM port enables, which run 17 tried and left out. Not completed in this
 run: the breakdown of the power by sign-off group and by instance against run 16 (``make power-breakdown`` with
-``POWER_BEFORE``), which was not run, and the hand-off views, whose ``make handoff`` ran last; the closing notes of the
-release state what of them finished.
+``POWER_BEFORE``), which was not run, and a landing run of ``.ci/run`` after these commits.
 
 .. image:: xpc_routed.png
