@@ -21,8 +21,8 @@ five registers and ended clean in its first round.
 
 Sign-off in that ``make signoff`` passed 28 checks and failed ``crossings``: the clip toggles into their status
 synchronizers had no entry, because release 1.1 held it in the ECO's configuration, which left main with the ECO.
-With the entry (commit e97d5f2), ``signoff run signoff/xpc.toml --record`` ran again on the same build, and
-``--release`` beside it ended SIGNOFF PASS (30 checks passed, the record among them). ``make handoff
+With the entry (commit e97d5f2), ``signoff run signoff/xpc.toml --record`` ran again on the same build and ended
+SIGNOFF PASS (29 checks passed), and ``--release`` beside it ended SIGNOFF PASS (30 checks passed, the record among them). ``make handoff
 handoff-check handoff-bad-inputs`` passed on release 1.2's views, and each bad input failed the check. Every own check passed on
 the final database in that ``make signoff``: the 0011 flush through all eight chains, the four-state simulation, the
 OCC simulation on the RTL and the final netlist, the clock targets, the floorplan targets, the pin report with
