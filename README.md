@@ -21,8 +21,9 @@ commit 8849594 on 8 threads. The timing ECO stopped on one register output at 0.
 ECO gained a drive-strength step for such drivers (commit f67e67c), and `make signoff` went on in the same build
 folder, where every earlier stage kept its database because its inputs' content had not changed. Sign-off then
 failed only on the crossings check, because the clip toggles' crossing entry had stayed in release 1.1's ECO
-configuration. With that entry (commit e97d5f2) `signoff run signoff/xpc.toml --record` ran again on the same build, and
-ended SIGNOFF PASS (29 checks passed), `signoff run signoff/xpc.toml --release` on that build ended SIGNOFF PASS (30 checks passed, the record among them).
+configuration. With that entry (commit e97d5f2) `signoff run signoff/xpc.toml --record` ran again on the same build and
+ended SIGNOFF PASS (29 checks passed). `signoff run signoff/xpc.toml --release` on that build ended SIGNOFF PASS
+(30 checks passed, the record among them).
 `make handoff handoff-check handoff-bad-inputs` passed on release 1.2's views, each bad input failing the check.
 Every own check passed on the final database. The run 18 record gives the figures, the before-and-after tables and
 what was not completed.
