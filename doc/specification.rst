@@ -1547,8 +1547,10 @@ Measured saving
 
 Run 18 measured 66.95 mW at the workload in sign-off's power check, against run 16's 86.44 mW, a saving of 19.5 mW
 from the sized clock buffers, the OCC chains and the dummy loads together. The estimate above gave 23.0 mW for the
-same fixes. The breakdown by sign-off's groups and by instance (``make power-breakdown`` with run 16 as
-``POWER_BEFORE``) was not run for release 1.2.
+same fixes. By sign-off's groups (``make power-breakdown`` with run 16 as ``POWER_BEFORE``) the clock network fell
+from 35.75 to 16.27 mW (1,222 ``sg13g2_buf_16`` at 33.98 mW became 279 ``sg13g2_buf_2``, 571 ``_4``, 171 ``_8`` and
+164 ``_16`` at 16.23 mW, and the 450 dummy loads' 1.73 mW went), registers from 25.14 to 24.94 mW and combinational
+cells rose from 5.46 to 5.65 mW, while the SRAMs stayed at 20.09 mW. The run 18 record holds the whole table.
 
 Clip flags
 ----------

@@ -84,7 +84,225 @@ every synchronizer's stages side by side, and the grid currents.
 
 The worst setup path runs from a tone lane accumulator into a tone vector register (+0.148 ns). The 72 mW goal
 holds without the bank clock gates and the SRAM port enables, which run 17 tried and left out. Not completed in this
-run: the breakdown of the power by sign-off group and by instance against run 16 (``make power-breakdown`` with
-``POWER_BEFORE``), which was not run, and a landing run of ``.ci/run`` after these commits.
+run: a landing run of ``.ci/run`` after these commits.
+
+Power by sign-off's groups and clock cells by kind, run 16 against run 18, as ``make power-breakdown`` with run 16's
+sign-off folder as ``POWER_BEFORE`` wrote it on run 18's build (``build/final/power/before_after.rst``). The table
+below is that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 9 9 9 9 10 10
+
+   * - part
+     - item
+     - before count
+     - before mW
+     - this run count
+     - this run mW
+     - change mW
+     - change %
+   * - sign-off group
+     - clock
+     -
+     - 35.751
+     -
+     - 16.266
+     - -19.485
+     - -54.5
+   * - sign-off group
+     - sequential
+     -
+     - 25.140
+     -
+     - 24.940
+     - -0.200
+     - -0.8
+   * - sign-off group
+     - combinational
+     -
+     - 5.464
+     -
+     - 5.650
+     - +0.186
+     - +3.4
+   * - sign-off group
+     - macro
+     -
+     - 20.089
+     -
+     - 20.089
+     - +0.000
+     - +0.0
+   * - sign-off group
+     - total
+     -
+     - 86.444
+     -
+     - 66.945
+     - -19.499
+     - -22.6
+   * - clock cells
+     - buf_2
+     - 0
+     - 0.000
+     - 279
+     - 1.671
+     - +1.671
+     - -
+   * - clock cells
+     - buf_4
+     - 0
+     - 0.000
+     - 571
+     - 6.189
+     - +6.189
+     - -
+   * - clock cells
+     - buf_8
+     - 0
+     - 0.000
+     - 171
+     - 3.299
+     - +3.299
+     - -
+   * - clock cells
+     - buf_16
+     - 1222
+     - 33.980
+     - 164
+     - 5.068
+     - -28.912
+     - -85.1
+   * - clock cells
+     - inverters
+     - 0
+     - 0.000
+     - 0
+     - 0.000
+     - +0.000
+     - -
+   * - clock cells
+     - dummy loads
+     - 450
+     - 1.728
+     - 0
+     - 0.000
+     - -1.728
+     - -100.0
+   * - clock cells
+     - clock gates
+     - 4
+     - 0.028
+     - 4
+     - 0.024
+     - -0.004
+     - -13.9
+   * - clock cells
+     - muxes and other cells
+     - 3
+     - 0.015
+     - 3
+     - 0.015
+     - -0.000
+     - -0.7
+   * - clock cells
+     - all
+     - 1679
+     - 35.751
+     - 1192
+     - 16.266
+     - -19.485
+     - -54.5
+   * - clock gates
+     - gates with registers behind them
+     - 2
+     - 0.019
+     - 2
+     - 0.015
+     - -0.004
+     - -20.2
+   * - clock gates
+     - clock cells between gates and registers
+     - 428
+     - 11.296
+     - 382
+     - 4.636
+     - -6.660
+     - -59.0
+   * - clock gates
+     - registers behind gates
+     - 1408
+     - 8.229
+     - 1408
+     - 8.157
+     - -0.072
+     - -0.9
+   * - clock gates
+     - registers behind no gate
+     - 3256
+     - 16.911
+     - 3256
+     - 16.783
+     - -0.129
+     - -0.8
+   * - buffer chains
+     - OCC control chain cells
+     - 51
+     - 1.167
+     - 0
+     - 0.000
+     - -1.167
+     - -100.0
+   * - buffer chains
+     - balance chain cells
+     - 33
+     - 0.817
+     - 35
+     - 0.819
+     - +0.001
+     - +0.2
+   * - buffer chains
+     - shift delay chain cells
+     - 12
+     - 0.054
+     - 12
+     - 0.055
+     - +0.001
+     - +1.6
+   * - SRAMs
+     - 1P_256x64
+     - 4
+     - 13.569
+     - 4
+     - 13.569
+     - -0.000
+     - -0.0
+   * - SRAMs
+     - 1P_64x64
+     - 2
+     - 0.445
+     - 2
+     - 0.445
+     - -0.000
+     - -0.0
+   * - SRAMs
+     - 2P_256x32
+     - 4
+     - 6.074
+     - 4
+     - 6.074
+     - +0.001
+     - +0.0
+   * - SRAMs
+     - all
+     - 10
+     - 20.089
+     - 10
+     - 20.089
+     - +0.000
+     - +0.0
+
+
 
 .. image:: xpc_routed.png
