@@ -83,8 +83,7 @@ every synchronizer's stages side by side, and the grid currents.
      - 0
 
 The worst setup path runs from a tone lane accumulator into a tone vector register (+0.148 ns). The 72 mW goal
-holds without the bank clock gates and the SRAM port enables, which run 17 tried and left out. Not completed in this
-run: a landing run of ``.ci/run`` after these commits.
+holds without the bank clock gates and the SRAM port enables, which run 17 tried and left out. ``.ci/run`` with an empty ``HOME`` passed in a fresh clone of commit 2edbca0, in under 15 minutes on 7 cores.
 
 Power by sign-off's groups and clock cells by kind, run 16 against run 18, as ``make power-breakdown`` with run 16's
 sign-off folder as ``POWER_BEFORE`` wrote it on run 18's build (``build/final/power/before_after.rst``). The table
