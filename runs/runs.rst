@@ -182,6 +182,15 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - not read
+   * - 19
+     - 8f5e758
+     - make signoff from a clean checkout, release 1.2, SIGNOFF PASS; final database byte for byte run 18's
+     - +0.148 (sign-off)
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -192,5 +201,5 @@ moved out after placement (failed)", "Run 10: timing ECO on the routed database"
 channel and SRAM pin cells in the capture bands", "Run 12: incremental timing ECO, and make signoff from a clean
 checkout", "Run 13: recovery repaired in the timing ECO", "Run 14: make signoff from a clean checkout, release
 1.0", "Run 15: the clip ECO on a development build" and "Run 16: make signoff from a clean checkout, releases 1.0
-and 1.1", "Run 17: power recovery on development builds" and "Run 18: release 1.2". From run 7 on, slack is
+and 1.1", "Run 17: power recovery on development builds", "Run 18: release 1.2" and "Run 19: make signoff from a clean checkout, release 1.2". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.

@@ -25,8 +25,10 @@ configuration. With that entry (commit e97d5f2) `signoff run signoff/xpc.toml --
 ended SIGNOFF PASS (29 checks passed). `signoff run signoff/xpc.toml --release` on that build ended SIGNOFF PASS
 (30 checks passed, the record among them).
 `make handoff handoff-check handoff-bad-inputs` passed on release 1.2's views, each bad input failing the check.
-Every own check passed on the final database. The run 18 record gives the figures, the before-and-after tables and
-what was not completed.
+Every own check passed on the final database. Run 19 then built release 1.2 with one `make signoff` from a clean
+checkout of commit 8f5e758, which differs from e97d5f2 only in documents (71 minutes on 8 threads): SIGNOFF PASS
+(29 checks passed, the lock among them) and every own check passed, on a final database byte for byte run 18's. The
+run 18 and run 19 records give the figures and the before-and-after tables.
 
 Release 1.0 is commit 60c84df, tagged `v1.0`. Run 14 built it with one `make signoff` from a clean checkout
 (72 minutes on 8 threads): `signoff run signoff/xpc.toml --record` ended SIGNOFF PASS (29 checks passed) and
@@ -72,7 +74,7 @@ the run 15 and run 16 records give the ECO's development and its figures before 
 | synchronizer stages side by side | 25 um or less apart (pin report) | 94 um at most | pass |
 | ports, pins, pin order, outline | release 1.1's | | unchanged |
 
-Run 18's figures come from `make signoff` and the sign-off runs named in its record. Power rests on zero-delay
+Run 18's figures come from `make signoff` and the sign-off runs named in its record, and run 19 repeated them. Power rests on zero-delay
 activity and is an estimate.
 
 ## Release 1.1 targets and results
