@@ -10,7 +10,7 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
-Release 1.2 is commit e97d5f2. It recovers power at the bench's workload: 66.9 mW at the typical corner
+Release 1.2 is commit e97d5f2, tagged `v1.2`. It recovers power at the bench's workload: 66.9 mW at the typical corner
 (estimate), against release 1.1's 86.4 mW and the goal of 72 mW. Function, ports, pins, pin order and outline are
 release 1.1's, and the RTL is release 1.1's too. The savings come from the clock tree: every clock buffer is sized
 to its load after the SRAM clock pins join their leaves, the latency-balancing chains ahead of the OCC control
