@@ -15,7 +15,7 @@ SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
 PLACE_INPUTS := flow/config.mk $(addprefix flow/,global_place.tcl capture_bands.tcl sram_regions.tcl scan_stitch.tcl connect_supplies.tcl \
-  sync_pairs.tcl synchronizers.tcl sync_hold.tcl sync_release.tcl)
+  sync_pairs.tcl synchronizers.tcl sync_hold.tcl sync_release.tcl spares.tcl)
 CTS_INPUTS := flow/config.mk $(addprefix flow/,pre_cts.tcl post_cts.tcl clock_power.tcl capture_bands.tcl sram_regions.tcl sync_pairs.tcl \
   synchronizers.tcl) constraints/xpc_flow_shift.sdc $(CONSTRAINTS)
 

@@ -69,9 +69,11 @@ utl::info FLW 1013 "$removed balance buffers ahead of the OCC control registers 
 
 # dummy loads
 # The tree builder evens out branch loads with cells whose outputs are left open (sg13g2_buf_16 and _8,
-# inverters). Each buffer is sized to its own load below, so they only add clock power.
+# inverters). Each buffer is sized to its own load below, so they only add clock power. Spare flip-flops have
+# no output net either and are passed over by name.
 set dummies 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[$inst getSourceType] ne "TIMING" || [clock_output $inst] ne "NULL"} continue
   set input [clock_input $inst]
   if {$input eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue

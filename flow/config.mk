@@ -61,6 +61,16 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(XPC_ROOT)/flow/global_place.tcl
+# spare cells: logic clusters on a 150 um grid and groups in the SRAM channels (flow/spares.tcl). A cell is
+# covered within 135 um and a register by a spare flip-flop of its clock within 205 um at global placement,
+# 15 and 20 um short of the targets, for the cells that the tree and repair still add and move.
+export XPC_SPARE_PITCH = 150
+export XPC_SPARE_CELL_REACH = 135
+export XPC_SPARE_FLOP_REACH = 205
+export XPC_SPARE_PORT_ROWS = 40
+# the west mouth of the band under H3, where global route overflowed in release 1.2's development, with 50 um
+# round it
+export XPC_SPARE_HOT_SPOTS = 1450 60 1610 195
 export POST_RESIZE_TCL = $(XPC_ROOT)/flow/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(XPC_ROOT)/flow/sync_hold.tcl
 export POST_DETAIL_PLACE_TCL = $(XPC_ROOT)/flow/sync_release.tcl

@@ -3,5 +3,9 @@ source $::env(XPC_ROOT)/flow/capture_bands.tcl
 source $::env(XPC_ROOT)/flow/sync_pairs.tcl
 source $::env(XPC_ROOT)/flow/scan_stitch.tcl
 
-# port buffers, band buffers and the stitch add cells, which need their supplies
+# Spares come after the stitch, so that no chain takes them. The script runs at the global level, because its
+# procs share its variables and hook scripts are sourced inside a proc.
+uplevel #0 [list source $::env(XPC_ROOT)/flow/spares.tcl]
+
+# port buffers, band buffers, the stitch and the spares add cells, which need their supplies
 global_connect
