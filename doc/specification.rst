@@ -144,7 +144,9 @@ writes half a word through port A, and the engine reads whole words through port
 engine reads the three aligned words ``group = q - 1, q, q + 1`` (modulo 4) and shifts the 24-electrode window
 one electrode a cycle, so lane ``j`` at neighbour ``m`` takes window position ``j + m + 5``. A slot is written only
 while it is outside the eight frames in use, so ports A and B never address the same word. Tap ``k`` of the
-``n``-th frame started since reset (``n`` saturating at 7) reads as zero when ``k > n``.
+``n``-th frame started since reset (``n`` saturating at 7) reads as zero when ``k > n``. The electrode reset
+returns the write slot to 0, and the first frame after the reset is written to slot 0. The engine addresses every
+tap relative to the slot of the frame that it computes, so the slot numbers are not seen at the ports.
 
 A coefficient page is 256 words of 128 bits over two macros: page 0 is C0 (lanes 0 to 3) and C1 (lanes 4 to 7),
 page 1 is C2 and C3. Word ``c`` holds, for lane ``j``, ``coef[8 q + j][m][k]`` at bits ``16 (j mod 4)`` of the
@@ -246,7 +248,10 @@ capture its control registers, which run on the raw functional clock and are hel
 synchronize the fall of ``scan_en`` and open the gate for exactly two cycles when ``capture_enable`` is 1. The
 gate's own test enable is tied low, so the functional input of the OCC's mux stays low through shift. The mux
 selects ``clk_scan`` while ``scan_mode`` and ``scan_en`` are both 1, so it switches only while both inputs are
-low. The lane clock gates have ``scan_en`` as their test enable.
+low. The lane clock gates have ``scan_en`` as their test enable. Each lane gate is enabled only while products of
+a frame are in its engine's lanes, from the first operand register to the last accumulate, so the lanes are not
+clocked while their engine is idle. This changes power only, because every sum starts by loading its
+accumulator, so no port shows it.
 
 Each reset pin passes through ``xpc_reset_sync`` in its own domain: two flip-flops without an asynchronous clear,
 so the domain reset asserts and releases on the domain's clock. In ``scan_mode`` the domain reset comes from its
