@@ -242,6 +242,36 @@ bad-worst-paths:
 	rm -r build/bad/worst_paths/timing/capture
 	python3 scripts/worst_paths.py build/bad/worst_paths --out build/bad/worst_paths.txt | grep -q "WORST PATHS FAIL capture/"
 
+# clock tables of the specification (skew) and the integration notes (mean arrivals) in doc/generated/, from a
+# sign-off folder, the final database that it read and the clock targets on its parasitics. RUN names the run,
+# as RUN="run 19". The clock targets are measured first only when their folder holds no result.
+CLOCK_TABLES_SIGNOFF ?= $(SIGNOFF_OUT)
+CLOCK_TABLES_ODB ?= $(ECO)/6_final.odb
+CLOCK_TABLES_TARGETS ?= build/final/clock_targets
+.PHONY: clock-tables bad-clock-tables
+clock-tables: $(CLOCK_TABLES_TARGETS)/clock_targets.tsv
+	@test -n "$(RUN)" || { echo 'clock-tables: name the run that made the figures, as RUN="run 19"'; exit 1; }
+	python3 scripts/clock_tables.py --run "$(RUN)" --signoff $(CLOCK_TABLES_SIGNOFF) --odb $(CLOCK_TABLES_ODB) \
+	  --clock-targets $(CLOCK_TABLES_TARGETS) --out doc/generated
+
+$(CLOCK_TABLES_TARGETS)/clock_targets.tsv:
+	python3 scripts/clock_targets.py --odb $(CLOCK_TABLES_ODB) \
+	  --spef slow=$(CLOCK_TABLES_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  --spef fast=$(CLOCK_TABLES_SIGNOFF)/parasitics/fast_1p32V_m40C.spef --out $(CLOCK_TABLES_TARGETS)
+
+# the generator must stop on each bad sign-off folder and leave no fragment behind
+bad-clock-tables: $(CLOCK_TABLES_TARGETS)/clock_targets.tsv
+	rm -rf build/bad/clock_tables && mkdir -p build/bad/clock_tables
+	python3 tests/cases/clock_tables_bad_signoff.py $(CLOCK_TABLES_SIGNOFF) build/bad/clock_tables
+	for case in figure_removed sink_line_cut; do \
+	  if python3 scripts/clock_tables.py --run "run 0" --signoff build/bad/clock_tables/$$case --odb $(CLOCK_TABLES_ODB) \
+	    --clock-targets $(CLOCK_TABLES_TARGETS) --out build/bad/clock_tables/$$case.out > build/bad/clock_tables/$$case.log 2>&1; \
+	  then echo "clock tables passed on $$case"; exit 1; fi; \
+	  if test -e build/bad/clock_tables/$$case.out; then echo "clock tables wrote a fragment on $$case"; exit 1; fi; \
+	done
+	grep -q "no figure clock_arrival_clk_ring_func_typ_1p20V_25C_ns" build/bad/clock_tables/figure_removed.log
+	grep -q "a sink line has 3 fields where 4 are expected" build/bad/clock_tables/sink_line_cut.log
+
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
 ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
