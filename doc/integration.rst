@@ -10,8 +10,9 @@ the specification.
 This manual describes release 1.0 (commit 60c84df, tag ``v1.0``), release 1.1 (commit f948c1b, tag ``v1.1``) and
 release 1.2 (commit e97d5f2, section below). Each table of figures names the run that made
 it. Run 13 ran the flow on a development build, and run 14 rebuilt release 1.0 from a clean checkout. The final
-database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures. Release 1.1
-changes only what its own section below lists, and every other figure in this manual is release 1.0's.
+database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures. Releases 1.1
+and 1.2 change only what their own sections below list. Every other figure in this manual is release 1.0's, apart
+from the mean clock arrivals under Clocks, which are release 1.2's.
 
 Outline
 -------
@@ -199,57 +200,13 @@ north edge before their trees, and ``clk_ring`` through a test clock mux. The po
 clock arrival at the block's registers, which is how the hub's port registers see them. The chip's clock tree
 must therefore clock the hub's port registers later than the block's clock pin by the figure in the table.
 
-.. list-table:: Mean clock arrival at the registers of each clock, from its pin, in ns (sign-off figures
-   ``clock_arrival_*`` of run 13)
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - clock pin
-     - mode
-     - slow
-     - typical
-     - fast
-   * - ``clk_wave``
-     - func, capture
-     - 2.127
-     - 1.361
-     - 0.934
-   * - ``clk_wave``
-     - shift
-     - 2.568
-     - 1.638
-     - 1.150
-   * - ``clk_tone``
-     - func, capture
-     - 2.358
-     - 1.506
-     - 1.036
-   * - ``clk_tone``
-     - shift
-     - 2.948
-     - 1.881
-     - 1.320
-   * - ``clk_ring``
-     - func
-     - 1.823
-     - 1.161
-     - 0.805
-   * - ``clk_scan``
-     - shift
-     - 2.087
-     - 1.329
-     - 0.917
-   * - ``clk_scan``
-     - capture
-     - 2.078
-     - 1.318
-     - 0.915
+.. include:: generated/clock_arrival.rst
 
 In shift every chain runs on ``clk_scan``, so ``clk_wave`` and ``clk_tone`` then reach only the four control
 registers of their clock controller. In capture ``clk_scan`` clocks the ``clk_ring`` domain alone. The corners
 are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), on extracted parasitics with 5% OCV.
-The latest register of each fast domain lies 2.21 ns (``clk_wave``) and 2.54 ns (``clk_tone``) after its pin at
-the slow corner (run 13), against the specification's 3.0 ns.
+The specification (Clock trees) names the latest register of each fast domain and its arrival at the slow corner,
+which is within the specification's 3.0 ns.
 
 Port budgets
 ------------
@@ -480,8 +437,8 @@ them with release 1.0's database. The pin, outline, supply and halo sections abo
      - ``clk_wave``
      - 610 (1), 609, 609, 608
 
-The mean clock arrivals of the table under Clocks hold for release 1.1 within 5 ps in every mode and corner
-(sign-off figures ``clock_arrival_*`` of run 16), and power at the workload is 86.4 mW (estimate) as before.
+Release 1.1's mean clock arrivals (sign-off figures ``clock_arrival_*`` of run 16) lie within 5 ps of release
+1.0's (run 13) in every mode and corner, and power at the workload is 86.4 mW (estimate) as before.
 Release 1.1's hand-off views come from ``make handoff`` on the build of run 16, and ``make handoff-check`` passed
 on them: the LEF's 310 pins and size equal the ECO's database, whose pins and outline sign-off's frozen check
 holds equal to release 1.0's, every port group of the func and capture models at slow and fast lies within 5 ps of
@@ -495,11 +452,11 @@ Release 1.2 recovers power at the workload (66.9 mW at typ, an estimate, against
 function, ports, pins, pin order and outline. The 310 pins of run 18's final database lie exactly where run 16's
 lie, on the same die. Its RTL is release 1.1's. What changes for the chip:
 
-- The clock trees are rebuilt with buffers sized to their loads, so the mean clock arrivals of the table under
-  Clocks move, and the Liberty views must be taken from release 1.2's hand-off. The latest register of each fast
+- The clock trees are rebuilt with buffers sized to their loads, so the mean clock arrivals move (the table under
+  Clocks gives release 1.2's), and the Liberty views must be taken from release 1.2's hand-off. The latest register of each fast
   domain lies 2.39 ns (``clk_wave``) and 2.76 ns (``clk_tone``) after its pin at slow, within 3.0 ns (run 18).
 - The OCC control registers now hang on the clock net of their own OCC gate, near the clock pin, rather than behind
-  a delay chain, so sign-off's ``clock_skew_ns`` no longer ends on them.
+  a delay chain, so sign-off's ``clock_skew_ns`` now starts on them rather than ending on them.
 - Power figures in the Liberty views fall with the clock power. No port budget, reset rule or test protocol
   changes. Scan chains are stitched by location as before, so their lengths can differ by a few cells from
   release 1.1's.

@@ -477,28 +477,10 @@ clock pins and clock gates, and reports the widest spread over all clocks, modes
 counts the four OCC control registers of each fast domain, and in shift it counts all three domains under
 ``clk_scan`` as one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
+``make clock-tables`` writes the tables below from a sign-off run, the final database that it read and the
+clock targets on its parasitics.
 
-   * - figure
-     - sinks
-     - run 11, sign-off's parasitics
-   * - clock-target script
-     - register and SRAM clock pins after the OCC mux, for each domain and mode (2,435 registers and 12 SRAM
-       pins on ``clk_wave``, 2,074 and 2 on ``clk_tone``)
-     - 0.25 ns ``clk_wave`` and 0.36 ns ``clk_tone`` at slow, 0.13 and 0.19 ns at fast, in every mode
-   * - ``clock_skew_ns``
-     - register clock pins reached by each clock, OCC control registers included
-     - 0.767 ns at slow, 0.375 ns at fast
-
-The 0.767 ns of run 11 is ``clk_tone`` in func and capture at the slow corner, from
-``u_tone.g_lane[1].u_lane.operand_b[14]`` at 2.182 ns to ``u_clocks.u_occ_tone.capture_start`` at 2.950 ns. The
-latest sink of the tone domain is ``ring_tone_bridge.cmd_payload[10]`` at 2.542 ns, 0.41 ns before the OCC
-register. On ``clk_wave`` the sign-off spread is 0.608 ns and also ends on an OCC register
-(``u_clocks.u_occ_wave.capture_start`` at 2.569 ns), 0.36 ns after the domain's latest sink
-``u_wave.u_hist.samples[1]``. In shift the spread under ``clk_scan`` is 0.577 ns at slow, from
-``u_wave.u_coef.capture[103]`` in the wave domain to ``ring_tone_bridge.cmd_payload[10]`` in the tone domain.
+.. include:: generated/clock_skew.rst
 
 The OCC control registers run on the raw functional clock ahead of the OCC gate. No data path joins them to a
 register of their domain. Their inputs are a constant, ``scan_en`` as their clear and each other's outputs, and
@@ -508,7 +490,8 @@ clock pin. The tree builder's latency balancing put a chain of ``sg13g2_buf_16``
 sign-off's ``clock_skew_ns``. After the tree they therefore join the net of their own OCC gate's clock pin, and the
 chain and the small tree below it are removed. The enable then meets the gate with several nanoseconds of setup
 slack in capture and about a tenth of a nanosecond of hold slack at the fast corner, since launch and capture
-share one net.
+share one net. Near the clock pin they are now the earliest clock pins of ``clock_skew_ns``, so that figure runs
+from them to the latest register of their domain, a pair that no data path joins.
 
 The tree builder also evens out branch loads with dummy loads, cells whose outputs are left open (451 in release
 1.1, 2.45 mW at the workload). Every buffer is sized to its own load after the tree, so they are removed first.
