@@ -482,6 +482,19 @@ clock targets on its parasitics.
 
 .. include:: generated/clock_skew.rst
 
+In run 19 the earliest ``clk_tone`` sink at slow in func, ``u_tone.u_in.buffer[24]`` in the south-west, hangs
+directly on the ``sg13g2_buf_16`` branch buffer ``clkbuf_5_0__f_ring_tone_bridge.far_clk_regs``, so it skips the
+leaf level through which the 46 tone input buffer registers around it arrive at 2.45 to 2.47 ns. The latest,
+``u_tone.u_vec.g_lane[1].y[31]``, stands in the band under the lowest east macro (``u_wave.u_hist.g_bank[3]``),
+2.1 mm from the OCC mux along the axes against 1.8 mm, behind the band's region mouth buffer ``clkbuf_region_8``
+and twelve buffers after the last root repeater against nine, among them six of the tree builder's balancing
+buffers (two on the earliest sink's path), the buffer that the fanout split added in the band's sub-tree and two
+branch buffers sized to ``sg13g2_buf_4``. No SRAM clock pin joins a leaf on either path. Most of the difference is
+the sizing, because on sign-off's parasitics the five sized buffers on the latest sink's path cost it 0.32 ns
+against ``sg13g2_buf_16`` (0.19 ns in the two ``sg13g2_buf_4`` branch buffers, where the sizing rule allows 10 ps a
+branch), while the earliest sink moves by less than 0.01 ns with every sized ``clk_tone`` buffer back at
+``sg13g2_buf_16``.
+
 The OCC control registers run on the raw functional clock ahead of the OCC gate. No data path joins them to a
 register of their domain. Their inputs are a constant, ``scan_en`` as their clear and each other's outputs, and
 their outputs reach only each other and the enable of the OCC clock gate, which is checked against the gate's own
