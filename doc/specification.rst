@@ -482,28 +482,23 @@ clock pins and clock gates, and reports the widest spread over all clocks, modes
 counts the four OCC control registers of each fast domain, and in shift it counts all three domains under
 ``clk_scan`` as one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
+``make clock-tables`` writes the tables below from a sign-off run, the final database that it read and the
+clock targets on its parasitics.
 
-   * - figure
-     - sinks
-     - run 11, sign-off's parasitics
-   * - clock-target script
-     - register and SRAM clock pins after the OCC mux, for each domain and mode (2,435 registers and 12 SRAM
-       pins on ``clk_wave``, 2,074 and 2 on ``clk_tone``)
-     - 0.25 ns ``clk_wave`` and 0.36 ns ``clk_tone`` at slow, 0.13 and 0.19 ns at fast, in every mode
-   * - ``clock_skew_ns``
-     - register clock pins reached by each clock, OCC control registers included
-     - 0.767 ns at slow, 0.375 ns at fast
+.. include:: generated/clock_skew.rst
 
-The 0.767 ns of run 11 is ``clk_tone`` in func and capture at the slow corner, from
-``u_tone.g_lane[1].u_lane.operand_b[14]`` at 2.182 ns to ``u_clocks.u_occ_tone.capture_start`` at 2.950 ns. The
-latest sink of the tone domain is ``ring_tone_bridge.cmd_payload[10]`` at 2.542 ns, 0.41 ns before the OCC
-register. On ``clk_wave`` the sign-off spread is 0.608 ns and also ends on an OCC register
-(``u_clocks.u_occ_wave.capture_start`` at 2.569 ns), 0.36 ns after the domain's latest sink
-``u_wave.u_hist.samples[1]``. In shift the spread under ``clk_scan`` is 0.577 ns at slow, from
-``u_wave.u_coef.capture[103]`` in the wave domain to ``ring_tone_bridge.cmd_payload[10]`` in the tone domain.
+In run 19 the earliest ``clk_tone`` sink at slow in func, ``u_tone.u_in.buffer[24]`` in the south-west, hangs
+directly on the ``sg13g2_buf_16`` branch buffer ``clkbuf_5_0__f_ring_tone_bridge.far_clk_regs``, so it skips the
+leaf level through which the 46 tone input buffer registers around it arrive at 2.45 to 2.47 ns. The latest,
+``u_tone.u_vec.g_lane[1].y[31]``, stands in the band under the lowest east macro (``u_wave.u_hist.g_bank[3]``),
+2.1 mm from the OCC mux along the axes against 1.8 mm, behind the band's region mouth buffer ``clkbuf_region_8``
+and twelve buffers after the last root repeater against nine, among them six of the tree builder's balancing
+buffers (two on the earliest sink's path), the buffer that the fanout split added in the band's sub-tree and two
+branch buffers sized to ``sg13g2_buf_4``. No SRAM clock pin joins a leaf on either path. Most of the difference is
+the sizing, because on sign-off's parasitics the five sized buffers on the latest sink's path cost it 0.32 ns
+against ``sg13g2_buf_16`` (0.19 ns in the two ``sg13g2_buf_4`` branch buffers, where the sizing rule allows 10 ps a
+branch), while the earliest sink moves by less than 0.01 ns with every sized ``clk_tone`` buffer back at
+``sg13g2_buf_16``.
 
 The OCC control registers run on the raw functional clock ahead of the OCC gate. No data path joins them to a
 register of their domain. Their inputs are a constant, ``scan_en`` as their clear and each other's outputs, and
@@ -513,7 +508,8 @@ clock pin. The tree builder's latency balancing put a chain of ``sg13g2_buf_16``
 sign-off's ``clock_skew_ns``. After the tree they therefore join the net of their own OCC gate's clock pin, and the
 chain and the small tree below it are removed. The enable then meets the gate with several nanoseconds of setup
 slack in capture and about a tenth of a nanosecond of hold slack at the fast corner, since launch and capture
-share one net.
+share one net. Near the clock pin they are now the earliest clock pins of ``clock_skew_ns``, so that figure runs
+from them to the latest register of their domain, a pair that no data path joins.
 
 The tree builder also evens out branch loads with dummy loads, cells whose outputs are left open (451 in release
 1.1, 2.45 mW at the workload). Every buffer is sized to its own load after the tree, so they are removed first.
