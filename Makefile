@@ -101,7 +101,7 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	    > /dev/null || { tail -20 $(LOGS)/ci_$$mode.log; exit 1; }; \
 	  tail -1 $(LOGS)/ci_$$mode.log; \
 	done
-	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_floorplan.py --global-placement --odb $(RESULTS)/3_3_place_gp.odb
 
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $<
@@ -146,7 +146,7 @@ bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	python3 -c 'import json; d = json.load(open("design.json")); d["files"] = ["build/bad/clip/" + f for f in d["files"]]; \
 	  json.dump(d, open("build/bad/clip/design.json", "w"))'
 	python3 scripts/xcheck_sim.py --design build/bad/clip/design.json --bench build/bad/clip/tb/xcheck_tb.sv --out build/bad/clip/sim | grep -q "XCHECK FAIL"
-	python3 scripts/check_floorplan.py --facts tests/cases/floorplan_mirrored_macro.json | grep -q "FAIL"
+	python3 scripts/check_floorplan.py --facts tests/cases/floorplan_mirrored_macro.json | grep -q "is MX, not R0"
 	mkdir -p build/bad/scan
 	SCAN_CASE_DB=$(RESULTS)/3_3_place_gp.odb SCAN_CASE_NETLIST=build/bad/scan/skipped_cell.v \
 	  openroad -no_init -exit tests/cases/scan_skipped_cell.tcl > build/bad/scan/edit.log
