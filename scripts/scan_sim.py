@@ -16,6 +16,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 FIRST_STAGE = re.compile(r"(^|[./])u_\w*(sync|reset)\w*[./]first$")
+SPARE_FLOP = re.compile(r"^spare_\w+_dff_\d+$")
 
 # Chains of one domain may differ by the cut's remainder and the cell moved off a synchronizer, and after
 # an ECO also by the domain's new registers.
@@ -160,7 +161,16 @@ def register(cell):
     return cell.split("$")[0]
 
 
-def compare_chains(chains, reference, path):
+def read_used(path):
+    names = set()
+    for line in path.read_text().splitlines():
+        line = line.split("#", 1)[0].strip()
+        if line:
+            names.add(line)
+    return names
+
+
+def compare_chains(chains, reference, path, used):
     """Each chain must hold the cells of the same chain in the reference, plus registers that the reference lacks."""
     faults = []
     before = [trace(reference, index) for index in range(CHAINS)]
@@ -182,7 +192,7 @@ def compare_chains(chains, reference, path):
         if chain.domain != old.domain:
             chain.faults.append(f"domain {chain.domain}, {old.domain} in {path}")
         names = [register(cell) for cell in chain.cells]
-        chain.added = [name for name in names if name not in known]
+        chain.added = [name for name in names if name not in known or name in used]
         moved = [name for name in names if home.get(name, chain.index) != chain.index]
         lost = sorted(set(register(cell) for cell in old.cells) - set(names))
         if moved:
@@ -290,10 +300,11 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--reference", type=Path,
                         help="netlist of the release before an ECO, whose chains may grow only by new registers")
+    parser.add_argument("--used", type=Path, default=ROOT / "flow" / "spares_used.txt", help="list of used spares")
     args = parser.parse_args()
 
     start = time.monotonic()
-    for path in (args.netlist, args.reference):
+    for path in (args.netlist, args.reference, args.used):
         if path and not path.is_file():
             sys.exit(f"scan_sim: missing {path}")
     args.out.mkdir(parents=True, exist_ok=True)
@@ -307,14 +318,27 @@ def main():
     roots = {}
     for chain in chains:
         check_cells(netlist, chain, roots)
-    faults = compare_chains(chains, Netlist(args.reference), args.reference) if args.reference else []
+    used = read_used(args.used)
+    for chain in chains:
+        chain.added = [cell for cell in chain.cells if cell in used]
+    faults = compare_chains(chains, Netlist(args.reference), args.reference, used) if args.reference else []
     faults += check_balance(chains)
     placed = [cell for chain in chains for cell in chain.cells]
     if len(placed) != len(set(placed)):
         faults.append(f"{len(placed) - len(set(placed))} scan cells on two chains")
-    unchained = sorted(scan_cells - set(placed))
+
+    # spare flip-flops stay off the chains until a change uses them
+    spares = {cell for cell in scan_cells if SPARE_FLOP.match(cell) and cell not in used}
+    if stray := sorted(used - set(netlist.cells)):
+        faults.append(f"{len(stray)} names in {args.used} match no cell, such as {stray[0]}")
+    for chain in chains:
+        for cell in chain.cells:
+            if cell in spares:
+                chain.faults.append(f"holds {cell}, a spare not in {args.used}")
+    unchained = sorted(scan_cells - set(placed) - spares, key=lambda cell: (cell not in used, cell))
     if unchained:
-        faults.append(f"{len(unchained)} scan cells on no chain, such as {unchained[0]}")
+        reason = " (spare, used)" if unchained[0] in used else ""
+        faults.append(f"{len(unchained)} scan cells on no chain, such as {unchained[0]}{reason}")
 
     # flush
     _, macros = design_files(args.design)
@@ -335,7 +359,10 @@ def main():
         seen = "-" if chain.length_seen is None else str(chain.length_seen)
         result = "; ".join(chain.faults) if chain.faults else "ok"
         print(f"{chain.index:>5}  {chain.domain:<9} {len(chain.cells):>6} {seen:>5}  {first:<44} {last:<44} {result}")
-    print(f"scan cells {len(scan_cells)}, on chains {len(set(placed))}, domain reset nets watched {reset_count}")
+    for cell in sorted(spares - set(placed)):
+        print(f"unchained {cell}: spare, unused")
+    print(f"scan cells {len(scan_cells)}, on chains {len(set(placed))}, unused spares {len(spares)}, "
+          f"domain reset nets watched {reset_count}")
     if args.reference:
         for chain in chains:
             print(f"chain {chain.index}: {len(chain.cells) - len(chain.added)} cells of {args.reference}, "
