@@ -135,6 +135,7 @@ scan-sim: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/scan_sim.py build/scan/placed.v --out build/scan
 
 # each own check must fail on its bad input, with its own failure message
+SPARE_CASES := spare_group_removed spare_input_untied spare_flop_wrong_clock spare_flop_off_vote spares_removed
 bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	rm -rf build/bad && mkdir -p build/bad/occ build/bad/xcheck
 	cp -r rtl build/bad/occ/ && cd build/bad/occ && patch -s -p1 < $(CURDIR)/tests/cases/occ_gate_on_scan_enable.patch
@@ -151,6 +152,22 @@ bad-inputs: $(RESULTS)/3_3_place_gp.odb
 	SCAN_CASE_DB=$(RESULTS)/3_3_place_gp.odb SCAN_CASE_NETLIST=build/bad/scan/skipped_cell.v \
 	  openroad -no_init -exit tests/cases/scan_skipped_cell.tcl > build/bad/scan/edit.log
 	python3 scripts/scan_sim.py build/bad/scan/skipped_cell.v --out build/bad/scan/sim | grep -q "on no chain"
+	mkdir -p build/bad/spares
+	echo "read_db $(RESULTS)/3_3_place_gp.odb; write_verilog build/bad/spares/placed.v" | openroad -no_init -exit > build/bad/spares/write.log
+	python3 scripts/scan_sim.py build/bad/spares/placed.v --used tests/cases/spares_used_unconnected.txt --out build/bad/spares/scan \
+	  | grep -q "on no chain, such as spare_c00_dff_0 (spare, used)"
+	python3 scripts/check_floorplan.py --global-placement --odb $(RESULTS)/3_3_place_gp.odb --write build/bad/spares/placed.json \
+	  --used tests/cases/spares_used_unconnected.txt | grep -q "used spares drive nothing outside their cluster: spare_c00_dff_0/Q"
+	for case in $(SPARE_CASES); do \
+	  XPC_ODB=$(RESULTS)/3_3_place_gp.odb XPC_EDITED_ODB=build/bad/spares/$$case.odb \
+	    openroad -no_init -exit tests/cases/$$case.tcl > build/bad/spares/$$case.log || exit 1; \
+	  python3 scripts/check_floorplan.py --global-placement --odb build/bad/spares/$$case.odb > build/bad/spares/$$case.txt || true; \
+	done
+	grep -q "groups gC0a and gC0c under C0 stand .* apart, over 200" build/bad/spares/spare_group_removed.txt
+	grep -q "not tied to their own cluster's tie cells: spare_c00_nand3_0/B (no net)" build/bad/spares/spare_input_untied.txt
+	grep -q "spare_gC0a_dff_0 is on clk_tone, its macro C0 on clk_wave" build/bad/spares/spare_flop_wrong_clock.txt
+	grep -q "spare_c00_dff_0 is on clk_ring, the vote of c00 is" build/bad/spares/spare_flop_off_vote.txt
+	grep -q "FAIL no spare cells" build/bad/spares/spares_removed.txt
 	mkdir -p build/bad/pins
 	$(PIN_REPORT) XPC_BEFORE_TREE=1 XPC_ODB=$(RESULTS)/3_3_place_gp.odb XPC_REPORT=build/bad/pins/placed.txt \
 	  $(OPENROAD_SCRIPT) scripts/pin_report.tcl | grep -q "PIN REPORT PASS"

@@ -1,0 +1,22 @@
+# A database without spares for the floorplan check: every spare cell and tie net removed. Run with
+# openroad -exit, XPC_ODB and XPC_EDITED_ODB set.
+read_db $::env(XPC_ODB)
+set block [ord::get_db_block]
+
+set cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]
+set nets {}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+    lappend nets $net
+  }
+}
+foreach name $cells {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach net $nets { odb::dbNet_destroy $net }
+puts "[llength $cells] spare cells and [llength $nets] tie nets removed"
+
+write_db $::env(XPC_EDITED_ODB)
