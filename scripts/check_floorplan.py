@@ -888,10 +888,11 @@ def check_spares(facts, settings, used, placed_only):
     report.append("spare cells: " + ", ".join(f"{role} {by_role[role]}" for role in mix_order if role in by_role))
     report.append("spare flip-flops: " + ", ".join(
         f"{domain} {sum(1 for spare in flops if spare['domain'] == domain)}" for domain in DOMAINS))
-    report.append(f"farthest cell from a cluster or group: {worst_cell[1]:.1f} um, {worst_cell[0]} "
-                  f"(limit {CELL_REACH_UM:.0f})")
-    report.append(f"farthest register from a spare flip-flop of its clock: {worst_register[2]:.1f} um, "
-                  f"{worst_register[0]} on {worst_register[1]} (limit {FLOP_REACH_UM:.0f})")
+    reach = f"{worst_cell[1]:.1f} um, {worst_cell[0]}" if math.isfinite(worst_cell[1]) else "none in reach"
+    report.append(f"farthest cell from a cluster or group: {reach} (limit {CELL_REACH_UM:.0f})")
+    reach = f"{worst_register[2]:.1f} um, {worst_register[0]} on {worst_register[1]}" \
+        if math.isfinite(worst_register[2]) else "none in reach"
+    report.append(f"farthest register from a spare flip-flop of its clock: {reach} (limit {FLOP_REACH_UM:.0f})")
     return failures, report
 
 
