@@ -557,6 +557,10 @@ def box_gap(a, b):
     return math.hypot(max(0.0, b[0] - a[2], a[0] - b[2]), max(0.0, b[1] - a[3], a[1] - b[3]))
 
 
+def box_centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
 def bounding_box(boxes):
     return [min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes)]
@@ -641,7 +645,7 @@ def check_spares(facts, settings, used, placed_only):
         if wrong:
             failures.append(f"{unit} holds {', '.join(wrong)}")
         width = sum(masters[master][0] * count for master, count in mix.values())
-        centres = [((spare["box"][0] + spare["box"][2]) / 2, (spare["box"][1] + spare["box"][3]) / 2) for spare in cells]
+        centres = [box_centre(spare["box"]) for spare in cells]
         spread = max(math.dist(a, b) for a in centres for b in centres)
         if spread > width + 0.01:
             failures.append(f"{unit} spreads over {spread:.1f} um, wider than its {width:.2f} um of cells")
@@ -760,9 +764,6 @@ def check_spares(facts, settings, used, placed_only):
     spare_flops = {domain: [spare for spare in flops if not spare["used"] and spare["domain"] == domain]
                    for domain in DOMAINS}
 
-    def centre_of(spare):
-        return ((spare["box"][0] + spare["box"][2]) / 2, (spare["box"][1] + spare["box"][3]) / 2)
-
     for unit, cells in sorted(clusters.items()):
         winners, counts = votes[unit]
         tally = ", ".join(f"{domain} {count}" for domain, count in sorted(counts.items())) or "none within reach"
@@ -775,8 +776,8 @@ def check_spares(facts, settings, used, placed_only):
                                 f"{' or '.join(sorted(winners))} ({tally})")
                 continue
             points = [register[1:3] for register in by_domain[domain]]
-            others = [centre_of(other) for other in spare_flops[domain] if other is not spare]
-            own = route.distances([centre_of(spare)], points)
+            others = [box_centre(other["box"]) for other in spare_flops[domain] if other is not spare]
+            own = route.distances([box_centre(spare["box"])], points)
             rest = route.distances(others, points)
             if not (own < rest).any():
                 failures.append(f"{spare['name']} is on {domain} against the vote of {unit} "
@@ -799,20 +800,20 @@ def check_spares(facts, settings, used, placed_only):
         for macro, area in zip(macro_boxes, bands):
             halo = [macro[0] - keepout_x, macro[1] - keepout_y, macro[2] + keepout_x, macro[3] + keepout_y]
             if overlaps(box, halo):
-                reasons.append("a macro or its halo")
+                reasons.append("overlaps a macro or its halo")
             if overlaps(box, area):
-                reasons.append("a capture band")
+                reasons.append("overlaps a capture band")
         if any(overlaps(box, channel) for channel in channels):
-            reasons.append("a channel")
+            reasons.append("overlaps a channel")
         near = min((box_gap(box, cell) for cell in facts["occ_cells"]), default=math.inf)
         if near < OCC_CLEARANCE_UM:
-            reasons.append(f"{near:.1f} um from an OCC cell")
+            reasons.append(f"lies {near:.1f} um from an OCC cell")
         if box[1] < core[1] + PORT_ROWS_UM - 0.01:
-            reasons.append("the port register rows")
+            reasons.append("enters the port register rows")
         if any(overlaps(box, spot) for spot in HOT_SPOTS):
-            reasons.append("the hot spot")
+            reasons.append("overlaps the hot spot")
         if reasons:
-            failures.append(f"cluster {unit} at ({box[0]:.1f}, {box[1]:.1f}) is on {', '.join(sorted(set(reasons)))}")
+            failures.append(f"cluster {unit} at ({box[0]:.1f}, {box[1]:.1f}) {' and '.join(sorted(set(reasons)))}")
 
     # channel groups under their macros, along the channel
     along = {}
@@ -853,7 +854,8 @@ def check_spares(facts, settings, used, placed_only):
     if len(cover):
         index = int(np.argmax(cover))
         worst_cell = (cells[index][0], float(cover[index]))
-        far = [f"{cells[index][0]} at {cover[index]:.1f} um" for index in np.argsort(-cover) if cover[index] > CELL_REACH_UM]
+        far = [f"{cells[index][0]} at {cover[index]:.1f} um" for index in np.argsort(-cover)
+               if cover[index] > CELL_REACH_UM]
         if far:
             failures.append(summary(far, f"cells more than {CELL_REACH_UM:.0f} um from a spare cluster or group"))
     worst_register = ("-", "-", math.nan)
@@ -865,15 +867,16 @@ def check_spares(facts, settings, used, placed_only):
         if not spare_flops[domain]:
             failures.append(f"no unused spare flip-flop on {domain}")
             continue
-        reach = route.distances([centre_of(spare) for spare in spare_flops[domain]], [register[1:3] for register in registers])
+        reach = route.distances([box_centre(spare["box"]) for spare in spare_flops[domain]],
+                                [register[1:3] for register in registers])
         index = int(np.argmax(reach))
         if math.isnan(worst_register[2]) or reach[index] > worst_register[2]:
             worst_register = (registers[index][0], domain, float(reach[index]))
         far += [(float(reach[index]), f"{registers[index][0]} ({domain}) at {reach[index]:.1f} um")
                 for index in np.flatnonzero(reach > FLOP_REACH_UM)]
     if far:
-        failures.append(summary([text for _, text in sorted(far, reverse=True)],
-                                f"registers more than {FLOP_REACH_UM:.0f} um from an unused spare flip-flop of their clock"))
+        what = f"registers more than {FLOP_REACH_UM:.0f} um from an unused spare flip-flop of their clock"
+        failures.append(summary([text for _, text in sorted(far, reverse=True)], what))
 
     # report
     by_role = {}
