@@ -498,7 +498,7 @@ proc create_spares {id box mix flops} {
       lappend cells $inst
       if {$role eq "diode"} continue
       foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
         if {$role eq "dff" && [$mterm getName] eq "CLK"} {
           [$inst findITerm CLK] connect [dict get $::root_nets [lindex $flops $index]]
           continue
@@ -527,6 +527,8 @@ proc create_spares {id box mix flops} {
   }
 
   # two rows, the flip-flops first, each cell into the shorter row
+  # The spares are fixed from the start. Placed like logic, legalization spread some clusters over seven rows and
+  # pushed groups into their capture bands.
   lassign $box x0 y0
   set ends [list $x0 $x0]
   foreach inst $cells {
@@ -534,7 +536,7 @@ proc create_spares {id box mix flops} {
     set y [expr {$y0 + $row * $::row_height}]
     $inst setOrient [lindex [dict get $::rows $y] 0 2]
     $inst setLocation [lindex $ends $row] $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     lset ends $row [expr {[lindex $ends $row] + [[$inst getMaster] getWidth]}]
   }
   return [llength $cells]
