@@ -482,6 +482,9 @@ for {set round 0} {$round < 40} {incr round} {
 utl::info FLW 1044 "farthest register [format %.0f $worst_distance] um from a spare flip-flop of its clock"
 
 # cells
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
+if {$power_net eq "NULL" || $ground_net eq "NULL"} { utl::error FLW 1046 "no VDD or VSS net for the spares" }
 set root_nets {}
 dict for {net_name domain} $domains { dict set root_nets $domain [$block findNet $net_name] }
 
@@ -522,7 +525,14 @@ proc create_spares {id box mix flops} {
     }
   }
 
+  # supplies first, since global_connect passes over a dont_touch cell
   foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      switch [$iterm getSigType] {
+        POWER { $iterm connect $::power_net }
+        GROUND { $iterm connect $::ground_net }
+      }
+    }
     if {![string match *_dff_* [$inst getName]]} { $inst setDoNotTouch 1 }
   }
 
