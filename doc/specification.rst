@@ -625,6 +625,164 @@ the tone reset tree missed recovery at the crosstalk memory's capture registers 
 round that repaired no timing (run 12). Antenna repair
 rounds follow, judged the same way.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later change of function can be made on the signal wiring alone, with
+every cell, its place, the fill and the power grid left as they are. The spares stand in logic clusters over the
+centre and south logic and in channel groups in the rows under each SRAM's capture band. A used spare is wired to
+the logic on Metal1 to Metal5 and Via1 to Via4, and the integration notes give the rules for such a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - cell
+     - cluster
+     - group
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 1
+     - a register stage, a scan cell with reset so that shift still reaches it
+   * - ``sg13g2_inv_2``
+     - 2
+     - none
+     - a missing inversion
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - 1 each
+     - a qualifier or a changed select
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - none
+     - a parity or compare bit, a select, a small decode
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - a stronger driver, or a reset branch where the nearest reset buffer already drives eight loads
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - 2
+     - hold repair of a new hop, 0.24 to 0.32 ns each at the fast corner
+   * - ``sg13g2_antennanp``
+     - 2
+     - 2
+     - antenna repair of a new long wire
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - 1, 1
+     - the ties of the cluster's own inputs
+
+No cell can be added by a metal-only change, so the change must also carry its own repairs. A direct scan hop at
+the fast corner passed hold by only 0.005 ns in run 12, and release 1.1's clip change needed four more diodes after
+its nets were routed again, so every cluster and group holds two delay gates and two diodes.
+
+Every input of a spare is tied inside its own cluster or group. Reset pins and NAND2 inputs are tied high and
+every other input low, and each tie cell drives at most eight pins, which is Liberty's default fanout limit for the
+kit. A cluster therefore holds four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` (23 cells, 91.7 um of row), and a
+group one of each (10 cells, 41.8 um). No output of a spare and no diode pin has a net. The combinational spares,
+the tie cells and their nets are ``dont_touch``, so no repair resizes, removes or uses them. The spare flip-flops
+are left free, because the tree builder must connect their clock pins.
+
+Placement
+~~~~~~~~~
+
+The spares are inserted after global placement and the scan stitch (``flow/spares.tcl``), as netlist cells named
+``spare_<cluster>_<role>_<index>``. A cluster's name is ``c`` and two digits, a group's ``g``, its SRAM and a
+letter (``gH3a``). Each cluster and group stands in two adjacent rows and is fixed when it is created, so that
+legalization moves the logic round it. Placed like logic, legalization spread some clusters over seven rows and
+pushed groups into their capture bands.
+
+Candidate cluster points lie on a 150 um grid over the core, starting 75 um inside its south-west corner. A point
+on a macro or its halo, a capture band or a channel is dropped, and so is a point with no placed cell within
+75 um. Each kept point moves to the nearest free place whose cells lie at least 100 um from every cell of both
+OCCs, above the 40 um of rows next to the south edge that hold the port registers, and outside the west mouth of
+the band under H3, where global route overflowed in release 1.2's development (50 um round a 60 um mouth). The
+grid keeps 52 points. The farthest cell from any spare then gets a cluster of its own at the nearest free place,
+until every cell lies within 135 um, which adds one cluster beside the OCCs. The margin of 15 um is for the cells
+that the tree and repair still add and move. Beside the OCCs no free place comes nearer than 148 um to the farthest
+cell.
+
+The SRAMs cover nearly the whole height of both core edges and no signal layer crosses them, so no cluster can
+reach a capture register in a band. Each channel therefore holds ``ceil(width / 200 um)`` groups in the two rows
+just below its capture band, evenly along it, which puts four under every macro, 176 to 196 um apart.
+
+.. list-table:: Spares of release 1.3 (run 20)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - logic clusters, channel groups
+     - 53, 40
+   * - spare cells
+     - 1,619 (146 flip-flops, 1,473 others), 4.9% of the 33,200 logic cells
+   * - spare area
+     - 24,681 um2, 5.1% of the 485,500 um2 of logic cells
+   * - spare flip-flops by clock
+     - 81 on ``clk_wave``, 58 on ``clk_tone``, 7 on ``clk_ring``
+
+Distances
+~~~~~~~~~
+
+A distance counts along a path that a route can take. No signal layer crosses an SRAM, so a path goes round a
+macro's outline and never across it. It is the straight line where that is clear of every macro, and otherwise the
+shortest path through macro corners. A slot under 5 um between a macro and the core edge counts as closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - distance
+     - target
+     - run 20
+   * - any placed cell to the nearest cluster or group (fill, tap and spares left out)
+     - 150 um
+     - 141.9 um
+   * - any functional register to the nearest unused spare flip-flop of its own clock
+     - 225 um
+     - 201.3 um
+
+The floorplan check (``scripts/check_floorplan.py``) holds both, counted over unused spares, together with each
+cluster's and group's cell mix, its two rows and its spread (every cell within the mix's width of the others), the
+ties, the open outputs, ``dont_touch``, the places above and each spare flip-flop's clock.
+
+Spare flip-flops and the clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop's D, scan input and scan enable are tied low and its reset high, so it holds 0. Its clock pin
+joins its domain's root net before the tree is built, and the tree builder balances it with its neighbours, so it
+needs no balance chain and a later change finds its clock in place. In shift it runs on ``clk_scan`` and in
+capture it takes each OCC's two pulses, as every register of its domain does.
+
+A group's flip-flop takes the clock of its channel's macro. A cluster's flip-flops take the clock of the
+functional registers most numerous within 75 um of the cluster's centre, without the OCC control registers and the
+reset synchronizers, which run on the raw clock. A cluster with no register in reach takes the clock of the nearest
+register. The ring registers are a minority everywhere among the wave and tone logic at the north and lose every
+vote, and some wave and tone registers in the south lie in the other domain's majority. Where a register would lie
+more than 205 um from a spare flip-flop of its clock, the nearest cluster whose two flip-flops share a clock gives
+its second flip-flop to that register's clock. Seven clusters do so (three to ``clk_ring``). The floorplan check
+accepts a second flip-flop on the vote's clock, or on a clock for which it is the nearest unused spare flip-flop of
+some register.
+
+The scan simulation names every unused spare flip-flop as unchained, with the reason, and still fails on any other
+unchained scan cell.
+
+Used spares
+~~~~~~~~~~~
+
+A metal-only change lists every spare that it uses in ``flow/spares_used.txt``, one instance name to a line, which
+is empty in release 1.3. The floorplan check exempts a listed spare from the tie and open-output rules and fails it
+if it drives nothing outside its own cluster, and the scan simulation fails a listed spare flip-flop that is on no
+chain and counts it as a new register of its chain. The distances count unused spares only.
+
+A used spare flip-flop must join the nearest chain of its domain on metal: its scan input from the chain's previous
+cell, its output to the next cell's scan input and its scan enable to ``scan_en``. Its reset stays tied high for a
+register that has no reset in the RTL, because joining it would fail equivalence. Otherwise the reset joins the
+domain's synchronized reset at a reset buffer with a spare load, or through the cluster's ``sg13g2_buf_4`` where the
+nearest buffer already drives eight.
+
 Power
 -----
 

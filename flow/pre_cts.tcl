@@ -15,6 +15,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 960 "[llength $::xpc_sram_clocks] sram clock pins held off the tree"
 
+# the OCC's cells keep their places from here on, since the spare clusters stand 100 um clear of them
+# (flow/spares.tcl) and the tree's root buffers pushed the tone gate's tie cell 48 um down the core
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clocks\.u_occ_(wave|tone)\.} [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # clock sub-trees by SRAM channel
 # The tree builder clusters sinks as if a wire could cross a macro, so a branch buffer in one channel fed
 # leaves across the next macro (run 10: 284.6 ps of clock slew at typ below H3). Every clock net with sinks
