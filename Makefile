@@ -272,6 +272,24 @@ bad-clock-tables: $(CLOCK_TABLES_TARGETS)/clock_targets.tsv
 	grep -q "no figure clock_arrival_clk_ring_func_typ_1p20V_25C_ns" build/bad/clock_tables/figure_removed.log
 	grep -q "a sink line has 3 fields where 4 are expected" build/bad/clock_tables/sink_line_cut.log
 
+# spare clusters and channel groups of the integration notes in doc/generated/, from the final database. RUN names
+# the run, as RUN="run 20".
+SPARE_LIST_ODB ?= $(ECO)/6_final.odb
+.PHONY: spare-list bad-spare-list
+spare-list:
+	@test -n "$(RUN)" || { echo 'spare-list: name the run that made the database, as RUN="run 20"'; exit 1; }
+	python3 scripts/spare_list.py --run "$(RUN)" --odb $(SPARE_LIST_ODB) --out doc/generated/spares.rst
+
+# The floorplan database comes before the spares, as does any database of release 1.2, so the list must stop on
+# it and write nothing.
+SPARE_LIST_BAD_ODB ?= $(RESULTS)/2_floorplan.odb
+bad-spare-list:
+	rm -rf build/bad/spare_list && mkdir -p build/bad/spare_list
+	if python3 scripts/spare_list.py --run "run 0" --odb $(SPARE_LIST_BAD_ODB) --out build/bad/spare_list/spares.rst \
+	  > build/bad/spare_list/no_spares.log 2>&1; then echo "spare list passed on $(SPARE_LIST_BAD_ODB)"; exit 1; fi
+	if test -e build/bad/spare_list/spares.rst; then echo "spare list wrote a fragment on $(SPARE_LIST_BAD_ODB)"; exit 1; fi
+	grep -q "holds no spare cell" build/bad/spare_list/no_spares.log || { cat build/bad/spare_list/no_spares.log; exit 1; }
+
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
 ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
