@@ -93,6 +93,13 @@ layout-picture: $(ECO)/6_final.gds
 	XPC_ODB=$(ECO)/6_final.odb XPC_PICTURE=runs/xpc_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/layout_picture.tcl
 
+# the final layout with the logic clusters (yellow) and channel groups (green) highlighted, for the integration notes
+SPARE_PICTURE_ODB ?= $(ECO)/6_final.odb
+.PHONY: spare-picture
+spare-picture:
+	XPC_ODB=$(SPARE_PICTURE_ODB) XPC_PICTURE=runs/xpc_spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/spare_picture.tcl
+
 # landing checks on the globally placed design, one session per constraint file
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	@for mode in flow $(MODES); do \
