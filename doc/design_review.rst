@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete cases through
 it. A second pass over the plan added R18 to R23, and the clip-flag change of release 1.1 had the same review
 before its RTL was written (E1 to E7), as did the power recovery of release 1.2 before its RTL and flow changes (P1
-to P5). Each row gives the failing case, its severity, the change made or the
+to P5) and the spare cells of release 1.3 before their flow stage (S1 to S8). Each row gives the failing case, its severity, the change made or the
 reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the
 clip cases of release 1.1 by what they test.
 
@@ -264,3 +264,64 @@ clip cases of release 1.1 by what they test.
      - minor
      - Both left out: the ring delay chain keeps ``sg13g2_buf_16`` and the ring domain has no gate.
      - sign-off hold in shift
+   * - S1
+     - Clusters kept out of macros, halos, bands and channels cannot reach the capture registers. From C0's
+       ``A_DOUT[0]`` capture the nearest allowed site is about 745 um away, and about 240 capture registers would
+       miss the 225 um target. No signal layer crosses a macro, so a route from T0's band to a cluster below T1
+       runs about 1,400 um through the channel mouth.
+     - serious
+     - Channel groups, each with a spare flip-flop on the macro's clock, a ``sg13g2_buf_4``, two inverting gates,
+       two delay gates, two diodes and a tie pair, in the two rows under each band, four to a macro and at most
+       196 um apart. Both distances count along a path round the macros.
+     - floorplan check, both distances on the final database (run 21); bad input with group ``gC0b`` removed
+   * - S2
+     - A metal-only change can add no cell, yet release 1.1's clip change needed four more antenna diodes after
+       routing again, and a new direct hop at fast can miss hold by more than a ``sg13g2_buf_4`` gives (run 12's
+       hop passed by 0.005 ns).
+     - serious
+     - Two ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_antennanp`` in every cluster and group. A metal-only change
+       repairs hold and antennas only with them or by routing again.
+     - floorplan check, cell mix (run 21); integration notes, Metal-only changes; the sign-off of the first
+       metal-only change
+   * - S3
+     - The first use of a spare fails the project's own checks: a used spare flip-flop stitched into a chain reads
+       as neither new nor moved against the previous release's chains, and a used spare breaks the tie and output
+       rules.
+     - serious
+     - A list of used spares, ``flow/spares_used.txt``, empty in release 1.3 and read by the floorplan check and
+       the scan simulation. A used spare flip-flop counts as a new register, and the distances count unused spares
+       only.
+     - floorplan check and scan simulation on a bad input with ``spare_c00_dff_0`` listed as used and left
+       unconnected; scan simulation with a spare flip-flop stitched into chain 3 (development only)
+   * - S4
+     - The step that removes dummy clock loads deletes any register whose clock is on a clock net and whose output
+       has no net, so it would delete every spare flip-flop.
+     - minor
+     - Spares are netlist cells, and the removal passes over ``spare_*`` by name.
+     - floorplan check, cell mix of every cluster and group on the final database (run 21)
+   * - S5
+     - A reset joined to a reset buffer that already drives eight loads fails the fanout limit, and a register
+       without reset in the RTL fails equivalence if its spare's reset is joined.
+     - minor
+     - The reset stays tied for a register without reset. Otherwise it joins a buffer with a spare load or goes
+       through the cluster's ``sg13g2_buf_4``.
+     - integration notes, Metal-only changes; the sign-off of the first metal-only change
+   * - S6
+     - Metal1, Metal5 and the vias carry grid shapes (rails, straps over the SRAMs, via stacks).
+     - minor
+     - A metal-only change touches signal wiring on Metal1 to Metal5 and Via1 to Via4, and every grid shape stays.
+     - integration notes, Metal-only changes; sign-off's frozen check (``base_layers``) of the first metal-only
+       change
+   * - S7
+     - Band and channel cells lie within 75 um of most grid points over the macro columns, so the keep rule would
+       pile about 45 extra clusters at the channel mouths.
+     - minor
+     - Points on a macro, halo, band or channel are dropped, and the channel groups cover those areas.
+     - floorplan check, cluster places (run 21)
+   * - S8
+     - A cluster near the north pins takes a fast clock from the OCC control and reset registers, and the tree
+       builder then delays its flip-flops to the domain's insertion with chains of about 25 ``sg13g2_buf_16``.
+     - minor
+     - The clock vote counts functional registers only, the spare flip-flops join their domain's root net, and no
+       cluster stands within 100 um of an OCC's cells.
+     - floorplan check, spare flip-flop clocks and OCC clearance; clock targets and sign-off ``clocks`` (run 21)

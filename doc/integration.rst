@@ -461,6 +461,47 @@ lie, on the same die. Its RTL is release 1.1's. What changes for the chip:
   changes. Scan chains are stitched by location as before, so their lengths can differ by a few cells from
   release 1.1's.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells for later changes of function on metal alone, and keeps release 1.2's RTL,
+function, ports, pins, pin order, outline and macro placement. Its clusters and groups are listed below, and the
+specification (Spare cells) gives their mix, places and distances. What changes for the chip:
+
+- The layout is rebuilt through the whole flow, so the clock trees, the mean clock arrivals (table under Clocks)
+  and the Liberty views are release 1.3's and must be taken from its hand-off.
+- 146 spare flip-flops are clock sinks of their domains, and the power at the workload rises by their clock pins.
+- The scan chains are release 1.2's in length and order. No spare flip-flop is on a chain.
+
+Spare cells
+~~~~~~~~~~~
+
+.. include:: generated/spares.rst
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change of function after release 1.3 is made on its final database and touches only the signal wiring on
+Metal1 to Metal5 and Via1 to Via4. Every cell, its place and the fill stay, and so does every shape of the power
+grid: the Metal1 rails, the Metal5 straps over the SRAMs, the via stacks and the TopMetal1 straps. The change must
+follow these rules:
+
+- New logic uses spare cells only. No step may add, remove, resize or move a cell, so the resizer's repair
+  commands and buffer insertion are not used.
+- Hold is repaired only with the spare delay gates (``sg13g2_dlygate4sd3_1``, 0.24 to 0.32 ns each at the fast
+  corner), and antennas only with the spare diodes or by routing the net again.
+- The combinational spares, the tie cells and their nets are ``dont_touch``. The change clears ``dont_touch`` on
+  each spare that it uses and on the tie net that it takes the spare from, then reconnects the pins.
+- Every used spare is listed in ``flow/spares_used.txt``. The floorplan check then exempts it from the tie and
+  open-output rules and fails it if it drives nothing outside its cluster, and the scan simulation fails a listed
+  flip-flop that is on no chain.
+- A used spare flip-flop joins the nearest chain of its domain on metal: scan input from the chain's previous cell,
+  output to the next cell's scan input, scan enable to ``scan_en``. Its reset stays tied high for a register that
+  has no reset in the RTL. Otherwise it joins the domain's synchronized reset at a reset buffer that drives fewer
+  than eight loads, or through the cluster's ``sg13g2_buf_4``.
+- The routed change is judged by sign-off's frozen check on release 1.3's final database (``base_layers``, pins,
+  pin order and outline), as well as by every check of a full sign-off.
+
 Open items
 ----------
 
