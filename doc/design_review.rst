@@ -292,7 +292,7 @@ clip cases of release 1.1 by what they test.
        the scan simulation. A used spare flip-flop counts as a new register, and the distances count unused spares
        only.
      - floorplan check and scan simulation on a bad input with ``spare_c00_dff_0`` listed as used and left
-       unconnected; scan simulation with a spare flip-flop stitched into chain 3 (development only)
+       unconnected
    * - S4
      - The step that removes dummy clock loads deletes any register whose clock is on a clock net and whose output
        has no net, so it would delete every spare flip-flop.
