@@ -63,19 +63,20 @@ the run 15 and run 16 records give the ECO's development and its figures before 
 
 ## Release 1.2 targets and results
 
-| target | required | release 1.1 (run 16) | release 1.2 (run 18) |
-|---|---|---|---|
-| power at the workload, func, typical | 72 mW or less | 86.4 mW | 66.9 mW (estimate) |
-| setup, every mode and corner | met | +0.077 ns | +0.148 ns |
-| hold, every mode and corner | met | +0.002 ns (shift, fast) | +0.026 ns |
-| insertion delay at slow, wave / tone | 3.0 ns or less | 2.21 / 2.54 ns | 2.39 / 2.76 ns |
-| skew at slow, wave / tone | 0.6 ns or less | 0.24 / 0.35 ns | 0.37 / 0.49 ns |
-| frame intervals and latencies | 256, 268, 320, 300 cycles or less | 256, 266, 272, 281 | 256, 266, 272, 281 |
-| synchronizer stages side by side | 25 um or less apart (pin report) | 94 um at most | pass |
-| ports, pins, pin order, outline | release 1.1's | | unchanged |
+| target | required | release 1.1 (run 16) | release 1.2 (run 18) | release 1.2 (run 19, clean build) |
+|---|---|---|---|---|
+| power at the workload, func, typical | 72 mW or less | 86.4 mW | 66.9 mW (estimate) | 66.9 mW (estimate) |
+| setup, every mode and corner | met | +0.077 ns | +0.148 ns | +0.148 ns |
+| hold, every mode and corner | met | +0.002 ns (shift, fast) | +0.026 ns | +0.026 ns |
+| insertion delay at slow, wave / tone | 3.0 ns or less | 2.21 / 2.54 ns | 2.39 / 2.76 ns | 2.39 / 2.76 ns |
+| skew at slow, wave / tone | 0.6 ns or less | 0.24 / 0.35 ns | 0.37 / 0.49 ns | 0.37 / 0.49 ns |
+| frame intervals and latencies | 256, 268, 320, 300 cycles or less | 256, 266, 272, 281 | 256, 266, 272, 281 | 256, 266, 272, 281 |
+| synchronizer stages side by side | 25 um or less apart (pin report) | 94 um at most | pass | pass |
+| ports, pins, pin order, outline | release 1.1's | | unchanged | unchanged |
 
-Run 18's figures come from `make signoff` and the sign-off runs named in its record, and run 19 repeated them. Power rests on zero-delay
-activity and is an estimate.
+Run 18's figures come from `make signoff` and the sign-off runs named in its record. Run 19 is one `make signoff`
+from a clean checkout, whose final database is byte for byte run 18's. Power rests on zero-delay activity and is an
+estimate.
 
 ## Release 1.1 targets and results
 
