@@ -708,7 +708,7 @@ The SRAMs cover nearly the whole height of both core edges and no signal layer c
 reach a capture register in a band. Each channel therefore holds ``ceil(width / 200 um)`` groups in the two rows
 just below its capture band, evenly along it, which puts four under every macro, 176 to 196 um apart.
 
-.. list-table:: Spares of release 1.3 (run 20)
+.. list-table:: Spares of release 1.3 (run 21)
    :header-rows: 1
    :widths: 50 50
 
@@ -736,17 +736,27 @@ shortest path through macro corners. A slot under 5 um between a macro and the c
 
    * - distance
      - target
-     - run 20
+     - run 21
    * - any placed cell to the nearest cluster or group (fill, tap and spares left out)
      - 150 um
-     - 141.9 um
+     - 143.2 um (``clkbuf_root_0``, the first root repeater of ``clk_wave``, beside its OCC mux)
    * - any functional register to the nearest unused spare flip-flop of its own clock
      - 225 um
-     - 201.3 um
+     - 201.3 um (``u_tone.u_coef.clear_address[3]``)
 
 The floorplan check (``scripts/check_floorplan.py``) holds both, counted over unused spares, together with each
 cluster's and group's cell mix, its two rows and its spread (every cell within the mix's width of the others), the
 ties, the open outputs, ``dont_touch``, the places above and each spare flip-flop's clock.
+
+Cost
+~~~~
+
+Against release 1.2 (run 19), run 21 places 46,182 cells in 687,222 um2 (59.98% to 60.93% of the core) and draws
+68.41 mW at the workload against 66.94 mW, an estimate on zero-delay activity at the typical corner. Of the
+1.46 mW, 0.79 mW is in the registers, nearly all of it the 146 spare flip-flops' clock pins, and 0.70 mW in the
+clock network, which grows from 1,192 to 1,259 cells to reach the new sinks. The spare combinational cells have no
+switching inputs and draw only leakage. No balance chain is built for a spare flip-flop (33 chain cells against 35
+in run 19). Setup at the slow corner is +0.089 ns against +0.148 ns, and hold +0.015 ns against +0.026 ns.
 
 Spare flip-flops and the clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
