@@ -470,8 +470,10 @@ specification (Spare cells) gives their mix, places and distances. What changes 
 
 - The layout is rebuilt through the whole flow, so the clock trees, the mean clock arrivals (table under Clocks)
   and the Liberty views are release 1.3's and must be taken from its hand-off.
-- 146 spare flip-flops are clock sinks of their domains, and the power at the workload rises by their clock pins.
-- The scan chains are release 1.2's in length and order. No spare flip-flop is on a chain.
+- 146 spare flip-flops are clock sinks of their domains, and power at the workload rises from 66.9 to 68.4 mW
+  (estimate, run 21), mostly in their clock pins and the clock cells that reach them.
+- The scan chains keep release 1.2's lengths (three of 692 on ``clk_tone``, 144 on ``clk_ring`` and four of 609 on
+  ``clk_wave``). No spare flip-flop is on a chain.
 
 Spare cells
 ~~~~~~~~~~~

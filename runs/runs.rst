@@ -191,6 +191,24 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - not read
+   * - 20
+     - 902c053, e48798a
+     - spare cells on a development build: unclocked spare flip-flops and scattered clusters, then SIGNOFF FAIL on open spare supply pins (grid, ir)
+     - +0.096 (sign-off)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - not read
+   * - 21
+     - e669074
+     - make signoff from a clean checkout, release 1.3 with 53 spare clusters and 40 channel groups, SIGNOFF PASS; 68.4 mW at the workload
+     - +0.089 (sign-off)
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -201,5 +219,6 @@ moved out after placement (failed)", "Run 10: timing ECO on the routed database"
 channel and SRAM pin cells in the capture bands", "Run 12: incremental timing ECO, and make signoff from a clean
 checkout", "Run 13: recovery repaired in the timing ECO", "Run 14: make signoff from a clean checkout, release
 1.0", "Run 15: the clip ECO on a development build" and "Run 16: make signoff from a clean checkout, releases 1.0
-and 1.1", "Run 17: power recovery on development builds", "Run 18: release 1.2" and "Run 19: make signoff from a clean checkout, release 1.2". From run 7 on, slack is
+and 1.1", "Run 17: power recovery on development builds", "Run 18: release 1.2", "Run 19: make signoff from a clean checkout, release 1.2", "Run 20: spare cells on a
+development build" and "Run 21: make signoff from a clean checkout, release 1.3". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.
