@@ -487,18 +487,31 @@ clock targets on its parasitics.
 
 .. include:: generated/clock_skew.rst
 
-In run 19 the earliest ``clk_tone`` sink at slow in func, ``u_tone.u_in.buffer[24]`` in the south-west, hangs
-directly on the ``sg13g2_buf_16`` branch buffer ``clkbuf_5_0__f_ring_tone_bridge.far_clk_regs``, so it skips the
-leaf level through which the 46 tone input buffer registers around it arrive at 2.45 to 2.47 ns. The latest,
-``u_tone.u_vec.g_lane[1].y[31]``, stands in the band under the lowest east macro (``u_wave.u_hist.g_bank[3]``),
-2.1 mm from the OCC mux along the axes against 1.8 mm, behind the band's region mouth buffer ``clkbuf_region_8``
-and twelve buffers after the last root repeater against nine, among them six of the tree builder's balancing
-buffers (two on the earliest sink's path), the buffer that the fanout split added in the band's sub-tree and two
-branch buffers sized to ``sg13g2_buf_4``. No SRAM clock pin joins a leaf on either path. Most of the difference is
-the sizing, because on sign-off's parasitics the five sized buffers on the latest sink's path cost it 0.32 ns
-against ``sg13g2_buf_16`` (0.19 ns in the two ``sg13g2_buf_4`` branch buffers, where the sizing rule allows 10 ps a
-branch), while the earliest sink moves by less than 0.01 ns with every sized ``clk_tone`` buffer back at
-``sg13g2_buf_16``.
+In run 21 the earliest ``clk_tone`` sink at slow in func, ``u_tone.u_vec.g_lane[1].p[15]`` at the south end of the
+centre column, hangs directly on the ``sg13g2_buf_16`` branch buffer
+``clkbuf_5_16__f_ring_tone_bridge.far_clk_regs``, so it skips the leaf level through which the 35 clock pins below
+the six leaf buffers on the same net arrive at 2.45 to 2.47 ns. The latest, ``u_tone.u_vec.g_lane[0].y[113]``,
+stands in the band under the lowest east macro (``u_wave.u_hist.g_bank[3]``), 1.9 mm from the OCC mux along the
+axes against 1.3 mm, behind the band's region mouth buffer ``clkbuf_region_10`` and twelve buffers after the last
+root repeater against nine. Among them are six of the tree builder's balancing buffers (two on the earliest sink's
+path), the buffer ``clkbuf_split_6`` that the fanout split added in the band's sub-tree and five buffers sized to
+``sg13g2_buf_8`` or ``sg13g2_buf_4``. Most of the difference is the sizing, because on sign-off's parasitics these
+five cost the latest sink 0.275 ns against ``sg13g2_buf_16``, while the one sized buffer on the earliest sink's
+path (``clkbuf_regs_3_clk_tone``, ``sg13g2_buf_2``) costs it 0.055 ns. Both ends are built as in run 19, and the
+skew is 0.031 ns narrower (0.456 ns against 0.487 ns). Counted from the last root repeater, which both paths share,
+the latest sink's branch is 0.037 ns faster than in run 19 and the earliest sink's 0.006 ns faster. The gain comes
+from the branch buffer ``clkbuf_0_ring_tone_bridge.far_clk`` above the east half of the tree, which is sized to
+``sg13g2_buf_8`` where run 19 has ``sg13g2_buf_4``, because on placement parasitics a ``sg13g2_buf_4`` there gives
+0.103 ns of slew and 11.3 ps of delay against the branch bounds of 0.100 ns and 10 ps (run 19's passed at 0.100 ns
+and 9.8 ps). With a ``sg13g2_buf_4`` in its place the latest sink of run 21 would arrive at 2.820 ns and the skew
+would be 0.536 ns, because with that buffer its branch is 0.042 ns slower than in run 19. Of that, 0.024 ns lies in
+the split and leaf stages of the band's sub-tree, where ``clkbuf_split_6`` drives five ``sg13g2_buf_8`` and three
+``sg13g2_buf_4`` leaves against eight ``sg13g2_buf_4`` in run 19. The 58 spare flip-flops on ``clk_tone`` are
+neither the earliest nor the latest sink and arrive at 2.339 ns (``spare_gT1b_dff_0``) to 2.737 ns
+(``spare_c12_dff_1``). ``spare_c12_dff_1`` is one of the seven clock pins on the latest sink's own leaf,
+``clkbuf_4_6_0_clknet_region_10``, and the ten spare flip-flops of clusters ``c10`` to ``c14`` stand in the same
+band's sub-tree. With every spare clock pin disconnected on sign-off's parasitics the latest sink arrives 3.7 ps
+earlier and the earliest does not move, so the spare flip-flops' own pin loads widen the skew by 0.004 ns.
 
 The OCC control registers run on the raw functional clock ahead of the OCC gate. No data path joins them to a
 register of their domain. Their inputs are a constant, ``scan_en`` as their clear and each other's outputs, and
