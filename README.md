@@ -10,6 +10,24 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
+Release 1.3 is tagged `v1.3`. It adds spare cells, so that a later change of function can
+be made on the signal wiring of Metal1 to Metal5 alone: 53 logic clusters over the logic and 40 channel groups
+under the SRAMs' capture bands, 1,619 cells (146 scan flip-flops among them) and 24,681 um2. Its RTL, function,
+ports, pins, pin order, outline and macro placement are release 1.2's. The spares are inserted after global
+placement by `flow/spares.tcl`, tied, fixed and clocked by their place, every placed cell lies within 143.2 um of
+a cluster or group and every register within 201.3 um of a spare flip-flop of its clock, measured round the
+macros (specification, Spare cells). The integration notes list the clusters and groups and give the rules of a
+metal-only change. Run 21 built it with one `make signoff` from a clean checkout of commit e669074 on 8 threads (60
+minutes): `signoff run signoff/xpc.toml --record` ended SIGNOFF PASS (29 checks passed, the lock among them) and
+every own check passed, the spare rules of the floorplan check and the scan simulation included. On that build
+`signoff run signoff/xpc.toml --release` ended SIGNOFF PASS (30 checks passed), and `make handoff handoff-check
+handoff-bad-inputs` passed, each bad input failing the check.
+Power at the workload is 68.4 mW (estimate), against 66.9 mW for release 1.2 and the goal of 72 mW. The commits
+after e669074 change documents and add the generators of the spare list, the clock tables and the spare picture,
+which `make signoff` does not run.
+
+![routed layout with the spare clusters in yellow and the channel groups in green](runs/xpc_spares.png)
+
 Release 1.2 is commit e97d5f2, tagged `v1.2`. It recovers power at the bench's workload: 66.9 mW at the typical corner
 (estimate), against release 1.1's 86.4 mW and the goal of 72 mW. Function, ports, pins, pin order and outline are
 release 1.1's, and the RTL is release 1.1's too. The savings come from the clock tree: every clock buffer is sized
@@ -60,6 +78,42 @@ stays empty. The specification (Release 1.1) derives the ECO's goals, and
 the run 15 and run 16 records give the ECO's development and its figures before and after.
 
 ![cells added by the clip ECO, highlighted](runs/xpc_clip_eco.png)
+
+## Release 1.3 targets and results
+
+| target | required | measured | run |
+|---|---|---|---|
+| electrode frame interval | 256 clk_wave cycles | 256 | bench `workload`, sign-off, run 21 |
+| electrode latency | 268 cycles or less | 266 | as above |
+| tone frame interval | 320 clk_tone cycles | 272 | as above |
+| tone latency | 300 cycles or less | 281 | as above |
+| outline | 2,612,000 um2 or less | 2,611,720 um2 (2,272.80 x 1,149.12 um) | sign-off, run 21 |
+| ports, pins, pin order, outline, macro placement | release 1.2's | unchanged (the final DEF's pins, die and macros equal run 19's) | run 21 |
+| size | about 31,000 cells | 33,057 logic cells, 1,619 spare cells | sign-off and floorplan check, run 21 |
+| spare clusters and channel groups | clusters over the logic, groups in every channel at most 200 um apart | 53 clusters, 40 groups (four a macro, at most 196 um apart), 24,681 um2 | floorplan check, run 21 |
+| any placed cell to the nearest spare cluster or group | 150 um or less, round the macros | 143.2 um | as above |
+| any register to the nearest unused spare flip-flop of its clock | 225 um or less, round the macros | 201.3 um | as above |
+| setup, every mode, slow, typical and fast | met | +0.089 ns (func and capture, slow) | sign-off, run 21 |
+| hold, every mode, slow, typical and fast | met | +0.015 ns (fast, every mode) | sign-off, run 21 |
+| insertion delay from the block pin | 3.0 ns or less | 2.43 ns (clk_wave), 2.74 ns (clk_tone), latest sink at slow | `make signoff-scripts`, run 21, on sign-off's parasitics |
+| skew within each fast domain | 0.6 ns or less | 0.42 ns (clk_wave), 0.46 ns (clk_tone) at slow, every mode, spare flip-flops included | as above |
+| clock-pin slew at typ | 150 ps or less | 105.1 ps | sign-off, run 21 |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, run 21 |
+| SRAM pin cells in their capture bands | every one | every one | pin report, run 21 |
+| clock nets round a macro | none | none | pin report, run 21 |
+| synchronizer stages side by side | 25 um or less apart | every one | pin report, run 21 |
+| routing, antennas, DRC, LVS | clean | clean | sign-off, run 21 |
+| static IR drop | 3% a rail | 0.35% (4.2 mV) | sign-off, run 21, fed at both ends of every TopMetal1 strap |
+| power at the workload, func, typical | 72 mW or less | 68.4 mW (estimate; release 1.2 66.9 mW) | sign-off, run 21 |
+| line and branch coverage | 90% | 100% and 100% | sign-off, run 21 |
+| mutants caught | every one, or an argument | 28 of 30 and 19 of 20; survivors 5, 17 and 107 show no difference at any port, argued in the run 21 record | sign-off, run 21 |
+| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make signoff-scripts`, run 21 |
+| scan shift, 0011 flush | every chain, unused spares named | pass, 8 chains, 146 unused spare flip-flops unchained | as above |
+| four-state simulation | no unknown control output after reset | pass | as above |
+
+Every figure in the table comes from run 21 at commit e669074. SRAM figures come from the kit's Liberty views.
+Power rests on activity from a zero-delay simulation and is an estimate. The run 21 record compares release 1.3
+with release 1.2 (run 19) figure by figure.
 
 ## Release 1.2 targets and results
 
@@ -145,12 +199,20 @@ register on the raw clock, as the specification's clock-tree section explains.
 | `make power-breakdown`, `bad-power` | power by instance from the sign-off run: clock cells by domain, level and cell, chains, register banks with their load fractions, SRAM port duties, and with `POWER_BEFORE` and `POWER_BEFORE_ODB` a before-and-after table against an earlier run; the breakdown on a truncated instance list |
 | `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
 | `make layout-picture` | writes `runs/xpc_routed.png`, the picture of the final layout, from the final database |
+| `make spare-picture`, `make spare-list RUN="run NN"` | the final layout with the spare clusters and groups highlighted (`runs/xpc_spares.png`), and the spare list of the integration notes (`doc/generated/spares.rst`); `make bad-spare-list` shows the list failing on a database without spares |
+| `make clock-tables RUN="run NN"` | the clock-skew and mean-arrival tables of the specification and the integration notes (`doc/generated/`), from a sign-off run; `make bad-clock-tables` shows them failing on a report without a figure and a truncated timing file |
 | `make function` | `signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants` |
 | `make clock-targets` | insertion and skew by mode and corner on the tree database |
 
-Releases 1.0 and 1.1 rebuild from their own commits. `git checkout v1.0` (commit 60c84df) and `make signoff`
+Each release rebuilds from its own tag. `git checkout v1.0` (commit 60c84df) and `make signoff`
 rebuild release 1.0 and sign it off. `git checkout v1.1` (commit f948c1b) and `make signoff` rebuild release 1.0,
 run the clip ECO on its final database and sign both off, and `make handoff` there writes release 1.1's views.
+`git checkout v1.2` (commit e97d5f2) and `v1.3` each rebuild and sign off their release
+with `make signoff`, and `make handoff` writes its views. Tags are local to the repository in which they were made,
+so the commits are named as well.
+
+A metal-only change of release 1.3 lists the spares that it uses in `flow/spares_used.txt`, which the floorplan
+check and the scan simulation read (integration notes, Metal-only changes).
 
 `.ci/run` installs what it needs and calls `make ci`, which is the project's test command. The tools come from
 the machine: OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit.
@@ -170,7 +232,7 @@ sign-off takes the design file's twelve runs alone.
 | `model/` | the bit-exact reference model and the generators of `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the flow's own |
 | `flow/` | flow settings and hook scripts |
-| `scripts/` | own checks: floorplan targets, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, the power breakdown, and the hand-off views and their check |
+| `scripts/` | own checks: floorplan targets with the spare rules, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, the power breakdown, the generators of `doc/generated/`, and the hand-off views and their check |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface manual, integration notes, design review |
+| `doc/` | specification, interface manual, integration notes, design review; `doc/generated/` holds tables written by scripts from a run |
 | `runs/` | run table, run records, layout pictures |
