@@ -713,7 +713,8 @@ on a macro or its halo, a capture band or a channel is dropped, and so is a poin
 OCCs, above the 40 um of rows next to the south edge that hold the port registers, and outside the west mouth of
 the band under H3, where global route overflowed in release 1.2's development (50 um round a 60 um mouth). The
 grid keeps 52 points. The farthest cell from any spare then gets a cluster of its own at the nearest free place,
-until every cell lies within 135 um, which adds one cluster beside the OCCs. The margin of 15 um is for the cells
+until every cell lies within 135 um, which adds one cluster beside the OCCs. The stage measures on a 10 um grid
+of the core, stepping round the macros, which reads a few microns longer than the floorplan check's exact paths. The margin of 15 um is for the cells
 that the tree and repair still add and move. Beside the OCCs no free place comes nearer than 148 um to the farthest
 cell.
 

@@ -113,6 +113,9 @@ OCC mux.
      - 0, pass
      - 0, pass
 
+Global route ran with release 1.2's layer adjustments (Metal3 0.4, Metal4 and Metal5 0.1) and ended without
+overflow, and no cluster stands in the hot spot at the west mouth of the band under H3.
+
 The worst setup path runs from the tone sequencer's ``operand_index[2]`` to ``u_tone.g_lane[1].u_lane.operand_a[14]``
 through nine buffers (4.36 ns of 7.27), because tone lane 1 stands at the south-east, under the band mouth of H3, far
 from its sequencer. The hold minimum of +0.015 ns is one path at the fast corner, the same in every mode.
