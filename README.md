@@ -10,7 +10,7 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout](runs/xpc_routed.png)
 
-Release 1.3 is tagged `v1.3`. It adds spare cells, so that a later change of function can
+Release 1.3 is commit eb2bfc2, tagged `v1.3`. It adds spare cells, so that a later change of function can
 be made on the signal wiring of Metal1 to Metal5 alone: 53 logic clusters over the logic and 40 channel groups
 under the SRAMs' capture bands, 1,619 cells (146 scan flip-flops among them) and 24,681 um2. Its RTL, function,
 ports, pins, pin order, outline and macro placement are release 1.2's. The spares are inserted after global
@@ -23,8 +23,10 @@ every own check passed, the spare rules of the floorplan check and the scan simu
 `signoff run signoff/xpc.toml --release` ended SIGNOFF PASS (30 checks passed), and `make handoff handoff-check
 handoff-bad-inputs` passed, each bad input failing the check.
 Power at the workload is 68.4 mW (estimate), against 66.9 mW for release 1.2 and the goal of 72 mW. The commits
-after e669074 change documents and add the generators of the spare list, the clock tables and the spare picture,
-which `make signoff` does not run.
+from e669074 to eb2bfc2 change documents, add the generators of the spare list, the clock tables and the spare
+picture, which `make signoff` does not run, and rewrite one bad input of the landing test. Run 22 repeated `make
+signoff` from a clean checkout of eb2bfc2 (58 minutes): SIGNOFF PASS (29 checks passed, the lock among them), every
+own check passed, and the final database is byte for byte run 21's.
 
 ![routed layout with the spare clusters in yellow and the channel groups in green](runs/xpc_spares.png)
 
@@ -111,7 +113,8 @@ the run 15 and run 16 records give the ECO's development and its figures before 
 | scan shift, 0011 flush | every chain, unused spares named | pass, 8 chains, 146 unused spare flip-flops unchained | as above |
 | four-state simulation | no unknown control output after reset | pass | as above |
 
-Every figure in the table comes from run 21 at commit e669074. SRAM figures come from the kit's Liberty views.
+Every figure in the table comes from run 21 at commit e669074, and run 22 at release 1.3's commit eb2bfc2 gave the
+same final database and figures. SRAM figures come from the kit's Liberty views.
 Power rests on activity from a zero-delay simulation and is an estimate. The run 21 record compares release 1.3
 with release 1.2 (run 19) figure by figure.
 
@@ -207,7 +210,7 @@ register on the raw clock, as the specification's clock-tree section explains.
 Each release rebuilds from its own tag. `git checkout v1.0` (commit 60c84df) and `make signoff`
 rebuild release 1.0 and sign it off. `git checkout v1.1` (commit f948c1b) and `make signoff` rebuild release 1.0,
 run the clip ECO on its final database and sign both off, and `make handoff` there writes release 1.1's views.
-`git checkout v1.2` (commit e97d5f2) and `v1.3` each rebuild and sign off their release
+`git checkout v1.2` (commit e97d5f2) and `v1.3` (commit eb2bfc2) each rebuild and sign off their release
 with `make signoff`, and `make handoff` writes its views. Tags are local to the repository in which they were made,
 so the commits are named as well.
 
