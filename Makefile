@@ -319,3 +319,4 @@ ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk
+include undefined.mk
