@@ -222,7 +222,7 @@ header are counted as packet bytes whatever their value.
    * - 0, 5, 6, 7
      - 
      - 1
-     - reserved: forwarded, no effect
+     - reserved: forwarded, no effect, and from release 1.4 sets ``RING_UNDEFINED``
 
 A header or byte that breaks a rule above (a nonzero must-be-zero bit) is taken as written, with the extra bits
 ignored.
@@ -263,7 +263,7 @@ ignored.
      - clear every sticky error bit (electrode, tone and ring)
    * - 0x9 to 0xF
      - 
-     - no effect
+     - forwarded, no effect, and from release 1.4 sets ``RING_UNDEFINED``
 
 Electrode writes and commands 0x0 to 0x2 go to the electrode engine, tone writes and commands 0x3 to 0x7 to the
 tone engine, and 0x8 to both. Each engine is reached through a request and acknowledge handshake across the clock
@@ -326,7 +326,10 @@ Status register
    * - 13
      - ``TONE_CLIPPED``
      - clear on read (release 1.1): a tone frame saturated ``y``, ``p``, ``g`` or ``z``
-   * - 15:14
+   * - 14
+     - ``RING_UNDEFINED``
+     - sticky (release 1.4): a header with a reserved opcode or an undefined command arrived
+   * - 15
      - 
      - 0
 
@@ -334,6 +337,18 @@ Status register
 Status bits 0 to 7 and 11 are brought from the engines' domains through synchronizers. A status read whose header
 arrives at least eight ring cycles after the last byte of a packet for an engine shows that packet's effect on
 bits 0 to 7 and 11, except that ``TONE_HELD`` and the end of ``ELEC_BUSY`` wait for the engine as described below.
+
+Bits 8 to 10 and, from release 1.4, bit 14 are the ring's sticky bits. A performed ``CLEAR_ERRORS`` clears them and
+the ring reset clears them, but a refused ``CLEAR_ERRORS`` clears none of them and a status read leaves them as they
+are. While an engine's domain is held in reset, every ``CLEAR_ERRORS`` is refused because that engine's handshake
+counts as busy. Each attempt then sets ``RING_OVERRUN``, so bits 8 to 10 and 14 stay set until the ring reset, or
+until a ``CLEAR_ERRORS`` that arrives once the handshake is free again (six ring cycles after the engine's reset pin
+rises).
+
+A ring reset that ends inside a packet leaves the node without the packet's boundary, so each remaining byte of
+the cut packet with bit 7 set is read as a header. A data byte such as 0xFC then sets ``RING_UNDEFINED`` (opcode
+7), and one such as 0xC8 performs a command (``CLEAR_ERRORS``). Software should therefore send ``CLEAR_ERRORS``
+after a ring reset.
 
 Clip bits
 ~~~~~~~~~
@@ -358,6 +373,22 @@ the precompensation did not hold for that pass or frame.
 - The ring reset clears both bits. No reset sets them: not the ring reset when it ends, and not an engine reset,
   while it lasts or when it ends. A clip in the last four ring cycles before an engine's reset asserts inside the
   block can be lost. An engine whose domain is held in reset does not stop the other engine's bit.
+
+Undefined headers
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 and earlier read 0 in bit 14. In release 1.4 it tells the software that the ring carried a header that
+the block does not define, which is still forwarded and has no other effect.
+
+- ``RING_UNDEFINED`` is set at the edge after a header whose opcode is 0, 5, 6 or 7, or after a command header
+  (opcode 4) whose code is 0x9 to 0xF. A status read whose header follows that header, even as the next byte,
+  shows the bit.
+- A byte with bit 7 set inside a packet is a packet byte, not a header, and sets nothing. A header with a nonzero
+  must-be-zero bit is performed as before, with the extra bits ignored, and sets nothing. No engine reset sets or
+  clears the bit.
+- A performed ``CLEAR_ERRORS`` and the ring reset clear the bit. A refused ``CLEAR_ERRORS`` and a status read leave
+  it set. ``CLEAR_ERRORS`` is itself a defined header, so setting and clearing never meet at one edge.
+- The first reply byte of a status read carries the bit as its bit 6 (``status[14]``), and bit 15 stays 0.
 
 Electrode coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +488,8 @@ synchronizer and the synchronizers that take the reset to both sides of each rin
        have been lost. The electrode engine and the ring continue.
    * - ``rst_ring_n`` alone
      - The ring node returns to idle and ``ring_out`` is 0x00 from the third ``clk_ring`` edge after the pin
-       falls until the reset ends. A packet being received is lost. Bits 8 to 10 clear. Both engines keep running
+       falls until the reset ends. A packet being received is lost, and when the reset ends inside a packet its
+       remaining bytes are read as headers (Status register). Bits 8 to 10 and 14 clear. Both engines keep running
        on the coefficients and valid bits that they have, and a request already presented to an engine completes.
    * - all together
      - all of the above
