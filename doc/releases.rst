@@ -1,0 +1,537 @@
+Tocantins-XPC releases
+======================
+
+The block ``xpc`` has been released four times, and a fifth release is in progress. Each release is named by its
+commit. Releases 1.0, 1.2 and 1.3 were built through the whole flow. Release 1.1 is a functional ECO on release
+1.0's final database, and release 1.4 is a metal-only change on release 1.3's final database. Every release keeps
+the ports, pins, pin order and outline of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - release
+     - commit
+     - change
+     - clean run
+   * - 1.0
+     - 60c84df
+     - first release
+     - run 14
+   * - 1.1
+     - f948c1b
+     - clip bits 12 and 13, a functional ECO on release 1.0's final database
+     - run 16
+   * - 1.2
+     - e97d5f2
+     - clock power recovery
+     - run 19 (also run 18)
+   * - 1.3
+     - eb2bfc2
+     - spare cells for metal-only changes
+     - runs 21 and 22
+   * - 1.4
+     - pending
+     - status bit 14 (``RING_UNDEFINED``), a metal-only change on release 1.3's final database
+     - pending
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt from its commit in a clone of the repository, with ``build/`` empty or linked to an empty
+folder. ``git checkout 60c84df`` followed by ``make signoff`` rebuilds release 1.0 from synthesis to GDS and signs
+it off, and ``make handoff`` then writes its views. Commits e97d5f2 and eb2bfc2 rebuild releases 1.2 and 1.3 in
+the same way. At commit f948c1b ``make signoff`` rebuilds release 1.0, runs the clip ECO on its final database and
+signs both off, ``make handoff`` writes release 1.1's views, and ``make handoff-1.0`` writes release 1.0's. The
+runs below name the commit at which each one was started.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 60c84df. Run 14 built it with one ``make signoff`` from a clean checkout in 72 minutes on 8
+threads. ``signoff run signoff/xpc.toml --record`` ended SIGNOFF PASS (29 checks passed), and every own check passed
+on the same build. On that build ``signoff run signoff/xpc.toml --release`` ended SIGNOFF PASS (30 checks passed,
+the record among them), and ``make handoff-check`` passed on the hand-off views, with each of its bad inputs
+failing it. Signed off are function, timing in the func, shift and capture modes at the slow, typical and fast
+corners, clocks, electrical rules, routing, DRC, LVS, antennas, IR drop, power and the outline goal.
+``signoff/pending`` was empty.
+
+Two items were left open for the chip: metal density, which sign-off does not check, and antenna ratios across the
+block's edge, which depend on the chip's routing (integration notes, Open items). A stricter reading of the kit's
+antenna deck finds two nets inside the block at up to 202.9 against the ratio of 200, which the kit's deck passes
+(run 14 record). The RTL of release 1.0 was frozen, and its last change is commit fb83cb4.
+
+.. list-table:: Release 1.0 targets and results
+   :header-rows: 1
+   :widths: 28 22 30 20
+
+   * - target
+     - required
+     - measured
+     - run
+   * - electrode frame interval
+     - 256 clk_wave cycles
+     - 256
+     - bench ``workload``, sign-off, run 14
+   * - electrode latency
+     - 268 cycles or less
+     - 266
+     - as above
+   * - tone frame interval
+     - 320 clk_tone cycles
+     - 272
+     - as above
+   * - tone latency
+     - 300 cycles or less
+     - 281
+     - as above
+   * - outline
+     - 2,612,000 um2 or less
+     - 2,611,720 um2 (2,272.80 x 1,149.12 um)
+     - sign-off, run 14
+   * - size
+     - about 31,000 cells
+     - 33,214 logic cells
+     - sign-off, run 14
+   * - setup, every mode, slow, typical and fast
+     - met
+     - +0.073 ns (func and capture, slow)
+     - sign-off, run 14
+   * - hold, every mode, slow, typical and fast
+     - met
+     - +0.004 ns (shift, fast)
+     - sign-off, run 14
+   * - insertion delay from the block pin
+     - 3.0 ns or less
+     - 2.21 ns (clk_wave), 2.54 ns (clk_tone), latest sink at slow
+     - ``make signoff-scripts``, run 14, on sign-off's parasitics
+   * - skew within each fast domain
+     - 0.6 ns or less
+     - 0.25 ns (clk_wave), 0.36 ns (clk_tone) at slow, every mode
+     - as above
+   * - clock-pin slew at typ
+     - 150 ps or less
+     - 137.5 ps (284.6 ps in run 10)
+     - sign-off, run 14
+   * - slew, capacitance, fanout
+     - Liberty and SDC limits
+     - no miss; SRAM pins at most 0.32 ns of 0.595 and 13 fF of 64 at slow
+     - sign-off, run 14
+   * - SRAM pin cells in their capture bands
+     - every one
+     - every one; longest SRAM pin net 55 um (1,503 um in run 10)
+     - pin report, run 14
+   * - clock nets round a macro
+     - none
+     - none (61 clock pins in run 10)
+     - pin report, run 14
+   * - routing, antennas, DRC, LVS
+     - clean
+     - clean
+     - sign-off, run 14
+   * - static IR drop
+     - 3% a rail
+     - 0.48% (5.8 mV)
+     - sign-off, run 14, fed at both ends of every TopMetal1 strap
+   * - power at the workload
+     - reported
+     - 86.4 mW (estimate)
+     - sign-off, run 14 (typical corner)
+   * - line and branch coverage
+     - 90%
+     - 100% and 100%
+     - sign-off, run 14
+   * - mutants caught
+     - every one, or an argument
+     - 27 of 30 and 19 of 20; survivors 5, 7, 15 and 106 argued in the run 12 record
+     - sign-off, run 14
+   * - OCC simulation, RTL and final netlist
+     - two full pulses, no runt
+     - pass over 32 captures each
+     - ``make signoff-scripts``, run 14
+   * - scan shift, 0011 flush
+     - every chain
+     - pass, 8 chains, final netlist
+     - ``make signoff-scripts``, run 14
+   * - four-state simulation
+     - no unknown control output after reset
+     - pass
+     - ``make signoff-scripts``, run 14
+
+
+Every figure in the table comes from run 14 at commit 60c84df. SRAM figures come from the kit's Liberty views.
+Power rests on activity from a zero-delay simulation and is an estimate. Sign-off's ``clock_skew_ns`` (0.77 ns) is
+not the domain skew above, because its late end is an OCC control register on the raw clock (specification, Clock
+trees).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f948c1b. It adds two clear-on-read status bits, ``ELEC_CLIPPED`` (bit 12) and
+``TONE_CLIPPED`` (bit 13), which tell the software that an electrode pass or a tone frame was saturated
+(interface manual, Clip bits). It is a functional ECO on release 1.0's final database. Release 1.0's RTL, bench,
+model and flow scripts are unchanged at that commit, so ``make`` still rebuilds release 1.0, and the RTL, bench
+and model changes are patches in ``eco/clip/`` that ``make`` applies to a copy under ``build/clip/src``. The ECO
+stage copies the new logic's cones from the patched synthesis into the routed database, places the 564 added cells
+in free sites with every release 1.0 cell locked, stitches the 13 new registers into chains of their own domains,
+and routes the changed nets and the clock nets with a non-default rule again. No port, pin, pin order, outline,
+frame interval or latency changes.
+
+Run 16 built both releases with one ``make signoff`` from a clean checkout in 81 minutes on 8 threads.
+``signoff run signoff/xpc.toml`` and ``signoff run signoff/xpc_clip.toml`` each ended SIGNOFF PASS. The ECO's
+frozen check held release 1.0's ports, pins, pin order, outline, placement and clock tree (13 new sinks excepted
+with their reason), and every own check passed on both final databases. The clone stood apart from the lock
+folder, so sign-off marked its lock check not applicable there, and ``signoff lock`` passed in the project's
+checkout. On the same build ``signoff run signoff/xpc_clip.toml --release`` ended SIGNOFF PASS (30 checks passed,
+the record among them), and ``make handoff-check`` passed on release 1.1's views, with each of its bad inputs
+failing it. ``signoff/pending`` stayed empty.
+
+The specification's section Release 1.1: clip flags derives the ECO's goals. That section was written after commit
+f948c1b and can be read at commit a629347. From release 1.2 the clip logic is part of the RTL, the specification
+describes it under Clip flags, and ``eco/clip/``, ``make clip-signoff-scripts`` and ``make handoff-1.0`` exist only
+at commit f948c1b. The run 15 and run 16 records give the ECO's development and its figures before and after.
+
+.. image:: ../runs/xpc_clip_eco.png
+   :alt: cells added by the clip ECO, highlighted
+
+.. list-table:: Release 1.1 targets and results
+   :header-rows: 1
+   :widths: 28 22 30 20
+
+   * - target
+     - required
+     - measured
+     - run
+   * - electrode and tone frame interval, latency
+     - 256, 268, 320, 300 cycles or less
+     - 256, 266, 272, 281
+     - bench ``workload``, sign-off, run 16
+   * - clip bits
+     - as the interface manual gives them
+     - bench ``clip`` and every status read of the other runs pass, on the RTL and on the final netlist
+     - sign-off ``bench`` and ``gatesim``, run 16
+   * - outline, ports, pins, pin order
+     - release 1.0's
+     - unchanged
+     - sign-off ``frozen``, run 16
+   * - placement and clock tree of release 1.0's cells
+     - unchanged
+     - unchanged; 13 new clock sinks excepted
+     - sign-off ``frozen``, run 16
+   * - cells added
+     - 587 or less
+     - 564
+     - sign-off ``frozen`` and ``goals``, run 16
+   * - nets routed again
+     - 1,265 or less
+     - 1,108
+     - as above
+   * - cells removed, resized, moved
+     - 0
+     - 0, 0, 0
+     - as above
+   * - setup, every mode, slow, typical and fast
+     - met
+     - +0.077 ns (func and capture, slow)
+     - sign-off, run 16
+   * - hold, every mode, slow, typical and fast
+     - met
+     - +0.002 ns (shift, fast)
+     - sign-off, run 16
+   * - insertion delay from the block pin
+     - 3.0 ns or less
+     - 2.21 ns (clk_wave), 2.54 ns (clk_tone), latest sink at slow
+     - ``make clip-signoff-scripts``, run 16
+   * - skew within each fast domain
+     - 0.6 ns or less
+     - 0.24 ns (clk_wave), 0.35 ns (clk_tone) at slow, every mode
+     - as above
+   * - clock-pin slew at typ
+     - 150 ps or less
+     - 137.6 ps
+     - sign-off, run 16
+   * - slew, capacitance, fanout
+     - Liberty and SDC limits
+     - no miss
+     - sign-off, run 16
+   * - routing, antennas, DRC, LVS
+     - clean
+     - clean
+     - sign-off, run 16
+   * - static IR drop
+     - 3% a rail
+     - 0.48% (5.8 mV)
+     - sign-off, run 16
+   * - power at the workload
+     - reported
+     - 86.4 mW (estimate)
+     - sign-off, run 16 (typical corner)
+   * - line and branch coverage
+     - 90%
+     - 100% and 100%
+     - sign-off, run 16
+   * - mutants caught
+     - every one, or an argument
+     - 28 of 30 and 19 of 20; survivors 5, 17 and 107 are release 1.0's 5, 15 and 106, argued in the run 12 record
+     - sign-off, run 16
+   * - OCC simulation, RTL and final netlist
+     - two full pulses, no runt
+     - pass over 32 captures each
+     - ``make clip-signoff-scripts``, run 16
+   * - scan shift, 0011 flush
+     - every chain, release 1.0's order kept
+     - pass, 8 chains, 13 new cells (chains 1, 3 and 4)
+     - as above
+   * - four-state simulation
+     - no unknown control output after reset
+     - pass
+     - as above
+
+
+The bench holds twelve runs, the most that sign-off takes, and from release 1.1 on the clip run takes the place of
+the second back-pressure run (seed 6). That back-pressure run stands in ``signoff/xpc.toml`` as an extra bench of
+the same bench with its plusargs, so it counts for coverage and mutants in every sign-off run. It does not run at
+``--release``, where sign-off takes the design file's twelve runs alone.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit e97d5f2. It recovers power at the bench's workload: 66.9 mW at the typical corner
+(estimate), against release 1.1's 86.4 mW and the goal of 72 mW. Function, ports, pins, pin order and outline are
+release 1.1's, and the RTL is release 1.1's too. The savings come from the clock tree. Every clock buffer is sized
+to its load after the SRAM clock pins join their leaves, the latency-balancing chains ahead of the OCC control
+registers and the tree builder's dummy loads are removed, and the timing ECO repairs hold in shift as well as in
+func. Clock gates on the register banks that load in few cycles and idle SRAM port enables were built and left out
+(specification, Register bank clock gates and Power; run 17 record).
+
+Run 18 built it from a clean checkout of commit 8849594 on 8 threads. The timing ECO stopped on one register
+output at 0.31 pF against its 0.30 pF limit, the ECO gained a drive-strength step for such drivers (commit
+f67e67c), and ``make signoff`` went on in the same build folder, where every earlier stage kept its database
+because its inputs' content had not changed. Sign-off then failed only on the crossings check, because the clip
+toggles' crossing entry had stayed in release 1.1's ECO configuration. With that entry (commit e97d5f2)
+``signoff run signoff/xpc.toml --record`` ran again on the same build and ended SIGNOFF PASS (29 checks passed).
+``signoff run signoff/xpc.toml --release`` on that build ended SIGNOFF PASS (30 checks passed, the record among
+them). ``make handoff handoff-check handoff-bad-inputs`` passed on release 1.2's views, each bad input failing the
+check. Every own check passed on the final database.
+
+Run 19 then built release 1.2 with one ``make signoff`` from a clean checkout of commit 8f5e758, which differs from
+e97d5f2 only in documents, in 71 minutes on 8 threads. It ended SIGNOFF PASS (29 checks passed, the lock among
+them) and every own check passed, on a final database byte for byte run 18's. The run 18 and run 19 records give
+the figures and the before-and-after tables.
+
+.. list-table:: Release 1.2 targets and results
+   :header-rows: 1
+   :widths: 24 16 20 20 20
+
+   * - target
+     - required
+     - release 1.1 (run 16)
+     - release 1.2 (run 18)
+     - release 1.2 (run 19, clean build)
+   * - power at the workload, func, typical
+     - 72 mW or less
+     - 86.4 mW
+     - 66.9 mW (estimate)
+     - 66.9 mW (estimate)
+   * - setup, every mode and corner
+     - met
+     - +0.077 ns
+     - +0.148 ns
+     - +0.148 ns
+   * - hold, every mode and corner
+     - met
+     - +0.002 ns (shift, fast)
+     - +0.026 ns
+     - +0.026 ns
+   * - insertion delay at slow, wave / tone
+     - 3.0 ns or less
+     - 2.21 / 2.54 ns
+     - 2.39 / 2.76 ns
+     - 2.39 / 2.76 ns
+   * - skew at slow, wave / tone
+     - 0.6 ns or less
+     - 0.24 / 0.35 ns
+     - 0.37 / 0.49 ns
+     - 0.37 / 0.49 ns
+   * - frame intervals and latencies
+     - 256, 268, 320, 300 cycles or less
+     - 256, 266, 272, 281
+     - 256, 266, 272, 281
+     - 256, 266, 272, 281
+   * - synchronizer stages side by side
+     - 25 um or less apart (pin report)
+     - 94 um at most
+     - pass
+     - pass
+   * - ports, pins, pin order, outline
+     - release 1.1's
+     -
+     - unchanged
+     - unchanged
+
+
+Run 18's figures come from ``make signoff`` and the sign-off runs named in its record. Run 19 is one ``make
+signoff`` from a clean checkout, whose final database is byte for byte run 18's. Power rests on zero-delay activity
+and is an estimate.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit eb2bfc2. It adds spare cells, so that a later change of function can be made on the signal
+wiring of Metal1 to Metal5 alone. It holds 53 logic clusters over the logic and 40 channel groups under the SRAMs'
+capture bands, 1,619 cells (146 scan flip-flops among them) and 24,681 um2. Its RTL, function, ports, pins, pin
+order, outline and macro placement are release 1.2's. The spares are inserted after global placement by
+``flow/spares.tcl``, and they are tied, fixed and clocked by their place. Every placed cell lies within 143.2 um of
+a cluster or group and every register within 201.3 um of a spare flip-flop of its clock, measured round the macros
+(specification, Spare cells). The integration notes list the clusters and groups and give the rules of a
+metal-only change (integration notes, Metal-only changes). Such a change lists the spares that it uses in
+``flow/spares_used.txt``, which the floorplan check and the scan simulation read.
+
+Run 21 built it with one ``make signoff`` from a clean checkout of commit e669074 on 8 threads, in 60 minutes.
+``signoff run signoff/xpc.toml --record`` ended SIGNOFF PASS (29 checks passed, the lock among them), and every own
+check passed, the spare rules of the floorplan check and the scan simulation included. On that build ``signoff run
+signoff/xpc.toml --release`` ended SIGNOFF PASS (30 checks passed), and ``make handoff handoff-check
+handoff-bad-inputs`` passed, each bad input failing the check. Power at the workload is 68.4 mW (estimate), against
+66.9 mW for release 1.2 and the goal of 72 mW.
+
+The commits from e669074 to eb2bfc2 change documents, add the generators of the spare list, the clock tables and
+the spare picture, which ``make signoff`` does not run, and rewrite one bad input of the landing test. Run 22
+repeated ``make signoff`` from a clean checkout of eb2bfc2 in 58 minutes. It ended SIGNOFF PASS (29 checks passed,
+the lock among them), every own check passed, and the final database is byte for byte run 21's.
+
+.. image:: ../runs/xpc_spares.png
+   :alt: routed layout with the spare clusters in yellow and the channel groups in green
+
+.. list-table:: Release 1.3 targets and results
+   :header-rows: 1
+   :widths: 28 22 30 20
+
+   * - target
+     - required
+     - measured
+     - run
+   * - electrode frame interval
+     - 256 clk_wave cycles
+     - 256
+     - bench ``workload``, sign-off, run 21
+   * - electrode latency
+     - 268 cycles or less
+     - 266
+     - as above
+   * - tone frame interval
+     - 320 clk_tone cycles
+     - 272
+     - as above
+   * - tone latency
+     - 300 cycles or less
+     - 281
+     - as above
+   * - outline
+     - 2,612,000 um2 or less
+     - 2,611,720 um2 (2,272.80 x 1,149.12 um)
+     - sign-off, run 21
+   * - ports, pins, pin order, outline, macro placement
+     - release 1.2's
+     - unchanged (the final DEF's pins, die and macros equal run 19's)
+     - run 21
+   * - size
+     - about 31,000 cells
+     - 33,057 logic cells, 1,619 spare cells
+     - sign-off and floorplan check, run 21
+   * - spare clusters and channel groups
+     - clusters over the logic, groups in every channel at most 200 um apart
+     - 53 clusters, 40 groups (four a macro, at most 196 um apart), 24,681 um2
+     - floorplan check, run 21
+   * - any placed cell to the nearest spare cluster or group
+     - 150 um or less, round the macros
+     - 143.2 um
+     - as above
+   * - any register to the nearest unused spare flip-flop of its clock
+     - 225 um or less, round the macros
+     - 201.3 um
+     - as above
+   * - setup, every mode, slow, typical and fast
+     - met
+     - +0.089 ns (func and capture, slow)
+     - sign-off, run 21
+   * - hold, every mode, slow, typical and fast
+     - met
+     - +0.015 ns (fast, every mode)
+     - sign-off, run 21
+   * - insertion delay from the block pin
+     - 3.0 ns or less
+     - 2.43 ns (clk_wave), 2.74 ns (clk_tone), latest sink at slow
+     - ``make signoff-scripts``, run 21, on sign-off's parasitics
+   * - skew within each fast domain
+     - 0.6 ns or less
+     - 0.42 ns (clk_wave), 0.46 ns (clk_tone) at slow, every mode, spare flip-flops included
+     - as above
+   * - clock-pin slew at typ
+     - 150 ps or less
+     - 105.1 ps
+     - sign-off, run 21
+   * - slew, capacitance, fanout
+     - Liberty and SDC limits
+     - no miss
+     - sign-off, run 21
+   * - SRAM pin cells in their capture bands
+     - every one
+     - every one
+     - pin report, run 21
+   * - clock nets round a macro
+     - none
+     - none
+     - pin report, run 21
+   * - synchronizer stages side by side
+     - 25 um or less apart
+     - every one
+     - pin report, run 21
+   * - routing, antennas, DRC, LVS
+     - clean
+     - clean
+     - sign-off, run 21
+   * - static IR drop
+     - 3% a rail
+     - 0.35% (4.2 mV)
+     - sign-off, run 21, fed at both ends of every TopMetal1 strap
+   * - power at the workload, func, typical
+     - 72 mW or less
+     - 68.4 mW (estimate; release 1.2 66.9 mW)
+     - sign-off, run 21
+   * - line and branch coverage
+     - 90%
+     - 100% and 100%
+     - sign-off, run 21
+   * - mutants caught
+     - every one, or an argument
+     - 28 of 30 and 19 of 20; survivors 5, 17 and 107 show no difference at any port, argued in the run 21 record
+     - sign-off, run 21
+   * - OCC simulation, RTL and final netlist
+     - two full pulses, no runt
+     - pass over 32 captures each
+     - ``make signoff-scripts``, run 21
+   * - scan shift, 0011 flush
+     - every chain, unused spares named
+     - pass, 8 chains, 146 unused spare flip-flops unchained
+     - as above
+   * - four-state simulation
+     - no unknown control output after reset
+     - pass
+     - as above
+
+
+Every figure in the table comes from run 21 at commit e669074, and run 22 at release 1.3's commit eb2bfc2 gave the
+same final database and figures. SRAM figures come from the kit's Liberty views. Power rests on activity from a
+zero-delay simulation and is an estimate. The run 21 record compares release 1.3 with release 1.2 (run 19) figure
+by figure.
+
+Release 1.4
+-----------
+
+Release 1.4 adds status bit 14, ``RING_UNDEFINED``, which records a header with a reserved opcode or an undefined
+command (interface manual, Undefined headers). It is a metal-only change on release 1.3's final database that uses
+spare cells only. Release 1.3's RTL, bench, model and flow scripts stay as they are, so ``make`` still rebuilds
+release 1.3. The RTL, bench and model changes are patches in ``eco/undefined/`` that ``make undefined-src`` applies
+to a copy under ``build/undefined/src``, and the change has its own sign-off configuration
+(``signoff/xpc_undefined.toml``). Run 23 develops the change on run 22's final database, and run 24 is to build
+release 1.4 from a clean checkout. Its commit, its run and its table of results are pending.
