@@ -7,12 +7,13 @@ pin lies on the south or the north edge, and the supply enters only through vert
 chip's grid joins from TopMetal2. What the ports do is given in the interface manual, and the design itself in
 the specification.
 
-This manual describes release 1.0 (commit 60c84df, tag ``v1.0``), release 1.1 (commit f948c1b, tag ``v1.1``) and
-release 1.2 (commit e97d5f2, section below). Each table of figures names the run that made
-it. Run 13 ran the flow on a development build, and run 14 rebuilt release 1.0 from a clean checkout. The final
-database of run 14 is byte for byte that of run 13, and both sign-off runs wrote the same figures. Releases 1.1
-and 1.2 change only what their own sections below list. Every other figure in this manual is release 1.0's, apart
-from the mean clock arrivals under Clocks, which are release 1.2's.
+This manual describes release 1.0 (commit 60c84df) and what releases 1.1 (commit f948c1b), 1.2 (commit e97d5f2),
+1.3 (commit eb2bfc2) and 1.4 change, each in its own section below. The release notes give each release's commit,
+runs and results. Each table of figures names the run that made it. Run 13 ran the flow on a development build,
+and run 14 rebuilt release 1.0 from a clean checkout. The final database of run 14 is byte for byte that of run 13,
+and both sign-off runs wrote the same figures. Every other figure in this manual is release 1.0's, apart from the
+mean clock arrivals under Clocks and the spare list, which are release 1.3's, and the chain lengths, which are
+given for each release.
 
 Outline
 -------
@@ -290,25 +291,77 @@ Scan and capture
 Eight chains join ``scan_in[i]`` to ``scan_out[i]``. No chain crosses a clock domain, and the clock controllers'
 eight control registers are on no chain.
 
-.. list-table:: Chain lengths, from the final database of run 13
+.. list-table:: Scan cells of each chain (new cells in parentheses)
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 8 14 18 18 22 20
 
    * - chain
      - domain
-     - scan cells
-   * - 0, 1, 2
+     - release 1.0 (run 13)
+     - release 1.1 (run 16)
+     - releases 1.2 and 1.3 (runs 19 and 21)
+     - release 1.4 (run 24)
+   * - 0
      - ``clk_tone``
-     - 692, 692, 690
+     - 692
+     - 692
+     - 692
+     - TBD-R24
+   * - 1
+     - ``clk_tone``
+     - 692
+     - 694 (2)
+     - 692
+     - TBD-R24
+   * - 2
+     - ``clk_tone``
+     - 690
+     - 690
+     - 692
+     - TBD-R24
    * - 3
      - ``clk_ring``
      - 134
-   * - 4, 5, 6, 7
+     - 144 (10)
+     - 144
+     - TBD-R24
+   * - 4
      - ``clk_wave``
-     - 609, 609, 609, 608
+     - 609
+     - 610 (1)
+     - 609
+     - TBD-R24
+   * - 5
+     - ``clk_wave``
+     - 609
+     - 609
+     - 609
+     - TBD-R24
+   * - 6
+     - ``clk_wave``
+     - 609
+     - 609
+     - 609
+     - TBD-R24
+   * - 7
+     - ``clk_wave``
+     - 608
+     - 608
+     - 609
+     - TBD-R24
+   * - all
+     -
+     - 4,643
+     - 4,656
+     - 4,656
+     - TBD-R24
 
-The chains hold 4,643 scan cells, so a pattern shifts in 692 ``clk_scan`` cycles. The chain order is that of
-the hand-off netlist. A pattern runs as follows:
+Release 1.0's lengths come from the final database of run 13 and release 1.1's from that of run 16. Those of
+releases 1.2 and 1.3 come from the scan simulation of the final netlist in runs 19 and 21, which found the same
+lengths, and release 1.4's from that of run 24. Release 1.4 adds one register, the spare flip-flop that holds
+status bit 14, to chain 3, which grows from 144 to 145 cells, and every other chain keeps its length and order.
+A pattern shifts in as many ``clk_scan`` cycles as the longest chain holds cells: 692 in releases 1.0, 1.2 and
+1.3, and 694 in release 1.1. The chain order is that of each release's hand-off netlist. A pattern runs as follows:
 
 #. ``scan_mode`` is 1 for the whole session, and the functional clocks run.
 #. With ``scan_en`` at 1, ``clk_scan`` shifts the chains. While ``scan_en`` is 1 the tester sets the capture
@@ -416,34 +469,18 @@ them with release 1.0's database. The pin, outline, supply and halo sections abo
   ``ring_out[4]`` and ``[5]`` registers and because the ECO routes clock nets again, which can move the arcs of
   every port.
 - In scan mode no clip sets a bit, so a status read in capture returns 0 in bits 12 and 13, as in release 1.0.
-- The scan chains hold 13 more cells, 4,656 in all. Each new register stands on a chain of its own domain, ahead
-  of a register that it shares a clock leaf with, and every chain keeps release 1.0's registers in their order.
-  A pattern shifts in 694 ``clk_scan`` cycles, two more than in release 1.0.
-
-.. list-table:: Chain lengths of release 1.1, from the final database of run 16
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - chain
-     - domain
-     - scan cells (new)
-   * - 0, 1, 2
-     - ``clk_tone``
-     - 692, 694 (2), 690
-   * - 3
-     - ``clk_ring``
-     - 144 (10)
-   * - 4, 5, 6, 7
-     - ``clk_wave``
-     - 610 (1), 609, 609, 608
+- The scan chains hold 13 more cells, 4,656 in all (table under Scan and capture, run 16). Each new register
+  stands on a chain of its own domain, ahead of a register that it shares a clock leaf with, and every chain keeps
+  release 1.0's registers in their order. A pattern shifts in 694 ``clk_scan`` cycles, two more than in release
+  1.0.
 
 Release 1.1's mean clock arrivals (sign-off figures ``clock_arrival_*`` of run 16) lie within 5 ps of release
 1.0's (run 13) in every mode and corner, and power at the workload is 86.4 mW (estimate) as before.
 Release 1.1's hand-off views come from ``make handoff`` on the build of run 16, and ``make handoff-check`` passed
 on them: the LEF's 310 pins and size equal the ECO's database, whose pins and outline sign-off's frozen check
 holds equal to release 1.0's, every port group of the func and capture models at slow and fast lies within 5 ps of
-the flat block, and the written SDC of each mode gives exactly the slack of the mode constraints. The views of
-release 1.0 stay available from ``make handoff-1.0``.
+the flat block, and the written SDC of each mode gives exactly the slack of the mode constraints. At commit
+f948c1b ``make handoff-1.0`` writes the views of release 1.0 as well.
 
 Release 1.2
 -----------
@@ -453,7 +490,7 @@ function, ports, pins, pin order and outline. The 310 pins of run 18's final dat
 lie, on the same die. Its RTL is release 1.1's. What changes for the chip:
 
 - The clock trees are rebuilt with buffers sized to their loads, so the mean clock arrivals move (the table under
-  Clocks gives release 1.2's), and the Liberty views must be taken from release 1.2's hand-off. The latest register of each fast
+  Clocks now gives release 1.3's), and the Liberty views must be taken from release 1.2's hand-off. The latest register of each fast
   domain lies 2.39 ns (``clk_wave``) and 2.76 ns (``clk_tone``) after its pin at slow, within 3.0 ns (run 18).
 - The OCC control registers now hang on the clock net of their own OCC gate, near the clock pin, rather than behind
   a delay chain, so sign-off's ``clock_skew_ns`` now starts on them rather than ending on them.
@@ -472,8 +509,8 @@ specification (Spare cells) gives their mix, places and distances. What changes 
   and the Liberty views are release 1.3's and must be taken from its hand-off.
 - 146 spare flip-flops are clock sinks of their domains, and power at the workload rises from 66.9 to 68.4 mW
   (estimate, run 21), mostly in their clock pins and the clock cells that reach them.
-- The scan chains keep release 1.2's lengths (three of 692 on ``clk_tone``, 144 on ``clk_ring`` and four of 609 on
-  ``clk_wave``). No spare flip-flop is on a chain.
+- The scan chains keep release 1.2's lengths (table under Scan and capture, runs 19 and 21). No spare flip-flop
+  is on a chain.
 
 Spare cells
 ~~~~~~~~~~~
