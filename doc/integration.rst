@@ -541,13 +541,76 @@ follow these rules:
 - The routed change is judged by sign-off's frozen check on release 1.3's final database (``base_layers``, pins,
   pin order and outline), as well as by every check of a full sign-off.
 
+Release 1.4
+-----------
+
+Release 1.4 adds status bit 14 (``RING_UNDEFINED``), which records a header with a reserved opcode or an undefined
+command (interface manual, Undefined headers). It is a metal-only change on release 1.3's final database, made
+under the rules above, so every cell, its place, the fill, the clock trees, every grid shape, the ports, pins, pin
+order and outline are release 1.3's. What changes for the chip:
+
+- Software that expects bit 14 to be 0 must accept it. Software should send ``CLEAR_ERRORS`` after a ring reset,
+  because a ring reset that ends inside a packet leaves the rest of the packet to be read as headers (interface
+  manual, Status register).
+- Only the nets whose connections the change alters are routed again, on Metal1 to Metal5 and Via1 to Via4. Run 24
+  routes TBD-R24 nets again with TBD-R24 spare cells, and the GDS layers that differ from release 1.3's are
+  TBD-R24.
+- The spare flip-flop that holds the bit joins chain 3, which grows from 144 to 145 cells (table under Scan and
+  capture). A pattern still shifts in 692 ``clk_scan`` cycles.
+- Every hand-off view is written again from the change's final database. The Liberty views are regenerated as
+  well, because the change adds logic in front of the ``ring_out[6]`` register and loads on other ring nets. The
+  mean clock arrivals of run 24 lie within TBD-R24 ps of release 1.3's (run 21), and power at the workload is
+  TBD-R24 mW (estimate, run 24).
+- No port, frame interval, latency, port budget, reset rule or test protocol changes.
+
 Open items
 ----------
 
-Release 1.0 passes every check of sign-off in run 14, in the run of ``make signoff`` and in the release run, and
-``signoff/pending`` is empty. Every pin, budget and slack in this manual is met in runs 13 and 14. The hand-off
-views of run 14 pass their own check. Items that the chip team must check because the block cannot are metal
-density (above) and the antenna rules at the block's pins on the chip's own wiring, for which the abstract
-carries the pins' gate and diffusion areas. A stricter reading of the kit's antenna deck, which counts a
-diffusion only from the metal level that joins it, finds 14 gates on two nets inside the block at ratios of
-201.3 to 202.9 against 200 (run 14 record). The kit's deck passes them.
+Release 1.3 passes every check of sign-off in runs 21 and 22, and every own check passes on its final database.
+In run 24, ``make signoff`` signs off release 1.3 again and then release 1.4's change with its own configuration
+(``signoff/xpc_undefined.toml``). Its verdicts are TBD-R24 and TBD-R24, and its own checks on the changed database
+give TBD-R24. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual
+is met in the run that it names.
+
+The chip must check two items that the block cannot. Metal density is the chip's (above). Antenna rules at the
+block's pins depend on the chip's own wiring, for which the abstract carries the pins' gate and diffusion areas.
+
+The block meets every target with the following known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - item
+     - release 1.3 (run 21)
+     - release 1.4 (run 24)
+   * - hold at the fast corner, every mode
+     - +0.015 ns on one path
+     - TBD-R24 ns
+   * - ``clk_wave`` skew at slow, against 0.6 ns
+     - 0.416 ns, against 0.370 ns in release 1.2 (run 19)
+     - TBD-R24 ns
+   * - worst clock-pin slew below a sized leaf at slow, against the sizing's bound of 0.150 ns
+     - 0.171 ns
+     - TBD-R24 ns
+   * - gates over the ratio of 200 under the stricter antenna deck
+     - not run
+     - TBD-R24
+
+The hold minimum is one path at the fast corner, the same in every mode. A metal-only change can repair hold only
+with the spare delay gates, so a new hop of release 1.4 that misses must use them.
+
+``clk_wave``'s skew widened from 0.370 to 0.416 ns in release 1.3. Its earliest sink is
+``u_wave.u_hist.capture[80]`` in a capture band (2.017 ns) and its latest ``u_wave.u_coef.capture[209]``
+(2.432 ns). Spare flip-flops arrive within 1 ps of both ends but are not the ends. The paths to the two ends have
+not been traced, so the cause of the widening is not known.
+
+The clock buffer sizing does not hold its own slew bound exactly, most likely because each candidate size is judged
+without the wire into the buffer. Clock-pin slew at the typical corner is 105.1 ps against the 150 ps limit, so
+it was left as it is. Release 1.4 keeps release 1.3's clock trees.
+
+A stricter reading of the kit's antenna deck counts a diffusion only from the metal level that joins it. On
+release 1.0's GDS (run 14) it finds 14 gates on two nets inside the block at ratios of 201.3 to 202.9 against 200,
+and on release 1.1's (run 15) the same gates and none on a net of the ECO. It was not run on release 1.3's GDS.
+On release 1.4's GDS it finds TBD-R24. The kit's deck, as sign-off runs it, passes every one of these, and the
+stricter deck is not part of the project's checks.
