@@ -48,12 +48,12 @@ runs below name the commit at which each one was started.
 Release 1.0
 -----------
 
-Release 1.0 is commit 60c84df. Run 14 built it with one ``make signoff`` from a clean checkout in 72 minutes on 8
-threads. ``signoff run signoff/xpc.toml --record`` ended SIGNOFF PASS (29 checks passed), and every own check passed
-on the same build. On that build ``signoff run signoff/xpc.toml --release`` ended SIGNOFF PASS (30 checks passed,
-the record among them), and ``make handoff-check`` passed on the hand-off views, with each of its bad inputs
-failing it. Signed off are function, timing in the func, shift and capture modes at the slow, typical and fast
-corners, clocks, electrical rules, routing, DRC, LVS, antennas, IR drop, power and the outline goal.
+Release 1.0 is commit 60c84df. Run 14 built it with one ``make signoff`` from a clean checkout of that commit in 72
+minutes on 8 threads. ``signoff run signoff/xpc.toml --record`` ended SIGNOFF PASS (29 checks passed), and every own
+check passed on the same build. On that build ``signoff run signoff/xpc.toml --release`` ended SIGNOFF PASS (30
+checks passed, the record among them), and ``make handoff-check`` passed on the hand-off views, with each of its bad
+inputs failing it. Signed off are function, timing in the func, shift and capture modes at the slow, typical and
+fast corners, clocks, electrical rules, routing, DRC, LVS, antennas, IR drop, power and the outline goal.
 ``signoff/pending`` was empty.
 
 Two items were left open for the chip: metal density, which sign-off does not check, and antenna ratios across the
@@ -177,10 +177,10 @@ in free sites with every release 1.0 cell locked, stitches the 13 new registers 
 and routes the changed nets and the clock nets with a non-default rule again. No port, pin, pin order, outline,
 frame interval or latency changes.
 
-Run 16 built both releases with one ``make signoff`` from a clean checkout in 81 minutes on 8 threads.
-``signoff run signoff/xpc.toml`` and ``signoff run signoff/xpc_clip.toml`` each ended SIGNOFF PASS. The ECO's
-frozen check held release 1.0's ports, pins, pin order, outline, placement and clock tree (13 new sinks excepted
-with their reason), and every own check passed on both final databases. The clone stood apart from the lock
+Run 16 built both releases with one ``make signoff`` from a clean checkout of commit f948c1b in 81 minutes on 8
+threads. ``signoff run signoff/xpc.toml`` and ``signoff run signoff/xpc_clip.toml`` each ended SIGNOFF PASS. The
+ECO's frozen check held release 1.0's ports, pins, pin order, outline, placement and clock tree (13 new sinks
+excepted with their reason), and every own check passed on both final databases. The clone stood apart from the lock
 folder, so sign-off marked its lock check not applicable there, and ``signoff lock`` passed in the project's
 checkout. On the same build ``signoff run signoff/xpc_clip.toml --release`` ended SIGNOFF PASS (30 checks passed,
 the record among them), and ``make handoff-check`` passed on release 1.1's views, with each of its bad inputs
@@ -188,8 +188,9 @@ failing it. ``signoff/pending`` stayed empty.
 
 The specification's section Release 1.1: clip flags derives the ECO's goals. That section was written after commit
 f948c1b and can be read at commit a629347. From release 1.2 the clip logic is part of the RTL, the specification
-describes it under Clip flags, and ``eco/clip/``, ``make clip-signoff-scripts`` and ``make handoff-1.0`` exist only
-at commit f948c1b. The run 15 and run 16 records give the ECO's development and its figures before and after.
+describes it under Clip flags, and ``eco/clip/``, ``make clip-signoff-scripts`` and ``make handoff-1.0`` are found
+at commit f948c1b and in no later release. The run 15 and run 16 records give the ECO's development and its figures
+before and after.
 
 .. image:: ../runs/xpc_clip_eco.png
    :alt: cells added by the clip ECO, highlighted

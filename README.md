@@ -58,7 +58,7 @@ zero-delay simulation and is an estimate.
 |---|---|---|---|
 | 1.0 | 60c84df | first release | run 14 |
 | 1.1 | f948c1b | clip bits 12 and 13, a functional ECO on release 1.0's final database | run 16 |
-| 1.2 | e97d5f2 | clock power recovery, 66.9 mW against 86.4 mW | run 19 (also run 18) |
+| 1.2 | e97d5f2 | clock power recovery | run 19 (also run 18) |
 | 1.3 | eb2bfc2 | spare cells for metal-only changes | runs 21 and 22 |
 | 1.4 | pending | status bit 14, `RING_UNDEFINED`, a metal-only change on release 1.3's final database | pending |
 
