@@ -35,3 +35,71 @@ undefined-model-test: $(UNDEFINED_SRC)/.done
 # function checks of the change's configuration on the patched copy, part of the landing test
 undefined-function: $(UNDEFINED_SRC)/.done
 	signoff run signoff/xpc_undefined.toml --only lock,design,bench,coverage,mutants --out build/signoff/undefined_function -j 4
+
+# The change on release 1.3's final database: the used spares joined, then the changed nets routed on a copy
+# read from the DEF with every other net held, and their wiring spliced into the edited database.
+UNDEFINED_ECO := $(WORK_HOME)/results/ihp-sg13g2/xpc/undefined
+UNDEFINED_WORK := $(UNDEFINED)/eco
+UNDEFINED_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
+  $(foreach sram,$(shell sed -n 's/^SRAMS = //p' flow/config.mk),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+UNDEFINED_ROUTING := MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk) \
+  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
+INPUTS_undefined_eco = flow/undefined_map.py flow/undefined_eco.py eco/undefined/spares_used.txt
+UNDEFINED_STEP = openroad -python -no_init -exit flow/undefined_eco.py
+.PHONY: undefined-eco undefined-final
+undefined-eco: $(UNDEFINED_ECO)/5_route.odb
+$(UNDEFINED_ECO)/5_route.odb: $(ECO)/6_final.gds $(STAMPS)/undefined_eco.sha
+	rm -rf $(UNDEFINED_WORK) && mkdir -p $(UNDEFINED_WORK) $(UNDEFINED_ECO)
+	$(UNDEFINED_STEP) -threads 1 edit --odb $(ECO)/6_final.odb --out $(UNDEFINED_WORK)/edited.odb \
+	  --nets $(UNDEFINED_WORK)/changed_nets.txt --used eco/undefined/spares_used.txt --report $(UNDEFINED_WORK)/edit.rpt \
+	  > $(UNDEFINED_WORK)/edit.log 2>&1 || { tail -20 $(UNDEFINED_WORK)/edit.log; exit 1; }
+	$(UNDEFINED_ROUTING) $(UNDEFINED_STEP) -threads 8 route --def $(UNDEFINED_WORK)/edited.def --lef $(UNDEFINED_LEFS) \
+	  --wires $(UNDEFINED_WORK)/wires.json --nets $(UNDEFINED_WORK)/changed_nets.txt --report $(UNDEFINED_WORK)/route.rpt \
+	  --threads 8 > $(UNDEFINED_WORK)/route.log 2>&1 || { tail -20 $(UNDEFINED_WORK)/route.log; exit 1; }
+	$(UNDEFINED_STEP) -threads 1 splice --odb $(UNDEFINED_WORK)/edited.odb --wires $(UNDEFINED_WORK)/wires.json \
+	  --nets $(UNDEFINED_WORK)/changed_nets.txt --out $(UNDEFINED_WORK)/5_route.odb --report $(UNDEFINED_WORK)/splice.rpt \
+	  > $(UNDEFINED_WORK)/splice.log 2>&1 || { tail -20 $(UNDEFINED_WORK)/splice.log; exit 1; }
+	cp $(ECO)/5_route.sdc $(UNDEFINED_ECO)/5_route.sdc
+	cp $(UNDEFINED_WORK)/5_route.odb $@
+
+undefined-final: $(UNDEFINED_ECO)/6_final.gds
+$(UNDEFINED_ECO)/6_final.gds: $(UNDEFINED_ECO)/5_route.odb
+	$(ORFS) FLOW_VARIANT=undefined do-finish
+	$(ORFS) FLOW_VARIANT=undefined do-gds
+
+# sign-off of the change, then the project's own checks on its final database
+UNDEFINED_ODB := $(UNDEFINED_ECO)/6_final.odb
+UNDEFINED_SIGNOFF_OUT := build/signoff/xpc_undefined
+UNDEFINED_FINAL := $(UNDEFINED)/final
+UNDEFINED_NETLIST := $(UNDEFINED_FINAL)/6_final.v
+.PHONY: undefined-signoff-run undefined-signoff-scripts undefined-handoff
+undefined-signoff-run: $(UNDEFINED_ECO)/6_final.gds $(UNDEFINED_SYNTH)
+	signoff run signoff/xpc_undefined.toml --out $(UNDEFINED_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+
+$(UNDEFINED_NETLIST): $(UNDEFINED_ECO)/6_final.gds
+	mkdir -p $(@D)
+	echo "read_db $(UNDEFINED_ODB); write_verilog $@" | openroad -no_init -exit > $(@D)/write.log
+
+# every chain holds release 1.3's registers in their order, with only the used spare flip-flop added
+undefined-signoff-scripts: $(UNDEFINED_NETLIST) $(FINAL_NETLIST) $(UNDEFINED_SRC)/.done
+	python3 scripts/scan_sim.py $(UNDEFINED_NETLIST) --design eco/undefined/design.json --reference $(FINAL_NETLIST) \
+	  --used eco/undefined/spares_used.txt --out $(UNDEFINED_FINAL)/scan
+	python3 scripts/xcheck_sim.py --design eco/undefined/design.json --out $(UNDEFINED_FINAL)/xcheck
+	python3 scripts/occ_sim.py --design eco/undefined/design.json --out $(UNDEFINED_FINAL)/occ_rtl
+	python3 scripts/occ_sim.py --design eco/undefined/design.json --netlist $(UNDEFINED_NETLIST) --out $(UNDEFINED_FINAL)/occ_netlist
+	python3 scripts/clock_targets.py --odb $(UNDEFINED_ODB) \
+	  --spef slow=$(UNDEFINED_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  --spef fast=$(UNDEFINED_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef --out $(UNDEFINED_FINAL)/clock_targets
+	python3 scripts/check_floorplan.py --odb $(UNDEFINED_ODB) --used eco/undefined/spares_used.txt \
+	  --write $(UNDEFINED_FINAL)/floorplan.json
+	$(PIN_REPORT) XPC_ODB=$(UNDEFINED_ODB) XPC_SPEF=$(UNDEFINED_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  XPC_REPORT=$(UNDEFINED_FINAL)/pin_report.txt $(OPENROAD_SCRIPT) scripts/pin_report.tcl
+	python3 scripts/worst_paths.py $(UNDEFINED_SIGNOFF_OUT) --config signoff/xpc_undefined.toml --odb $(UNDEFINED_ODB) \
+	  --out $(UNDEFINED_FINAL)/worst_paths.txt --work $(UNDEFINED_FINAL)/worst_paths
+	openroad -python -no_init scripts/grid_current.py --odb $(UNDEFINED_ODB) --signoff $(UNDEFINED_SIGNOFF_OUT) \
+	  --out $(UNDEFINED_FINAL)/grid_current.txt
+
+# release 1.4's views for the chip's top level, with their own check and its bad inputs
+undefined-handoff: $(UNDEFINED_ECO)/6_final.gds
+	$(MAKE) --no-print-directory handoff handoff-check handoff-bad-inputs HANDOFF=build/handoff_undefined \
+	  HANDOFF_ODB=$(UNDEFINED_ODB) HANDOFF_GDS=$(UNDEFINED_ECO)/6_final.gds
