@@ -106,7 +106,7 @@
      if (elec_clearing && status_time > tx_header_time[elec_clear_id % PACKETS] + 1500.0) ignore |= 16'h0004;
      if (tone_clearing && status_time > tx_header_time[tone_clear_id % PACKETS] + 420.0) ignore |= 16'h0040;
      expected = status_model();
-@@ -1871,6 +1890,186 @@
+@@ -1871,6 +1890,187 @@
      elec_wait_selected({label, ", selection"});
    endtask
  
@@ -215,7 +215,8 @@
 +    if (ring_rise != at - 1 + late) begin
 +      fail($sformatf("bench: ring reset rose after edge %0d, not %0d", ring_rise, at - 1 + late));
 +    end
-+    undefined_check($sformatf("ring reset ending on byte %0d of a cut write", 2 + late), late == 0);
++    undefined_check($sformatf("ring reset ending on %02h of the cut write A0 A5 FC 18", late ? 8'h18 : 8'hFC),
++                    late == 0);
 +    clear_errors();
 +    undefined_check("CLEAR_ERRORS after the cut write", 1'b0);
 +  endtask
@@ -293,7 +294,7 @@
    // start
  
    task automatic power_up();
-@@ -2267,6 +2466,12 @@
+@@ -2267,6 +2467,12 @@
        wait_ns(real'($urandom_range(3000, 6000)));
      end
  
@@ -306,7 +307,7 @@
      // a reset while a selection waits for the frame boundary
      begin
        longint accepted;
-@@ -2310,6 +2515,14 @@
+@@ -2310,6 +2516,14 @@
        wait_ns(real'($urandom_range(3000, 6000)));
      end
  
@@ -321,7 +322,7 @@
      prepare_tone_sweep();
      for (int point = 0; point < electrodes; point++) sweep_dropped[point] = 0;
      tone_transfer_sweep(1'b1, 0, 12);
-@@ -2347,7 +2560,9 @@
+@@ -2347,7 +2561,9 @@
        wait_ns(real'($urandom_range(2000, 5000)));
      end
  
@@ -332,7 +333,7 @@
      elec_select(1 - s_elec_page, 1'b1, 0, id);
      elec_wait_selected("selection of the page that the cut write aimed at");
      wait_ns(4000.0);
-@@ -2370,6 +2585,8 @@
+@@ -2370,6 +2586,8 @@
      power_up();
      repeat (3) begin
        random_traffic(24, 20);
@@ -341,7 +342,7 @@
        reset_pins(1'b1, 1'b1, 1'b1);
        ring_send(3, 8'h90, 8'h00, 8'h00, 8'h00, 0, NO_GAP, ring_rise + 3, 0, id);
        ring_wait_sent(id);
-@@ -2455,6 +2672,8 @@
+@@ -2455,6 +2673,8 @@
        endcase
      end
      status_check("after reserved opcodes");
@@ -350,7 +351,7 @@
  
      // headers with must-be-zero bits set
      begin
-@@ -2474,7 +2693,7 @@
+@@ -2474,7 +2694,7 @@
        ring_send(4, 8'hB1 | 8'h0a, 8'h66, 8'h02, 8'h00, TONE, 0, 0, 0, id);
        tone_mem[1][6][6] = 16'h0200;
      end
@@ -359,7 +360,7 @@
      tone_release();
  
      // packets too close together
-@@ -2493,7 +2712,7 @@
+@@ -2493,7 +2713,7 @@
      ring_send(1, 8'hC0 | 8'(TONE_RELEASE), 8'h00, 8'h00, 8'h00, TONE, NO_GAP, 0, 0, id);
      tone_wait_held("release right after a hold");
      clear_errors();
@@ -368,7 +369,7 @@
      s_ring_overrun = 1'b1;
      status_check("clear errors twice");
      clear_errors();
-@@ -2509,6 +2728,12 @@
+@@ -2509,6 +2729,12 @@
      tone_push_random(3);
      wave_drain("end");
      tone_drain("end");
