@@ -72,7 +72,7 @@ UNDEFINED_ODB := $(UNDEFINED_ECO)/6_final.odb
 UNDEFINED_SIGNOFF_OUT := build/signoff/xpc_undefined
 UNDEFINED_FINAL := $(UNDEFINED)/final
 UNDEFINED_NETLIST := $(UNDEFINED_FINAL)/6_final.v
-.PHONY: undefined-signoff-run undefined-signoff-scripts undefined-handoff
+.PHONY: undefined-signoff-run undefined-signoff-scripts undefined-handoff undefined-bad-inputs
 undefined-signoff-run: $(UNDEFINED_ECO)/6_final.gds $(UNDEFINED_SYNTH)
 	signoff run signoff/xpc_undefined.toml --out $(UNDEFINED_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
 
@@ -103,3 +103,41 @@ undefined-signoff-scripts: $(UNDEFINED_NETLIST) $(FINAL_NETLIST) $(UNDEFINED_SRC
 undefined-handoff: $(UNDEFINED_ECO)/6_final.gds
 	$(MAKE) --no-print-directory handoff handoff-check handoff-bad-inputs HANDOFF=build/handoff_undefined \
 	  HANDOFF_ODB=$(UNDEFINED_ODB) HANDOFF_GDS=$(UNDEFINED_ECO)/6_final.gds
+
+# the change's own checks on bad inputs: a tap over the fanout limit, a tap from the wrong driver, a list of used
+# spares that leaves one out, and wiring with one changed net missing
+undefined-bad-inputs: $(UNDEFINED_ECO)/5_route.odb
+	rm -rf $(UNDEFINED)/bad && mkdir -p $(UNDEFINED)/bad
+	for case in over_fanout wrong_driver; do \
+	  if $(UNDEFINED_STEP) -threads 1 edit --odb $(ECO)/6_final.odb --map tests/cases/undefined_map_$$case.py \
+	    --out $(UNDEFINED)/bad/$$case.odb --nets $(UNDEFINED)/bad/$$case.txt --report $(UNDEFINED)/bad/$$case.rpt \
+	    > $(UNDEFINED)/bad/$$case.log 2>&1; then echo "the change's edit passed on $$case"; exit 1; fi; \
+	done
+	grep -q "tapped nets over the fanout limit of 8: net4527 (9)" $(UNDEFINED)/bad/over_fanout.log
+	grep -q "tap header: _08744_ is not driven by sg13g2_nor3_1 _41295_" $(UNDEFINED)/bad/wrong_driver.log
+	if $(UNDEFINED_STEP) -threads 1 edit --odb $(ECO)/6_final.odb --used tests/cases/undefined_used_short.txt \
+	  --out $(UNDEFINED)/bad/used.odb --nets $(UNDEFINED)/bad/used.txt --report $(UNDEFINED)/bad/used.rpt \
+	  > $(UNDEFINED)/bad/used.log 2>&1; then echo "the change's edit passed on a short list of used spares"; exit 1; fi
+	grep -q "differs from the mapping: \['spare_c45_nor2_1'\]" $(UNDEFINED)/bad/used.log
+	python3 -c 'import json, sys; wires = json.load(open(sys.argv[1])); wires.pop("u_ring.undefined_sticky"); \
+	  json.dump(wires, open(sys.argv[2], "w"))' $(UNDEFINED_WORK)/wires.json $(UNDEFINED)/bad/wires.json
+	if $(UNDEFINED_STEP) -threads 1 splice --odb $(UNDEFINED_WORK)/edited.odb --wires $(UNDEFINED)/bad/wires.json \
+	  --nets $(UNDEFINED_WORK)/changed_nets.txt --out $(UNDEFINED)/bad/spliced.odb --report $(UNDEFINED)/bad/splice.rpt \
+	  > $(UNDEFINED)/bad/splice.log 2>&1; then echo "the splice passed with a net missing"; exit 1; fi
+	grep -q "u_ring.undefined_sticky was not routed" $(UNDEFINED)/bad/splice.log
+
+# layers of release 1.4's GDS that differ from release 1.3's, the masks of a metal-only order; the comparison must
+# fail on a GDS with a moved cell
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: undefined-layer-xor bad-layer-xor
+undefined-layer-xor: $(UNDEFINED_ECO)/6_final.gds
+	mkdir -p $(UNDEFINED_FINAL)
+	$(KLAYOUT_PYTHON) scripts/gds_layer_xor.py $(ECO)/6_final.gds $(UNDEFINED_ECO)/6_final.gds \
+	  --out $(UNDEFINED_FINAL)/layer_xor.rst | tee $(UNDEFINED_FINAL)/layer_xor.txt
+
+bad-layer-xor: $(UNDEFINED_ECO)/6_final.gds
+	rm -rf $(UNDEFINED)/bad/xor && mkdir -p $(UNDEFINED)/bad/xor
+	$(KLAYOUT_PYTHON) tests/cases/gds_moved_cell.py $(UNDEFINED_ECO)/6_final.gds $(UNDEFINED)/bad/xor/moved.gds
+	if $(KLAYOUT_PYTHON) scripts/gds_layer_xor.py $(ECO)/6_final.gds $(UNDEFINED)/bad/xor/moved.gds \
+	  > $(UNDEFINED)/bad/xor/moved.txt; then echo "the layer comparison passed on a moved cell"; exit 1; fi
+	grep -q "GDS XOR FAIL the top cell's placements differ" $(UNDEFINED)/bad/xor/moved.txt

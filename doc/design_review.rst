@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete cases through
 it. A second pass over the plan added R18 to R23, and the clip-flag change of release 1.1 had the same review
 before its RTL was written (E1 to E7), as did the power recovery of release 1.2 before its RTL and flow changes (P1
-to P5) and the spare cells of release 1.3 before their flow stage (S1 to S8). Each row gives the failing case, its severity, the change made or the
+to P5) the spare cells of release 1.3 before their flow stage (S1 to S8), and the metal-only change of release 1.4
+before its mapping was written (U1 to U5). Each row gives the failing case, its severity, the change made or the
 reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the
 clip cases of release 1.1 by what they test.
 
@@ -325,3 +326,41 @@ clip cases of release 1.1 by what they test.
      - The clock vote counts functional registers only, the spare flip-flops join their domain's root net, and no
        cluster stands within 100 um of an OCC's cells.
      - floorplan check, spare flip-flop clocks and OCC clearance; clock targets and sign-off ``clocks`` (run 21)
+   * - U1
+     - ``[frozen]`` holds every layer that it names unchanged, so naming Metal1 to Metal5 and Via1 to Via4 as the
+       layers that may change fails the change itself, whose about 40 changed nets are new wire on those layers.
+     - serious
+     - ``layers`` names every routing and cut layer of the block, ``except`` names exactly the 33 changed nets with
+       their reason, and the nets-rerouted goal is that list's length, so the check also proves every held net and
+       grid shape unchanged.
+     - sign-off ``frozen`` and ``goals`` of ``xpc_undefined`` (run 23, development on run 22's database)
+   * - U2
+     - A ring reset that ends inside the electrode write 0xA0 0xA5 0xFC 0x18 leaves the node to read 0xFC as a
+       header with opcode 7, which sets ``RING_UNDEFINED``, and 0xC8 there would perform a command.
+     - minor
+     - The interface manual states that a cut packet's remaining bytes are read as headers and advises
+       ``CLEAR_ERRORS`` after a ring reset.
+     - ``reset_ring`` seed 3, the ring reset ending on 0xFC (bit set) and on 0x18 (bit clear) of the cut write;
+       the model tests cover 0xC8 as a cut packet's data byte
+   * - U3
+     - Joining the spare flip-flop "between two registers that share its clock leaf" allows first stage, spare,
+       second stage of a ring-side synchronizer, whose first stage would then feed the spare's scan input.
+     - minor
+     - The spare follows a plain register, ``ring_tone_bridge.payload[7]``, at position 52 of the ``clk_ring``
+       chain, and ``payload[3]`` follows it.
+     - sign-off ``crossings`` and the scan flush against release 1.3's chains (run 23)
+   * - U4
+     - With ``rst_tone_n`` held low every ``CLEAR_ERRORS`` is refused, so a mistaken 0xD0 leaves bit 14 set until
+       the ring reset, and each attempt sets ``RING_OVERRUN``.
+     - minor
+     - Kept as for bits 8 to 10, since a refused ``CLEAR_ERRORS`` clears nothing, and stated in the interface
+       manual beside them.
+     - ``reset_tone`` seed 2 (header 0xD0 and two refused clears with the tone domain in reset), ``reset_wave``
+       seed 1 for the electrode domain
+   * - U5
+     - The nets that gain a load may already drive eight, the fanout limit, and a cluster has one ``buf_4``.
+     - minor
+     - Every tapped net's loads are counted on release 1.3's final netlist by the change's first step, which stops
+       on a net that would exceed eight. The decode is taken from header-qualified nets, and none reaches more
+       than eight, so no ``buf_4`` is used.
+     - sign-off ``electrical`` of ``xpc_undefined``; the change's bad input with ``ring_out[5]`` tapped (run 23)

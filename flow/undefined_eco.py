@@ -1,13 +1,11 @@
 import argparse
+import importlib.util
 import json
 import os
 import sys
 
 import odb
 from openroad import Design, Tech
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import undefined_map as plan
 
 parser = argparse.ArgumentParser()
 parser.add_argument("step", choices=["edit", "route", "splice"])
@@ -16,11 +14,16 @@ parser.add_argument("--def", dest="def_file")
 parser.add_argument("--lef", nargs="*", default=[])
 parser.add_argument("--wires")
 parser.add_argument("--used", help="list of used spares, which must name the mapped ones")
+parser.add_argument("--map", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "undefined_map.py"))
 parser.add_argument("--out")
 parser.add_argument("--nets", required=True, help="changed nets, one a line")
 parser.add_argument("--report", required=True)
 parser.add_argument("--threads", type=int, default=8)
 args = parser.parse_args()
+
+spec = importlib.util.spec_from_file_location("undefined_map", args.map)
+plan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(plan)
 
 tech = Tech()
 design = Design(tech)
@@ -180,25 +183,31 @@ def route():
     held = 0
     for net in block.getNets():
         wire = net.getWire()
-        if wire is None or net.getName() in changed or net.isSpecial():
+        if net.getName() in changed or net.isSpecial():
             continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        step = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(step):
-                shape = step.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    box = shape.getBox()
-                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            step = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(step):
+                    shape = step.shape
+                    if shape.isVia():
+                        x, y = shape.getViaXY()
+                        via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                        odb.dbSBox_create(swire, via, x, y, "NONE")
+                    else:
+                        box = shape.getBox()
+                        odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                          "NONE")
+            odb.dbWire_destroy(wire)
+        # The router takes the pins of a special net for free metal, so they are held as its wiring too.
+        for iterm in net.getITerms():
+            for layer, box in iterm.getGeometries():
+                odb.dbSBox_create(swire, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
         net.setSpecial()
-        odb.dbWire_destroy(wire)
         held += 1
     say(f"{held} nets held, {len(changed)} nets routed")
 
