@@ -171,6 +171,30 @@ def edit():
     odb.write_def(block, os.path.splitext(args.out)[0] + ".def")
 
 
+# the wire's patches, which the path iterator leaves out, each relative to the point before it
+def patches(wire):
+    corners = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    found = []
+    layer, x, y = None, 0, 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return found
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif op == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            x, y = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            index = corners.pop(0)
+            dx1, dy1, dx2, dy2 = [wire.getData(index + k) for k in range(4)]
+            found.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+
+
 # The route runs on a database read from the DEF, because the router's update of the pin access points
 # crashes on one read from the final database. Every unchanged net is held: its shapes stand as special
 # wiring while the changed nets are routed, since the router otherwise moves neighbours and clock trunks.
@@ -202,6 +226,8 @@ def route():
                         box = shape.getBox()
                         odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                           "NONE")
+            for layer, x1, y1, x2, y2 in patches(wire):
+                odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
             odb.dbWire_destroy(wire)
         # The router takes the pins of a special net for free metal, so they are held as its wiring too.
         for iterm in net.getITerms():
