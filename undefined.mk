@@ -141,3 +141,13 @@ bad-layer-xor: $(UNDEFINED_ECO)/6_final.gds
 	if $(KLAYOUT_PYTHON) scripts/gds_layer_xor.py $(ECO)/6_final.gds $(UNDEFINED)/bad/xor/moved.gds \
 	  > $(UNDEFINED)/bad/xor/moved.txt; then echo "the layer comparison passed on a moved cell"; exit 1; fi
 	grep -q "GDS XOR FAIL the top cell's placements differ" $(UNDEFINED)/bad/xor/moved.txt
+
+# release 1.4's final layout around the ring node and over the whole die, with the used spares (yellow) and the
+# changed nets (pink) highlighted
+UNDEFINED_PICTURE_ODB ?= $(UNDEFINED_ODB)
+UNDEFINED_PICTURE_NETS ?= $(UNDEFINED_WORK)/changed_nets.txt
+.PHONY: undefined-picture
+undefined-picture:
+	XPC_ODB=$(UNDEFINED_PICTURE_ODB) XPC_USED=eco/undefined/spares_used.txt XPC_NETS=$(UNDEFINED_PICTURE_NETS) \
+	  XPC_PICTURE=runs/xpc_undefined.png XPC_DIE_PICTURE=runs/xpc_undefined_die.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/change_picture.tcl
