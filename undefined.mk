@@ -142,6 +142,38 @@ bad-layer-xor: $(UNDEFINED_ECO)/6_final.gds
 	  > $(UNDEFINED)/bad/xor/moved.txt; then echo "the layer comparison passed on a moved cell"; exit 1; fi
 	grep -q "GDS XOR FAIL the top cell's placements differ" $(UNDEFINED)/bad/xor/moved.txt
 
+# Release 1.4 against release 1.3 for the run record, from both sign-off runs, their clock targets and the change's
+# edit report. RUN_BEFORE and RUN_AFTER name the runs, as RUN_BEFORE="run 22".
+UNDEFINED_TABLE_BEFORE ?= $(SIGNOFF_OUT)
+UNDEFINED_TABLE_AFTER ?= $(UNDEFINED_SIGNOFF_OUT)
+UNDEFINED_TABLE_BEFORE_TARGETS ?= build/final/clock_targets
+UNDEFINED_TABLE_AFTER_TARGETS ?= $(UNDEFINED_FINAL)/clock_targets
+UNDEFINED_TABLE_EDIT ?= $(UNDEFINED_WORK)/edit.rpt
+UNDEFINED_TABLE_TARGETS = --clock-targets-before $(UNDEFINED_TABLE_BEFORE_TARGETS) \
+  --clock-targets-after $(UNDEFINED_TABLE_AFTER_TARGETS)
+.PHONY: undefined-table bad-undefined-table
+undefined-table:
+	@test -n "$(RUN_BEFORE)" -a -n "$(RUN_AFTER)" || { echo 'undefined-table: name both runs, as RUN_BEFORE="run 22"'; exit 1; }
+	python3 scripts/change_table.py --run-before "$(RUN_BEFORE)" --run-after "$(RUN_AFTER)" \
+	  --signoff-before $(UNDEFINED_TABLE_BEFORE) --signoff-after $(UNDEFINED_TABLE_AFTER) $(UNDEFINED_TABLE_TARGETS) \
+	  --edit-report $(UNDEFINED_TABLE_EDIT) --out $(UNDEFINED_FINAL)/before_after.rst
+
+# The table must stop on each bad input and leave no table behind, a stale one from an earlier run included.
+bad-undefined-table:
+	rm -rf $(UNDEFINED)/bad/table && mkdir -p $(UNDEFINED)/bad/table
+	python3 tests/cases/change_table_bad_inputs.py $(UNDEFINED_TABLE_AFTER) $(UNDEFINED_TABLE_EDIT) $(UNDEFINED)/bad/table
+	for case in figure_removed check_removed edit_line_cut; do \
+	  touch $(UNDEFINED)/bad/table/$$case.rst; \
+	  if python3 scripts/change_table.py --run-before "run 0" --run-after "run 0" \
+	    --signoff-before $(UNDEFINED_TABLE_BEFORE) --signoff-after $(UNDEFINED)/bad/table/$$case/signoff $(UNDEFINED_TABLE_TARGETS) \
+	    --edit-report $(UNDEFINED)/bad/table/$$case/edit.rpt --out $(UNDEFINED)/bad/table/$$case.rst \
+	    > $(UNDEFINED)/bad/table/$$case.log 2>&1; then echo "change table passed on $$case"; exit 1; fi; \
+	  if test -e $(UNDEFINED)/bad/table/$$case.rst; then echo "change table left a table on $$case"; exit 1; fi; \
+	done
+	grep -q "has no figure hold_slack_shift_fast_" $(UNDEFINED)/bad/table/figure_removed.log
+	grep -q "has no check lvs" $(UNDEFINED)/bad/table/check_removed.log
+	grep -q "cannot read 'code_b3 " $(UNDEFINED)/bad/table/edit_line_cut.log
+
 # release 1.4's final layout around the ring node and over the whole die, with the used spares (yellow) and the
 # changed nets (pink) highlighted
 UNDEFINED_PICTURE_ODB ?= $(UNDEFINED_ODB)
