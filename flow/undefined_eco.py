@@ -172,7 +172,7 @@ def edit():
 
 
 # the wire's patches, which the path iterator leaves out, each relative to the point before it
-def patches(wire):
+def wire_patches(wire):
     corners = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -226,7 +226,7 @@ def route():
                         box = shape.getBox()
                         odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                           "NONE")
-            for layer, x1, y1, x2, y2 in patches(wire):
+            for layer, x1, y1, x2, y2 in wire_patches(wire):
                 odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
             odb.dbWire_destroy(wire)
         # The router takes the pins of a special net for free metal, so they are held as its wiring too.
