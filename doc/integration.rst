@@ -306,55 +306,55 @@ eight control registers are on no chain.
      - 692
      - 692
      - 692
-     - TBD-R24
+     - 692
    * - 1
      - ``clk_tone``
      - 692
      - 694 (2)
      - 692
-     - TBD-R24
+     - 692
    * - 2
      - ``clk_tone``
      - 690
      - 690
      - 692
-     - TBD-R24
+     - 692
    * - 3
      - ``clk_ring``
      - 134
      - 144 (10)
      - 144
-     - TBD-R24
+     - 145 (1)
    * - 4
      - ``clk_wave``
      - 609
      - 610 (1)
      - 609
-     - TBD-R24
+     - 609
    * - 5
      - ``clk_wave``
      - 609
      - 609
      - 609
-     - TBD-R24
+     - 609
    * - 6
      - ``clk_wave``
      - 609
      - 609
      - 609
-     - TBD-R24
+     - 609
    * - 7
      - ``clk_wave``
      - 608
      - 608
      - 609
-     - TBD-R24
+     - 609
    * - all
      -
      - 4,643
      - 4,656
      - 4,656
-     - TBD-R24
+     - 4,657
 
 Release 1.0's lengths come from the final database of run 13 and release 1.1's from that of run 16. Those of
 releases 1.2 and 1.3 come from the scan simulation of the final netlist in runs 19 and 21, which found the same

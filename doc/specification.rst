@@ -1989,17 +1989,19 @@ The change alters the connections of 33 nets, and exactly these are routed again
 Route
 ~~~~~
 
-The stage (``flow/undefined_eco.py``) runs in three steps at a pinned 8 threads.
+The stage (``flow/undefined_eco.py``) runs in three steps, and the route's thread count is pinned at 8 so that it
+repeats exactly.
 
 1. ``edit`` reads release 1.3's final database, checks each tap's driver and counts its loads, and stops if the
    list of used spares (``eco/undefined/spares_used.txt``) differs from the mapping. It clears ``dont_touch`` on
    the used spares and their tie nets only, joins the pins, destroys the changed nets' wiring and writes the edited
    database with its DEF.
-2. ``route`` reads that DEF with the LEFs into a scratch database. Every other net's wiring is turned into special
-   wiring of its own net, which the router treats as fixed, because the router otherwise moves neighbours and
-   clock trunks. The 33 nets are routed globally and in detail, and a single routing violation stops the stage.
-   The route cannot run on the final database itself, because the router's update of the pin access points crashes
-   on one that already holds them.
+2. ``route`` reads that DEF with the LEFs into a scratch database. Every other net's wiring, its patches and its
+   pin shapes are turned into special wiring of its own net, which the router treats as fixed, because the router
+   otherwise moves neighbours and clock trunks. The pins and patches matter, since the router takes a special
+   net's pins for free metal and the wire iterator leaves patches out. The 33 nets are routed globally and in
+   detail, and a single routing violation stops the stage. The route cannot run on the final database itself,
+   because the router's update of the pin access points crashes on one that already holds them.
 3. ``splice`` writes the new wiring into the edited database through the wire decoder and encoder, so every held
    net keeps its own wire object.
 

@@ -43,9 +43,39 @@ Route
 6. With every held net's pin shapes added to its special wiring, the short stayed (``undef_dev2``). The path
    iterator that builds the special wiring leaves out a wire's patches, and the router had laid ``_08748_`` on a
    Metal2 patch of ``_34718_``. The patches are now read from the raw wire and held as well.
-7. The route with pins and patches held: see below.
+7. With pins and patches held, the route had no violation and the development sign-off (``undef_dev3``) passed
+   every check but ``record``, which needs a run with ``--record`` (run 24).
 
 .. code-block:: text
 
    fail shorts: 1 shorts: _08748_ [_41298_/Y (877.20, 1082.97)] with _34718_ [_70284_/Y (876.96, 1086.75)]
    fail rule/M2.b: 5 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (861.60, 1082.55) in xpc, ...
+
+Result of the last attempt
+--------------------------
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 66 s
+   PASS  frozen       18 of 18 items passed, 142 s
+   PASS  routing      6 of 6 items passed, 239 s
+   PASS  lvs          12 of 12 items passed, 395 s
+   PASS  drc          3 of 3 items passed, 1207 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF FAIL xpc_undefined (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The frozen check held every cell, its place, the fill and the clock tree, and every routing and cut layer of every
+net but the 33 listed ones. Setup and hold by mode and corner, skew, insertion, power and IR drop equal run 22's
+to the picosecond, except ``clk_wave``'s insertion in func and capture (2.432 to 2.433 ns). The own checks on the
+changed database passed: the scan flush with chain 3 at 145 cells and the spare register as its only new cell,
+the four-state and OCC simulations of the patched design, the clock targets, the floorplan check with the 12 used
+spares, the pin report, the worst paths and the grid currents.
+
+The new paths, timed by hand on the development sign-off's parasitics with the functional constraints, have room
+at both corners. Hold at the fast corner is +0.305 ns into ``spare_c45_dff_0``'s D and +0.242 ns into
+``payload[3]``'s scan input (+0.217 ns in release 1.3). The hand-timed ``ring_out[6]`` D path from ``ring_in[6]``
+reads negative in that script in both releases (-0.418 ns in release 1.3, -0.324 ns in release 1.4), because the
+script leaves out sign-off's port budgets. Sign-off passes it in both.
+
+The stricter antenna deck, run outside make on the GDS of the fifth attempt (7 minutes), found no gate over the
+ratio. It is run again on run 24's GDS.
