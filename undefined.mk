@@ -133,7 +133,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 undefined-layer-xor: $(UNDEFINED_ECO)/6_final.gds
 	mkdir -p $(UNDEFINED_FINAL)
 	$(KLAYOUT_PYTHON) scripts/gds_layer_xor.py $(ECO)/6_final.gds $(UNDEFINED_ECO)/6_final.gds \
-	  --out $(UNDEFINED_FINAL)/layer_xor.rst | tee $(UNDEFINED_FINAL)/layer_xor.txt
+	  --out $(UNDEFINED_FINAL)/layer_xor.rst $(if $(RUN),--run "$(RUN)") | tee $(UNDEFINED_FINAL)/layer_xor.txt
 
 bad-layer-xor: $(UNDEFINED_ECO)/6_final.gds
 	rm -rf $(UNDEFINED)/bad/xor && mkdir -p $(UNDEFINED)/bad/xor

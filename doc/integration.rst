@@ -553,14 +553,14 @@ order and outline are release 1.3's. What changes for the chip:
   because a ring reset that ends inside a packet leaves the rest of the packet to be read as headers (interface
   manual, Status register).
 - Only the nets whose connections the change alters are routed again, on Metal1 to Metal5 and Via1 to Via4. Run 24
-  routes TBD-R24 nets again with TBD-R24 spare cells, and the GDS layers that differ from release 1.3's are
-  TBD-R24.
+  routes 33 nets again with 12 spare cells, and the GDS layers that differ from release 1.3's are Metal1 to
+  Metal5 and Via1 to Via4 (layer XOR of the two GDS files).
 - The spare flip-flop that holds the bit joins chain 3, which grows from 144 to 145 cells (table under Scan and
   capture). A pattern still shifts in 692 ``clk_scan`` cycles.
 - Every hand-off view is written again from the change's final database. The Liberty views are regenerated as
   well, because the change adds logic in front of the ``ring_out[6]`` register and loads on other ring nets. The
-  mean clock arrivals of run 24 lie within TBD-R24 ps of release 1.3's (run 21), and power at the workload is
-  TBD-R24 mW (estimate, run 24).
+  mean clock arrivals of run 24 lie within 0.5 ps of release 1.3's (run 21), and power at the workload is
+  68.41 mW (estimate, run 24).
 - No port, frame interval, latency, port budget, reset rule or test protocol changes.
 
 Open items
@@ -568,8 +568,8 @@ Open items
 
 Release 1.3 passes every check of sign-off in runs 21 and 22, and every own check passes on its final database.
 In run 24, ``make signoff`` signs off release 1.3 again and then release 1.4's change with its own configuration
-(``signoff/xpc_undefined.toml``). Its verdicts are TBD-R24 and TBD-R24, and its own checks on the changed database
-give TBD-R24. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual
+(``signoff/xpc_undefined.toml``). Both end SIGNOFF PASS, and every own check passes on both final
+databases. ``signoff run signoff/xpc_undefined.toml --release`` on the same build ends SIGNOFF PASS too. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual
 is met in the run that it names.
 
 The chip must check two items that the block cannot. Metal density is the chip's (above). Antenna rules at the
@@ -586,16 +586,16 @@ The block meets every target with the following known weaknesses.
      - release 1.4 (run 24)
    * - hold at the fast corner, every mode
      - +0.015 ns on one path
-     - TBD-R24 ns
+     - +0.015 ns, the same path
    * - ``clk_wave`` skew at slow, against 0.6 ns
      - 0.416 ns, against 0.370 ns in release 1.2 (run 19)
-     - TBD-R24 ns
+     - 0.416 ns
    * - worst clock-pin slew below a sized leaf at slow, against the sizing's bound of 0.150 ns
      - 0.171 ns
-     - TBD-R24 ns
+     - the same trees, held by the frozen check and not measured again
    * - gates over the ratio of 200 under the stricter antenna deck
-     - not run
-     - TBD-R24
+     - none (run 22's GDS, run outside make after release 1.3)
+     - none (run 24)
 
 The hold minimum is one path at the fast corner, the same in every mode. A metal-only change can repair hold only
 with the spare delay gates, so a new hop of release 1.4 that misses must use them.
@@ -611,6 +611,8 @@ it was left as it is. Release 1.4 keeps release 1.3's clock trees.
 
 A stricter reading of the kit's antenna deck counts a diffusion only from the metal level that joins it. On
 release 1.0's GDS (run 14) it finds 14 gates on two nets inside the block at ratios of 201.3 to 202.9 against 200,
-and on release 1.1's (run 15) the same gates and none on a net of the ECO. It was not run on release 1.3's GDS.
-On release 1.4's GDS it finds TBD-R24. The kit's deck, as sign-off runs it, passes every one of these, and the
-stricter deck is not part of the project's checks.
+and on release 1.1's (run 15) the same gates and none on a net of the ECO. On release 1.3's GDS (run 22, run once
+after release 1.3) and on release 1.4's (run 24) it finds none. The kit's deck, as sign-off runs it, passes every
+one of these. The stricter deck is a copy of the kit's ``antenna.drc`` edited so that a diode counts only on the
+level that reaches it, run with ``klayout -b`` on the block's GDS outside make, and it is not part of the project's
+checks.

@@ -1,8 +1,7 @@
 Tocantins-XPC releases
 ======================
 
-The block ``xpc`` has been released four times, and a fifth release is in progress. Each release is named by its
-commit. Releases 1.0, 1.2 and 1.3 were built through the whole flow. Release 1.1 is a functional ECO on release
+The block ``xpc`` has been released five times. Each release is named by its commit. Releases 1.0, 1.2 and 1.3 were built through the whole flow. Release 1.1 is a functional ECO on release
 1.0's final database, and release 1.4 is a metal-only change on release 1.3's final database. Every release keeps
 the ports, pins, pin order and outline of release 1.0.
 
@@ -31,9 +30,9 @@ the ports, pins, pin order and outline of release 1.0.
      - spare cells for metal-only changes
      - runs 21 and 22
    * - 1.4
-     - pending
+     - b5505e7
      - status bit 14 (``RING_UNDEFINED``), a metal-only change on release 1.3's final database
-     - pending
+     - run 24
 
 Rebuilding a release
 --------------------
@@ -42,8 +41,10 @@ A release is rebuilt from its commit in a clone of the repository, with ``build/
 folder. ``git checkout 60c84df`` followed by ``make signoff`` rebuilds release 1.0 from synthesis to GDS and signs
 it off, and ``make handoff`` then writes its views. Commits e97d5f2 and eb2bfc2 rebuild releases 1.2 and 1.3 in
 the same way. At commit f948c1b ``make signoff`` rebuilds release 1.0, runs the clip ECO on its final database and
-signs both off, ``make handoff`` writes release 1.1's views, and ``make handoff-1.0`` writes release 1.0's. The
-runs below name the commit at which each one was started.
+signs both off, ``make handoff`` writes release 1.1's views, and ``make handoff-1.0`` writes release 1.0's. At
+commit b5505e7 ``make signoff`` rebuilds release 1.3, runs release 1.4's change on its final database and signs both
+off, ``make handoff`` writes release 1.3's views and ``make undefined-handoff`` release 1.4's. The runs below name
+the commit at which each one was started.
 
 Release 1.0
 -----------
@@ -534,5 +535,21 @@ command (interface manual, Undefined headers). It is a metal-only change on rele
 spare cells only. Release 1.3's RTL, bench, model and flow scripts stay as they are, so ``make`` still rebuilds
 release 1.3. The RTL, bench and model changes are patches in ``eco/undefined/`` that ``make undefined-src`` applies
 to a copy under ``build/undefined/src``, and the change has its own sign-off configuration
-(``signoff/xpc_undefined.toml``). Run 23 develops the change on run 22's final database, and run 24 is to build
-release 1.4 from a clean checkout. Its commit, its run and its table of results are pending.
+(``signoff/xpc_undefined.toml``). Run 23 developed the change on run 22's final database.
+
+Release 1.4 is commit b5505e7. Run 24 built it with one ``make signoff`` from a clean checkout of that commit in 83
+minutes on 8 threads. It rebuilt release 1.3, whose final database is byte for byte run 22's, ran the change on it
+and signed off both: SIGNOFF PASS for ``xpc`` (29 checks) and for ``xpc_undefined`` (30 checks), with every own
+check passing on both final databases. On the same build ``signoff run signoff/xpc_undefined.toml --release``
+ended SIGNOFF PASS (31 checks), and ``make undefined-handoff`` wrote release 1.4's views, which passed their own
+check while each of its bad inputs failed it.
+
+The change wires 12 spare cells of clusters c45 and c50 to the ring node and routes exactly 33 nets again. It adds,
+removes, resizes and moves no cell, and every other net and every grid shape keeps its wiring on every routing and
+cut layer, as sign-off's frozen check proves. A layer XOR of the two GDS files finds Metal1 to Metal5 and Via1 to
+Via4 changed, the masks of the order. Every slack, skew, insertion and power figure is release 1.3's to the
+picosecond or the microwatt, except ``clk_wave``'s insertion in func and capture (2.432 to 2.433 ns). The clk_ring
+scan chain grows from 144 to 145 cells. The run 24 record lists the spares, their pins and the changed nets, the
+layers that differ and the table against release 1.3, and the README's table of targets is release 1.4's.
+
+.. image:: ../runs/xpc_undefined.png

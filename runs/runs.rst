@@ -218,6 +218,24 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - not read
+   * - 23
+     - b5505e7 and earlier
+     - release 1.4's change on a copy of run 22's build, seven route attempts; the last passes every sign-off check but the record
+     - +0.089 (sign-off)
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - not read
+   * - 24
+     - b5505e7
+     - make signoff from a clean checkout, releases 1.3 and 1.4, SIGNOFF PASS for xpc and xpc_undefined; release 1.3's final database byte for byte run 22's, 33 nets rerouted and 0 cells changed by release 1.4
+     - +0.089 (sign-off)
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -229,6 +247,7 @@ channel and SRAM pin cells in the capture bands", "Run 12: incremental timing EC
 checkout", "Run 13: recovery repaired in the timing ECO", "Run 14: make signoff from a clean checkout, release
 1.0", "Run 15: the clip ECO on a development build" and "Run 16: make signoff from a clean checkout, releases 1.0
 and 1.1", "Run 17: power recovery on development builds", "Run 18: release 1.2", "Run 19: make signoff from a clean checkout, release 1.2", "Run 20: spare cells on a
-development build", "Run 21: make signoff from a clean checkout, release 1.3" and "Run 22: make signoff from a
-clean checkout of release 1.3's commit". From run 7 on, slack is
+development build", "Run 21: make signoff from a clean checkout, release 1.3", "Run 22: make signoff from a
+clean checkout of release 1.3's commit", "Run 23: the RING_UNDEFINED change on a development build" and "Run 24:
+make signoff from a clean checkout, releases 1.3 and 1.4". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.

@@ -37,3 +37,22 @@ xpc_clip,setup_slack_ns,0.07685
 xpc_clip,synth_cells,41788
 xpc_clip,timed_endpoints,38208
 xpc_clip,wire_length_um,3.02386e+06
+xpc_undefined,bench_tone_frame_cycles,272
+xpc_undefined,bench_tone_latency_cycles,281
+xpc_undefined,bench_wave_frame_cycles,256
+xpc_undefined,bench_wave_latency_cycles,266
+xpc_undefined,bench_workload_from_ns,51558
+xpc_undefined,bench_workload_to_ns,89118
+xpc_undefined,cell_area_um2,687222
+xpc_undefined,core_area_um2,2.53746e+06
+xpc_undefined,die_area_um2,2.61172e+06
+xpc_undefined,excepted_endpoints,9944
+xpc_undefined,exceptions,46
+xpc_undefined,hold_slack_ns,0.015355
+xpc_undefined,max_delays_ns,55.272
+xpc_undefined,period_ns,7.272
+xpc_undefined,power_mw,68.4064
+xpc_undefined,setup_slack_ns,0.089189
+xpc_undefined,synth_cells,41974
+xpc_undefined,timed_endpoints,38213
+xpc_undefined,wire_length_um,3.12046e+06
