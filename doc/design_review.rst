@@ -333,7 +333,7 @@ clip cases of release 1.1 by what they test.
      - ``layers`` names every routing and cut layer of the block, ``except`` names exactly the 33 changed nets with
        their reason, and the nets-rerouted goal is that list's length, so the check also proves every held net and
        grid shape unchanged.
-     - sign-off ``frozen`` and ``goals`` of ``xpc_undefined`` (run 23, development on run 22's database)
+     - sign-off ``frozen`` and ``goals`` of ``xpc_undefined`` (runs 23 and 24)
    * - U2
      - A ring reset that ends inside the electrode write 0xA0 0xA5 0xFC 0x18 leaves the node to read 0xFC as a
        header with opcode 7, which sets ``RING_UNDEFINED``, and 0xC8 there would perform a command.
@@ -348,7 +348,7 @@ clip cases of release 1.1 by what they test.
      - minor
      - The spare follows a plain register, ``ring_tone_bridge.payload[7]``, at position 52 of the ``clk_ring``
        chain, and ``payload[3]`` follows it.
-     - sign-off ``crossings`` and the scan flush against release 1.3's chains (run 23)
+     - sign-off ``crossings`` and the scan flush against release 1.3's chains (runs 23 and 24)
    * - U4
      - With ``rst_tone_n`` held low every ``CLEAR_ERRORS`` is refused, so a mistaken 0xD0 leaves bit 14 set until
        the ring reset, and each attempt sets ``RING_OVERRUN``.
@@ -363,4 +363,4 @@ clip cases of release 1.1 by what they test.
      - Every tapped net's loads are counted on release 1.3's final netlist by the change's first step, which stops
        on a net that would exceed eight. The decode is taken from header-qualified nets, and none reaches more
        than eight, so no ``buf_4`` is used.
-     - sign-off ``electrical`` of ``xpc_undefined``; the change's bad input with ``ring_out[5]`` tapped (run 23)
+     - sign-off ``electrical`` of ``xpc_undefined``; the change's bad input with ``ring_out[5]`` tapped (run 24)
