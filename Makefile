@@ -201,22 +201,16 @@ clock-targets: $(RESULTS)/4_cts.odb
 function:
 	signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-# full sign-off of release 1.3 and of the metal-only change on its final database (release 1.4), each followed
-# by the project's own checks on its final database. Release 1.3's sign-off runs beside the change's stage, 7 and
-# 8 threads. Every step runs, and the target fails at the end if any of them failed.
+# full sign-off, followed by the project's own checks on the final database. Every step runs, and the target
+# fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff/xpc
 FINAL_NETLIST := build/final/6_final.v
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run signoff-scripts
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_JOBS=7 > build/signoff-run.log 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory undefined-final || status=1; \
-	wait $$run || status=1; \
-	cat build/signoff-run.log; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory undefined-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k undefined-signoff-scripts || status=1; \
 	exit $$status
 
 signoff-run:
@@ -321,8 +315,7 @@ bad-spare-list:
 	grep -q "holds no spare cell" build/bad/spare_list/no_spares.log || { cat build/bad/spare_list/no_spares.log; exit 1; }
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
-ci: model-test undefined-model-test function undefined-function occ-sim xcheck-sim ci-place scan-sim bad-inputs
+ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
 	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk
-include undefined.mk

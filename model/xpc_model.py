@@ -146,6 +146,13 @@ def command_packet(command):
 
 
 PACKET_LENGTH = {0: 1, 1: 3, 2: 4, 3: 4, 4: 1, 5: 1, 6: 1, 7: 1}
+RESERVED_OPCODES = (0, 5, 6, 7)
+
+
+def undefined_header(header):
+    """A reserved opcode, or a command code above CLEAR_ERRORS."""
+    opcode = (header >> 4) & 7
+    return opcode in RESERVED_OPCODES or (opcode == 4 and (header & 15) > CLEAR_ERRORS)
 
 
 def split_packets(stream):
@@ -387,7 +394,8 @@ class ToneEngine:
 
 
 class Block:
-    """Ring-level view: packets go to the engines as if every handshake were free.
+    """Ring-level view: packets go to the engines as if every handshake were free, except
+    that a packet for an engine whose domain is held in reset is refused.
 
     The clip bits are untimed too: a status read shows every clipping pass or frame that the
     engines computed before it, and clears the bits.
@@ -403,6 +411,19 @@ class Block:
         self.tone_clipped = False
         self.elec_clips_seen = 0
         self.tone_clips_seen = 0
+        self.ring_undefined = False
+        self.held_in_reset = set()
+
+    # engine domains held in reset, "wave" or "tone"
+    def hold_reset(self, domain):
+        self.held_in_reset.add(domain)
+        if domain == "wave":
+            self.elec.reset()
+        else:
+            self.tone.reset()
+
+    def release_reset(self, domain):
+        self.held_in_reset.discard(domain)
 
     # Engine clip counts never reset, so no reset of an engine sets a bit.
     def collect_clips(self):
@@ -418,17 +439,24 @@ class Block:
         return (self.elec.status() | (self.tone.status() << 4)
                 | (int(self.wave_dropped) << 8) | (int(self.tone_dropped) << 9)
                 | (int(self.ring_overrun) << 10) | (int(self.tone.hold_bit) << 11)
-                | (int(self.elec_clipped) << 12) | (int(self.tone_clipped) << 13))
+                | (int(self.elec_clipped) << 12) | (int(self.tone_clipped) << 13)
+                | (int(self.ring_undefined) << 14))
 
     def packet(self, data):
         """Performs one packet; returns the two reply bytes of a status read, else None."""
         header = data[0]
         opcode = (header >> 4) & 7
+        if undefined_header(header):
+            self.ring_undefined = True
+            return None
         if opcode == 1:
             status = self.status()
             self.elec_clipped = False
             self.tone_clipped = False
             return [status >> 8, status & 0xFF]
+        if self._refused(header):
+            self.ring_overrun = True
+            return None
         if opcode == 2:
             address = ((header & 7) << 8) | data[1]
             self.elec.write(address, (data[2] << 8) | data[3])
@@ -440,11 +468,30 @@ class Block:
                 self.elec.clear_errors()
                 self.tone.clear_errors()
                 self.clear_ring_errors()
+                self.ring_undefined = False
             elif command <= ELEC_SELECT_1:
                 self.elec.command(command)
             elif command <= TONE_LOAD_DONE:
                 self.tone.command(command)
         return None
+
+    # CLEAR_ERRORS needs both handshakes and is refused whole
+    def _refused(self, header):
+        opcode = (header >> 4) & 7
+        command = header & 15
+        domains = set()
+        if opcode == 2 or (opcode == 4 and command <= ELEC_SELECT_1):
+            domains.add("wave")
+        if opcode == 3 or (opcode == 4 and TONE_HOLD <= command <= TONE_LOAD_DONE):
+            domains.add("tone")
+        if opcode == 4 and command == CLEAR_ERRORS:
+            domains = {"wave", "tone"}
+        return bool(domains & self.held_in_reset)
+
+    def stream(self, data):
+        """Performs every packet of a byte stream taken from idle; returns the replies."""
+        return [reply for _, packet in split_packets(data)
+                if (reply := self.packet(packet)) is not None]
 
     def clear_ring_errors(self):
         self.wave_dropped = False
@@ -453,6 +500,7 @@ class Block:
 
     def reset_ring(self):
         self.clear_ring_errors()
+        self.ring_undefined = False
         self.collect_clips()
         self.elec_clipped = False
         self.tone_clipped = False

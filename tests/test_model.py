@@ -320,3 +320,120 @@ def test_clip_bits_clear_on_read_and_survive_clear_errors():
     block.elec.frame([-32768] + [0] * 31)
     block.reset_ring()
     assert block.packet(xm.status_read_packet())[0] & 0x30 == 0x00
+
+
+# undefined headers
+
+UNDEFINED_BIT = 0x40
+
+
+def undefined_shown(block):
+    return bool(block.stream(xm.status_read_packet())[0][0] & UNDEFINED_BIT)
+
+
+@pytest.mark.parametrize("opcode", xm.RESERVED_OPCODES)
+@pytest.mark.parametrize("low", range(16))
+def test_reserved_opcodes_set_the_bit(opcode, low):
+    block = xm.Block()
+    assert not undefined_shown(block)
+    block.stream([0x80 | (opcode << 4) | low])
+    assert undefined_shown(block)
+
+
+@pytest.mark.parametrize("command", range(0x9, 0x10))
+def test_undefined_commands_set_the_bit(command):
+    block = xm.Block()
+    block.stream(xm.command_packet(command))
+    assert block.status() == 0x4000
+
+
+def test_defined_packets_leave_the_bit_clear():
+    block = xm.Block()
+    block.tone.memories = [xm.zero_matrix(), xm.zero_matrix()]
+    stream = xm.elec_write_packet(0x2FF, 0xFCC8) + xm.elec_write_packet(0x0A5, 0x9080) + xm.status_read_packet()
+    stream += xm.tone_write_packet(xm.CUBIC, 15, 15, 0xF0F0)
+    for command in range(xm.CLEAR_ERRORS + 1):
+        stream += xm.command_packet(command) + [0, 0, 0]
+    # must-be-zero bits of both write headers and placeholder bytes of a status read
+    stream += [0xA8, 0x10, 0xDE, 0xAD, 0xBE, 0x20, 0xC9, 0xFF, 0x9F, 0xE0, 0xF0]
+    block.stream(stream)
+    assert not undefined_shown(block)
+
+
+def test_bit_is_sticky_across_reads_and_cleared_by_clear_errors():
+    block = xm.Block()
+    block.stream([0xF3])
+    assert block.stream(xm.status_read_packet() * 2) == [[0x40, 0x00], [0x40, 0x00]]
+    block.stream(xm.command_packet(xm.CLEAR_ERRORS))
+    assert block.status() == 0
+
+
+def test_must_be_zero_bits_are_not_undefined():
+    block = xm.Block()
+    block.elec.pages[1] = empty_page()
+    block.stream(xm.elec_write_packet(0x123, 0x8181))
+    block.stream([0xA8 | 0x1, 0x23, 0x7F, 0x01, 0xB0 | 0xE, 0x11, 0x00, 0x01])
+    assert not block.ring_undefined
+    assert block.elec.pages[1][0x123] == 0x7F01
+    assert block.tone.error
+
+
+def test_ring_reset_clears_and_engine_resets_keep_the_bit():
+    block = xm.Block()
+    block.stream([0x80])
+    block.elec.reset()
+    block.tone.reset()
+    block.hold_reset("wave")
+    block.release_reset("wave")
+    assert undefined_shown(block)
+    block.reset_ring()
+    assert block.status() == 0
+
+    # no reset sets it
+    block.hold_reset("tone")
+    block.release_reset("tone")
+    block.reset_ring()
+    assert not undefined_shown(block)
+
+
+def test_ring_reset_inside_a_write_reads_the_rest_as_headers():
+    block = xm.Block()
+    block.elec.pages[1] = empty_page()
+    write = xm.elec_write_packet(0x0A5, 0xFC18)
+    assert write == [0xA0, 0xA5, 0xFC, 0x18]
+
+    # the reset cuts the write after its address byte
+    block.reset_ring()
+    block.stream(write[2:])
+    assert undefined_shown(block)
+    assert block.elec.pages[1] == empty_page()
+    block.stream(xm.command_packet(xm.CLEAR_ERRORS))
+    assert not undefined_shown(block)
+
+    # 0xC8 as data high is then a performed CLEAR_ERRORS
+    block.stream([0xF7])
+    block.stream(xm.elec_write_packet(0x0A5, 0xC800)[2:])
+    assert not undefined_shown(block)
+
+
+def test_clear_errors_refused_while_tone_held_in_reset():
+    block = xm.Block()
+    block.hold_reset("tone")
+    block.stream([0xD0])
+    for _ in range(2):
+        block.stream(xm.command_packet(xm.CLEAR_ERRORS))
+        assert block.status() & 0x4400 == 0x4400
+    block.release_reset("tone")
+    block.stream(xm.command_packet(xm.CLEAR_ERRORS))
+    assert block.status() & 0x4400 == 0
+
+
+def test_ring_reset_clears_the_bit_while_tone_held_in_reset():
+    block = xm.Block()
+    block.hold_reset("tone")
+    block.stream([0xD0] + xm.command_packet(xm.CLEAR_ERRORS))
+    block.reset_ring()
+    assert block.status() & 0x4400 == 0
+    block.stream(xm.command_packet(xm.CLEAR_ERRORS))
+    assert block.ring_overrun
+    assert not block.ring_undefined
