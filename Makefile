@@ -7,10 +7,15 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 MODES := func shift capture
+# speed grade of the flow and of the own checks: 150 (clk_wave at 6.666 ns, sign-off configuration xpc_150) or
+# 137 (7.272 ns, configuration xpc). constraints/grade_$(GRADE).sdc sets clk_wave's period and uncertainty.
+GRADE ?= 150
+export XPC_GRADE := $(GRADE)
+export XPC_GRADE_SDC := $(CURDIR)/constraints/grade_$(GRADE).sdc
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # the flow reads only its own constraints and the files that they source
-CONSTRAINTS := $(addprefix constraints/,xpc_flow.sdc xpc_ports.sdc xpc_hub.sdc xpc_crossings.sdc)
+CONSTRAINTS := $(addprefix constraints/,grade_$(GRADE).sdc xpc_flow.sdc xpc_ports.sdc xpc_hub.sdc xpc_crossings.sdc)
 SYNTH_INPUTS := $(RTL) flow/config.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk $(CONSTRAINTS) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl clock_roots.tcl scan.tcl \
   make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl floorplan_sdc.tcl)
@@ -114,7 +119,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $<
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/xpc.toml --early $<
+	signoff run signoff/xpc_150.toml --early $<
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -198,23 +203,37 @@ bad-clock-targets: $(RESULTS)/4_cts.odb
 clock-targets: $(RESULTS)/4_cts.odb
 	python3 scripts/clock_targets.py --odb $< --out build/clock_targets
 
+# the function checks at the 150 MHz grade with coverage and mutants, and the lock, design and bench at the
+# 137.5 MHz grade, whose bench differs only in clk_wave's period
 function:
-	signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	signoff run signoff/xpc_150.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	signoff run signoff/xpc.toml --only lock,design,bench --out build/signoff/function_137 -j 4
 
-# full sign-off, followed by the project's own checks on the final database. Every step runs, and the target
-# fails at the end if any of them failed.
-SIGNOFF_OUT := build/signoff/xpc
+# full sign-off of the one final database at both speed grades, 150 MHz (xpc_150) and 137.5 MHz (xpc), side by
+# side on 7 threads each, then the project's own checks: all of them at the 150 MHz grade, and those that
+# depend on clk_wave's period (OCC simulation, clock targets, worst paths) at the 137.5 MHz grade too. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := build/signoff/xpc_150
+SIGNOFF_OUT_137 := build/signoff/xpc
+GRADE_137_SDC := $(CURDIR)/constraints/grade_137.sdc
 FINAL_NETLIST := build/final/6_final.v
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-run signoff-scripts
+SIGNOFF_JOBS ?= 7
+.PHONY: signoff signoff-run signoff-run-137 signoff-scripts signoff-scripts-137
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-137 > build/signoff-run-137.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff-run-137.log; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-137 || status=1; \
 	exit $$status
 
 signoff-run:
-	signoff run signoff/xpc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xpc_150.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+
+signoff-run-137:
+	signoff run signoff/xpc.toml --out $(SIGNOFF_OUT_137) -j $(SIGNOFF_JOBS) --record
 
 $(FINAL_NETLIST): $(ECO)/6_final.gds
 	mkdir -p $(@D)
@@ -233,6 +252,16 @@ signoff-scripts: $(FINAL_NETLIST)
 	  XPC_REPORT=build/final/pin_report.txt $(OPENROAD_SCRIPT) scripts/pin_report.tcl
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --odb $(ECO)/6_final.odb --out build/final/worst_paths.txt
 	openroad -python -no_init scripts/grid_current.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT)
+
+# the period-dependent own checks at the 137.5 MHz grade, on the same final database and netlist; no flow
+# prerequisite, since the flow's stages are built at the 150 MHz grade
+signoff-scripts-137:
+	python3 scripts/occ_sim.py --grade $(GRADE_137_SDC) --out build/final/occ_rtl_137
+	python3 scripts/occ_sim.py --grade $(GRADE_137_SDC) --netlist $(FINAL_NETLIST) --out build/final/occ_netlist_137
+	XPC_GRADE_SDC=$(GRADE_137_SDC) python3 scripts/clock_targets.py --odb $(ECO)/6_final.odb \
+	  --spef slow=$(SIGNOFF_OUT_137)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT_137)/parasitics/fast_1p32V_m40C.spef \
+	  --out build/final/clock_targets_137
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT_137) --odb $(ECO)/6_final.odb --out build/final/worst_paths_137.txt
 
 # power by instance at the workload from a sign-off run: clock cells by domain, level and cell, chains,
 # register banks with their load fractions and SRAM port duties. POWER_BEFORE names an earlier sign-off folder
@@ -316,6 +345,6 @@ bad-spare-list:
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
 ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
-	signoff run signoff/xpc.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
+	signoff run signoff/xpc_150.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk

@@ -105,6 +105,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_137.sdc",
       "constraints/xpc_flow.sdc"
     ]
   },

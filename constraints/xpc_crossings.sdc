@@ -1,10 +1,10 @@
 # ring to wave handshake
 # the request toggles once per command into a two-flop synchronizer, bounded by one clk_wave period.
-set_max_delay -ignore_clock_latency -to [get_pins {ring_wave_bridge.u_request_sync.first*/D}] 7.272
+set_max_delay -ignore_clock_latency -to [get_pins {ring_wave_bridge.u_request_sync.first*/D}] $::xpc_wave_period
 # a synchronizer input has no hold relation to the far clock
 set_false_path -hold -to [get_pins {ring_wave_bridge.u_request_sync.first*/D}]
 # the payload is held from the request until the acknowledge returns, and is sampled three clk_wave edges after it.
-set_max_delay -ignore_clock_latency -from [get_cells {ring_wave_bridge.payload*}] -to [get_pins {ring_wave_bridge.cmd_payload*/D}] 7.272
+set_max_delay -ignore_clock_latency -from [get_cells {ring_wave_bridge.payload*}] -to [get_pins {ring_wave_bridge.cmd_payload*/D}] $::xpc_wave_period
 # held payload, sampled only after the synchronized request
 set_false_path -hold -from [get_cells {ring_wave_bridge.payload*}] -to [get_pins {ring_wave_bridge.cmd_payload*/D}]
 # acknowledge toggle back into the ring synchronizer, one clk_ring period
@@ -40,7 +40,7 @@ set_max_delay -ignore_clock_latency -to [get_pins {ring_wave_bridge.u_far_reset_
 # a synchronizer input has no hold relation to the far clock
 set_false_path -hold -to [get_pins {ring_wave_bridge.u_far_reset_ring.first*/D}]
 # the ring domain reset enters the wave side through its own synchronizer, one clk_wave period.
-set_max_delay -ignore_clock_latency -to [get_pins {ring_wave_bridge.u_ring_reset_far.first*/D}] 7.272
+set_max_delay -ignore_clock_latency -to [get_pins {ring_wave_bridge.u_ring_reset_far.first*/D}] $::xpc_wave_period
 # a synchronizer input has no hold relation to the far clock
 set_false_path -hold -to [get_pins {ring_wave_bridge.u_ring_reset_far.first*/D}]
 # the tone domain reset enters the ring side through its own synchronizer, one clk_ring period.

@@ -1,8 +1,13 @@
-create_clock -name clk_wave -period 7.272 [get_ports clk_wave]
+# The flow's constraints. clk_wave's period and uncertainty come from the speed grade: the grade's file is read
+# first where the flow names it (XPC_GRADE_SDC, from the flow settings), or ahead of this file.
+if {![info exists ::xpc_wave_period]} {
+  source $::env(XPC_GRADE_SDC)
+}
+create_clock -name clk_wave -period $::xpc_wave_period [get_ports clk_wave]
 create_clock -name clk_tone -period 8.0 [get_ports clk_tone]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
-set_clock_uncertainty -setup 0.219 [get_clocks clk_wave]
+set_clock_uncertainty -setup $::xpc_wave_setup_uncertainty [get_clocks clk_wave]
 set_clock_uncertainty -setup 0.24 [get_clocks clk_tone]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk_ring clk_scan}]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -1,7 +1,7 @@
-create_clock -name clk_wave -period 7.272 [get_ports clk_wave]
+create_clock -name clk_wave -period $::xpc_wave_period [get_ports clk_wave]
 create_clock -name clk_tone -period 8.0 [get_ports clk_tone]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
-set_clock_uncertainty -setup 0.219 [get_clocks clk_wave]
+set_clock_uncertainty -setup $::xpc_wave_setup_uncertainty [get_clocks clk_wave]
 set_clock_uncertainty -setup 0.24 [get_clocks clk_tone]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -30,7 +30,7 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out[*]}]
 
 # scan ports, idle in this mode
 # the scan inputs stay still outside shift, so they are bounded like the other static inputs.
-set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 7.272
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $::xpc_wave_period
 # static outside shift, so no hold check
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set tester [at_mean_arrival clk_ring]

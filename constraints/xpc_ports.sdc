@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 # resets
 # a reset pin reaches its own synchronizer, or its whole domain through the scan bypass,
 # so its wire is bounded by one period of that clock.
-set_max_delay -ignore_clock_latency -from [get_ports rst_wave_n] 7.272
+set_max_delay -ignore_clock_latency -from [get_ports rst_wave_n] $::xpc_wave_period
 # reset release is timed at the synchronizer output
 set_false_path -hold -from [get_ports rst_wave_n]
 # tone reset pin into its own synchronizer
@@ -21,7 +21,7 @@ set_false_path -hold -from [get_ports rst_ring_n]
 
 # capture requests
 # the tester changes a capture request only while scan_en is 1, long before the clock controller reads it.
-set_max_delay -ignore_clock_latency -from [get_ports scan_occ_wave] 7.272
+set_max_delay -ignore_clock_latency -from [get_ports scan_occ_wave] $::xpc_wave_period
 # static during capture, so no hold check
 set_false_path -hold -from [get_ports scan_occ_wave]
 # tone capture request, static like the wave one

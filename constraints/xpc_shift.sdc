@@ -1,8 +1,8 @@
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
-create_clock -name clk_wave -period 7.272 [get_ports clk_wave]
+create_clock -name clk_wave -period $::xpc_wave_period [get_ports clk_wave]
 create_clock -name clk_tone -period 8.0 [get_ports clk_tone]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
-set_clock_uncertainty -setup 0.219 [get_clocks clk_wave]
+set_clock_uncertainty -setup $::xpc_wave_setup_uncertainty [get_clocks clk_wave]
 set_clock_uncertainty -setup 0.24 [get_clocks clk_tone]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -7,7 +7,7 @@ set failures {}
 
 # constraints that match nothing
 sta::redirect_string_begin
-set read_error [catch {source $::env(XPC_CHECK_SDC)} message]
+set read_error [catch {source $::env(XPC_GRADE_SDC); source $::env(XPC_CHECK_SDC)} message]
 set read_log [sta::redirect_string_end]
 puts $read_log
 if {$read_error} {

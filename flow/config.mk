@@ -14,6 +14,14 @@ export VERILOG_FILES := $(addprefix $(XPC_ROOT)/,$(shell python3 -c 'import json
 endif
 export SDC_FILE ?= $(XPC_ROOT)/constraints/xpc_flow.sdc
 export XPC_SDC = $(SDC_FILE)
+# speed grade: 150 (clk_wave at 6.666 ns) or 137 (7.272 ns). Its file sets clk_wave's period and uncertainty for
+# the constraints, and the synthesis period below. The flow closes at the 150 MHz grade, the harder one.
+export XPC_GRADE ?= 150
+export XPC_GRADE_SDC = $(XPC_ROOT)/constraints/grade_$(XPC_GRADE).sdc
+XPC_WAVE_PERIOD_PS := $(shell awk '$$2 == "::xpc_wave_period" {printf "%d", $$3 * 1000 + 0.5}' $(XPC_GRADE_SDC) 2>/dev/null)
+ifeq ($(XPC_WAVE_PERIOD_PS),)
+$(error no clk_wave period in $(XPC_GRADE_SDC))
+endif
 
 # srams, all views from the kit's sram library
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -34,7 +42,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7272
+# mapped at the grade's clk_wave period
+export ABC_CLOCK_PERIOD_IN_PS = $(XPC_WAVE_PERIOD_PS)
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan

@@ -17,6 +17,7 @@ foreach macro [dict keys $macros] {
 
 # mode constraints on the built tree
 set ::clock_tree_built 1
+source $::env(XPC_GRADE_SDC)
 source constraints/xpc_$mode.sdc
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} { error "clock [get_name $clock] is not propagated" }

@@ -12,6 +12,22 @@ PRIMITIVES = CELLS.with_name("sg13g2_udp.v")
 SRAM = Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"))
 
 
+def wave_period(grade=None):
+    """clk_wave's period in ns from the speed grade's file (constraints/grade_*.sdc), named by --grade or by
+    XPC_GRADE_SDC, which the Makefile sets."""
+    grade = grade or os.environ.get("XPC_GRADE_SDC")
+    if not grade:
+        sys.exit("no speed grade: pass --grade constraints/grade_NNN.sdc or set XPC_GRADE_SDC")
+    path = Path(grade)
+    if not path.is_file():
+        sys.exit(f"missing speed grade file {path}")
+    periods = [line.split()[2] for line in path.read_text().splitlines()
+               if line.split()[:2] == ["set", "::xpc_wave_period"]]
+    if len(periods) != 1:
+        sys.exit(f"{path}: expected one 'set ::xpc_wave_period', found {len(periods)}")
+    return float(periods[0])
+
+
 def design_files(path=ROOT / "design.json"):
     design = json.loads(Path(path).read_text())
     return [ROOT / name for name in design["files"]], design["macros"]
@@ -43,8 +59,10 @@ def macro_models(macros):
     return [SRAM / name for name in cores] + [SRAM / f"{name}.v" for name in macros]
 
 
-def simulate(prefix, top, sources, out, defines=(), timeout=1200):
-    """Builds and runs one simulation; passes when the last line with the prefix says PASS."""
+def simulate(prefix, top, sources, out, defines=(), timeout=1200, grade=None):
+    """Builds and runs one simulation; passes when the last line with the prefix says PASS. The bench's clk_wave
+    takes the speed grade's period (XPC_WAVE_PERIOD)."""
+    defines = [*defines, f"XPC_WAVE_PERIOD={wave_period(grade)}"]
     for path in (CELLS, PRIMITIVES, *sources):
         if not Path(path).is_file():
             sys.exit(f"{prefix.lower()}: missing {path}")

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--occ", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "occ")
+    parser.add_argument("--grade", type=Path, help="speed grade file, by default XPC_GRADE_SDC")
     args = parser.parse_args()
 
     bench = [bench_folder(args.design) / name for name in ("occ_root_monitor.sv", "occ_tb.sv")]
@@ -44,12 +45,12 @@ def main():
             sys.exit(f"occ_sim: missing {args.netlist}")
         _, macros = design_files(args.design)
         passed = simulate("OCC", "occ_tb", [args.netlist, *macro_models(macros), *bench], args.out,
-                          ["NETLIST", *root_pins(args.netlist)])
+                          ["NETLIST", *root_pins(args.netlist)], grade=args.grade)
     else:
         sources = design_file(args.design, RTL)
         if args.occ:
             sources = [args.occ if path.name == "xpc_occ.sv" else path for path in sources]
-        passed = simulate("OCC", "occ_tb", [*sources, *bench], args.out)
+        passed = simulate("OCC", "occ_tb", [*sources, *bench], args.out, grade=args.grade)
     sys.exit(0 if passed else 1)
 
 

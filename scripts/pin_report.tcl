@@ -176,6 +176,7 @@ if {[info exists ::env(XPC_SPEF)]} {
     read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
   }
   set ::clock_tree_built 1
+  source $::env(XPC_GRADE_SDC)
   source $::env(XPC_ROOT)/constraints/xpc_func.sdc
   read_spef $::env(XPC_SPEF)
   set slews {}

@@ -1,11 +1,12 @@
 # worst setup and hold slack by clock for one mode on a placed database, ideal clocks, slow corner
-# run as: openroad -exit scripts/placed_slack.tcl with XPC_ODB and XPC_MODE set
+# run as: openroad -exit scripts/placed_slack.tcl with XPC_ODB, XPC_MODE and XPC_GRADE_SDC (the speed grade) set
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_slow_1p08V_125C.lib] {
   read_liberty $lib
 }
 read_db $::env(XPC_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(XPC_GRADE_SDC)
 read_sdc constraints/xpc_$::env(XPC_MODE).sdc
 estimate_parasitics -placement
 

@@ -295,6 +295,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "scan")
+    parser.add_argument("--grade", type=Path, help="speed grade file, by default XPC_GRADE_SDC")
     parser.add_argument("--q-delay", type=float, default=0.05, help="flop output delay in ns, 0 for the kit's models")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
@@ -345,7 +346,7 @@ def main():
     include, reset_count = write_chains(netlist, chains, args.out)
     design = delayed_models(netlist, args.out, args.q_delay) if args.q_delay > 0 else [args.netlist]
     sources = [*design, *macro_models(macros), bench_folder(args.design) / "scan_tb.sv"]
-    passed = simulate("SCAN", "scan_tb", sources, args.out, [f'SCAN_CHAINS="{include}"'], args.timeout)
+    passed = simulate("SCAN", "scan_tb", sources, args.out, [f'SCAN_CHAINS="{include}"'], args.timeout, grade=args.grade)
     log = args.out / "scan_tb.log"
     read_results(log.read_text() if log.is_file() else "", chains)
     if not passed:

@@ -14,12 +14,13 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--bench", type=Path, help="bench file, by default xcheck_tb.sv beside the design's bench")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "xcheck")
+    parser.add_argument("--grade", type=Path, help="speed grade file, by default XPC_GRADE_SDC")
     args = parser.parse_args()
 
     files, macros = design_files(args.design)
     bench = args.bench or bench_folder(args.design) / "xcheck_tb.sv"
     design = [args.netlist] if args.netlist else files
-    passed = simulate("XCHECK", "xcheck_tb", [*design, *macro_models(macros), bench], args.out)
+    passed = simulate("XCHECK", "xcheck_tb", [*design, *macro_models(macros), bench], args.out, grade=args.grade)
     sys.exit(0 if passed else 1)
 
 

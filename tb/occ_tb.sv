@@ -2,7 +2,8 @@
 
 module occ_tb;
 
-  localparam real WAVE_PERIOD = 7.272;
+  // clk_wave's period is the speed grade's, given by the simulation script
+  localparam real WAVE_PERIOD = `XPC_WAVE_PERIOD;
   localparam real TONE_PERIOD = 8.0;
   localparam real RING_PERIOD = 40.0;
   localparam real SCAN_PERIOD = 40.0;
@@ -138,7 +139,8 @@ module occ_tb;
     clear_counts();
     check_widths = 1'b1;
     #(400.0);
-    if (wave_monitor.pulses < 54 || wave_monitor.pulses > 56 || tone_monitor.pulses < 49 || tone_monitor.pulses > 51 || ring_pulses < 9 || ring_pulses > 11) begin
+    // 400 ns hold 400 / WAVE_PERIOD clk_wave pulses, within one either way
+    if (wave_monitor.pulses < $rtoi(400.0 / WAVE_PERIOD) - 1 || wave_monitor.pulses > $rtoi(400.0 / WAVE_PERIOD) + 1 || tone_monitor.pulses < 49 || tone_monitor.pulses > 51 || ring_pulses < 9 || ring_pulses > 11) begin
       $display("OCC FAIL: functional mode: %0d, %0d and %0d root pulses in 400 ns", wave_monitor.pulses, tone_monitor.pulses, ring_pulses);
       errors = errors + 1;
     end

@@ -24,7 +24,8 @@ module xcheck_tb;
   wire [7:0] ring_out;
   wire [7:0] scan_out;
 
-  always #3.636 clk_wave = ~clk_wave;
+  // clk_wave's period is the speed grade's, given by the simulation script
+  always #(`XPC_WAVE_PERIOD / 2.0) clk_wave = ~clk_wave;
   always #4.0 clk_tone = ~clk_tone;
   always #20.0 clk_ring = ~clk_ring;
 

@@ -3,6 +3,7 @@
 source scripts/handoff/load_block.tcl
 suppress_msg 1010
 set ::clock_tree_built 1
+source $::env(XPC_GRADE_SDC)
 source constraints/xpc_$::env(XPC_MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(XPC_SPEF)

@@ -8,6 +8,7 @@ suppress_msg 1010
 rename ::set_driving_cell {}
 proc ::set_driving_cell {args} {}
 set ::clock_tree_built 1
+source $::env(XPC_GRADE_SDC)
 source constraints/xpc_$::env(XPC_MODE).sdc
 source $::env(XPC_SLEWS)
 set_propagated_clock [all_clocks]
