@@ -115,6 +115,18 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	done
 	python3 scripts/check_floorplan.py --global-placement --odb $(RESULTS)/3_3_place_gp.odb
 
+# the two speed grades' constraints of each mode differ only in clk_wave's period and uncertainty, and the design
+# files only in that period; the check must fail on one place of the period left at 7.272 ns
+.PHONY: grade-sdc bad-grade-sdc
+grade-sdc: $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/grade_sdc.py --odb $< --out build/grade_sdc
+bad-grade-sdc: $(RESULTS)/3_3_place_gp.odb
+	rm -rf build/bad/grade && mkdir -p build/bad/grade
+	cp -r constraints design.json design_150.json build/bad/grade/
+	cd build/bad/grade && patch -s -p1 < $(CURDIR)/tests/cases/grade_period_left_behind.patch
+	! python3 scripts/grade_sdc.py --odb $< --root build/bad/grade --out build/bad/grade/out > build/bad/grade/out.log
+	grep -q "GRADE SDC FAIL: func line .*: 7.272 ns at both grades" build/bad/grade/out.log
+
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $<
 
@@ -344,7 +356,7 @@ bad-spare-list:
 	grep -q "holds no spare cell" build/bad/spare_list/no_spares.log || { cat build/bad/spare_list/no_spares.log; exit 1; }
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
-ci: model-test function occ-sim xcheck-sim ci-place scan-sim bad-inputs
+ci: model-test function occ-sim xcheck-sim ci-place grade-sdc bad-grade-sdc scan-sim bad-inputs
 	signoff run signoff/xpc_150.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk
