@@ -796,8 +796,8 @@ unchained scan cell.
 Used spares
 ~~~~~~~~~~~
 
-A metal-only change lists every spare that it uses in a list of its own, one instance name to a line
-(``eco/undefined/spares_used.txt`` for release 1.4), which the change's own checks read. Release 1.3's list,
+A metal-only change lists every spare that it uses in a list of its own, one instance name to a line, which the
+change's own checks read (release 1.4's list is in commit b5505e7). The list of a full build,
 ``flow/spares_used.txt``, stays empty. The floorplan check exempts a listed spare from the tie and open-output rules and fails it
 if it drives nothing outside its own cluster, and the scan simulation fails a listed spare flip-flop that is on no
 chain and counts it as a new register of its chain. The distances count unused spares only.
@@ -1800,239 +1800,8 @@ exclusive-OR gates.
 Release 1.4: RING_UNDEFINED
 ---------------------------
 
-Status bit 14, ``RING_UNDEFINED``, records that the ring carried a header with a reserved opcode or an undefined
-command, which the block forwards without effect (interface manual, Status register). Release 1.4 adds it to
-release 1.3's final database by the signal wiring alone, as a chip team does once the base layers are taped out.
-No cell is added, removed, resized or moved, and only the nets whose connections change are routed again. Release
-1.3's sources, flow scripts and sign-off configuration stay as they are, so ``make`` still rebuilds release 1.3,
-and the change is a stage of its own on release 1.3's ``6_final.odb`` that writes the flow variant ``undefined``.
-
-Patch
-~~~~~
-
-The RTL, bench and model changes are patches in ``eco/undefined/``, which ``make undefined-src`` applies to a copy
-in ``build/undefined/src``. The RTL patch touches ``ring_node`` alone, in the ``clk_ring`` domain, so the change
-adds no crossing.
-
-- ``undefined_header`` is a header whose opcode is 0, 5, 6 or 7, or a command header (opcode 4) whose code is 9 or
-  more.
-- ``undefined_sticky`` is set by it and cleared where ``RING_OVERRUN`` is cleared by a performed ``CLEAR_ERRORS``
-  (``clear_errors & ~refused``), and by the ring reset.
-- ``status[14]`` is ``undefined_sticky``. The first reply byte of a status read loads ``status[15:8]``, so
-  ``ring_out[6]`` gains the term ``status_high_next & undefined_sticky``, and bit 15 stays 0.
-
-Gates
-~~~~~
-
-The register's next state is built as ``~clear_performed & (sticky | set)``. It equals the RTL's
-``set | (sticky & ~clear_performed)`` because a performed ``CLEAR_ERRORS`` is itself a defined command and never
-meets ``set``. ``set`` is taken from decode nets that release 1.3 already has, each qualified by the header, so no
-bit of ``ring_out`` is tapped directly.
-
-- Opcode 0 is a header with bit 6 low that is neither opcode 1 nor opcodes 2 and 3.
-- Opcodes 5 to 7 are a header with bit 6 high that is not opcode 4.
-- Commands 0x9 to 0xF are a command header with code bit 3 high and a code other than 8.
-
-.. list-table:: Tapped nets, loads counted on release 1.3's final netlist (run 22)
-   :header-rows: 1
-   :widths: 22 14 26 28 10
-
-   * - role
-     - net
-     - driver
-     - function
-     - loads
-   * - header
-     - ``_08744_``
-     - ``_41294_`` (``nor3_1``)
-     - ``header``
-     - 6 to 7
-   * - header_b6_n
-     - ``_30643_``
-     - ``_64408_`` (``nand2_1``)
-     - ``~(header & ring_out[6])``
-     - 2 to 4
-   * - command
-     - ``_30644_``
-     - ``_64409_`` (``nor3_1``)
-     - header with opcode 4
-     - 1 to 3
-   * - opcode1_n
-     - ``_08750_``
-     - ``_41300_`` (``inv_1``)
-     - ``~(header with opcode 1)``
-     - 4 to 5
-   * - opcode23_n
-     - ``_34293_``
-     - ``_69650_`` (``nand3_1``)
-     - ``~(header with opcode 2 or 3)``
-     - 2 to 3
-   * - code_b3
-     - ``net4525``
-     - ``u_ring.ring_out[3]``
-     - ``ring_out[3]``
-     - 7 to 8
-   * - code_not_8
-     - ``_30635_``
-     - ``_64400_`` (``nand3_1``)
-     - ``~(ring_out[3:0] == 8)``
-     - 4 to 5
-   * - clear_performed
-     - ``_34755_``
-     - ``_70343_`` (``nor2_1``)
-     - ``clear_errors & ~refused``
-     - 2 to 3
-   * - status_high_next
-     - ``_08748_``
-     - ``_41298_`` (``nor3_1``)
-     - header with opcode 1
-     - 5 to 6
-   * - ring_out_next6
-     - ``_00692_``
-     - ``_41303_`` (``a21oi_1``)
-     - release 1.3's D of ``ring_out[6]``
-     - 1 to 1
-   * - ring_reset
-     - ``ring_rst_n``
-     - ``_64379_`` (``inv_1``)
-     - the ring domain's synchronized reset
-     - 7 to 8
-   * - scan_enable
-     - ``net16896``
-     - ``place16897`` (``buf_1``)
-     - ``scan_en``
-     - 5 to 6
-   * - chain_before
-     - ``ring_tone_bridge.payload[7]``
-     - its register
-     - ``clk_ring`` chain position 52
-     - 3 to 3
-
-No tapped net goes over Liberty's fanout limit of 8, so no spare ``sg13g2_buf_4`` is needed. The reset and the scan
-enable join at drivers with fewer than eight loads.
-
-.. list-table:: Spares used (``flow/undefined_map.py``)
-   :header-rows: 1
-   :widths: 24 16 40 20
-
-   * - spare
-     - cell
-     - inputs
-     - output
-   * - ``spare_c50_nand2_0``
-     - ``nand2_2``
-     - A header, B header_b6_n
-     - ``u_ring.undefined_header_b6_n``
-   * - ``spare_c50_nand2_1``
-     - ``nand2_2``
-     - A opcode1_n, B opcode23_n
-     - ``u_ring.undefined_opcode123``
-   * - ``spare_c50_nor2_0``
-     - ``nor2_2``
-     - A header_b6_n, B command
-     - ``u_ring.undefined_opcode567``
-   * - ``spare_c50_nand3_0``
-     - ``nand3_1``
-     - A command, B code_b3, C code_not_8
-     - ``u_ring.undefined_command_n``
-   * - ``spare_c50_inv_0``
-     - ``inv_2``
-     - A ``undefined_command_n``
-     - ``u_ring.undefined_command``
-   * - ``spare_c50_nor2_1``
-     - ``nor2_2``
-     - A ``undefined_opcode567``, B ``undefined_command``
-     - ``u_ring.undefined_rest_n``
-   * - ``spare_c50_o21ai_0``
-     - ``o21ai_1``
-     - A1 ``undefined_header_b6_n``, A2 ``undefined_opcode123``, B1 ``undefined_rest_n``
-     - ``u_ring.undefined_header``
-   * - ``spare_c45_nor2_0``
-     - ``nor2_2``
-     - A ``undefined_sticky``, B ``undefined_header``
-     - ``u_ring.undefined_hold_n``
-   * - ``spare_c45_nor2_1``
-     - ``nor2_2``
-     - A clear_performed, B ``undefined_hold_n``
-     - ``u_ring.undefined_next``
-   * - ``spare_c45_dff_0``
-     - ``sdfrbpq_1``
-     - D ``undefined_next``, RESET_B ring_reset, SCE scan_enable, SCD chain_before
-     - ``u_ring.undefined_sticky``
-   * - ``spare_c50_a21oi_0``
-     - ``a21oi_2``
-     - A1 status_high_next, A2 ``undefined_sticky``, B1 ring_out_next6
-     - ``u_ring.ring_out6_next_n``
-   * - ``spare_c50_inv_1``
-     - ``inv_2``
-     - A ``ring_out6_next_n``
-     - ``u_ring.ring_out6_next``, to ``u_ring.ring_out[6]`` D
-
-Cluster c50 lies about 65 um north-west of the ring node's decode and c45 about 100 um south-west of it. The flip-flop is
-``spare_c45_dff_0``, already on the ``clk_ring`` leaf ``clknet_5_0__leaf_ring_clk``, so the clock tree keeps its cells,
-places and sinks. It joins the ``clk_ring`` chain between positions 52 and 53, ``ring_tone_bridge.payload[7]`` and
-``payload[3]``, which share its leaf. The earlier one is a plain register, never a synchronizer's first stage, so
-the crossings rule holds. The chain grows from 144 to 145 and every other chain keeps its cells and order.
-``payload[3]``'s scan input moves from ``payload[7]`` to the new register's output.
-
-Changed nets
-~~~~~~~~~~~~
-
-The change alters the connections of 33 nets, and exactly these are routed again:
-
-- the 13 tapped nets of the first table. Each gains a load, ``_00692_`` trades ``ring_out[6]``'s D for the
-  ``a21oi``'s B1, and ``ring_tone_bridge.payload[7]`` trades ``payload[3]``'s scan input for the new register's.
-- the 8 tie nets that the used spares leave: ``spare_c45_high_0``, ``spare_c45_low_0``, ``spare_c45_low_1``,
-  ``spare_c50_high_0`` and ``spare_c50_low_0`` to ``spare_c50_low_3``.
-- the 12 new nets between the used spares, named in the second table.
-
-Route
-~~~~~
-
-The stage (``flow/undefined_eco.py``) runs in three steps, and the route's thread count is pinned at 8 so that it
-repeats exactly.
-
-1. ``edit`` reads release 1.3's final database, checks each tap's driver and counts its loads, and stops if the
-   list of used spares (``eco/undefined/spares_used.txt``) differs from the mapping. It clears ``dont_touch`` on
-   the used spares and their tie nets only, joins the pins, destroys the changed nets' wiring and writes the edited
-   database with its DEF.
-2. ``route`` reads that DEF with the LEFs into a scratch database. Every other net's wiring, its patches and its
-   pin shapes are turned into special wiring of its own net, which the router treats as fixed, because the router
-   otherwise moves neighbours and clock trunks. The pins and patches matter, since the router takes a special
-   net's pins for free metal and the wire iterator leaves patches out. The 33 nets are routed globally and in
-   detail, and a single routing violation stops the stage. The route cannot run on the final database itself,
-   because the router's update of the pin access points crashes on one that already holds them.
-3. ``splice`` writes the new wiring into the edited database through the wire decoder and encoder, so every held
-   net keeps its own wire object.
-
-No resizer, antenna-insertion or fill command runs. A hold miss would be repaired with the clusters' delay gates,
-and an antenna with their diodes or a new route. The ORFS finish and GDS steps then run on the variant.
-
-Goals
-~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - figure
-     - goal
-   * - cells added, removed, resized, moved
-     - 0 each
-   * - nets rerouted
-     - 33, the list above
-   * - held layers
-     - Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1 of every other net and every grid shape unchanged
-   * - locked limits and the requirements' targets
-     - met as in release 1.3, on the changed database
-   * - ``clk_ring`` chain
-     - 145 cells, every other chain as in release 1.3
-
-The change's sign-off configuration (``signoff/xpc_undefined.toml``) includes the locked limits, names the patched
-design file and keeps release 1.3's modes, macros, crossings and port budgets. Its ``[frozen]`` table starts from
-release 1.3's final database of the same build and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
-``outline`` and ``clock_tree``. ``layers`` names every routing and cut layer of the block, because a named layer is
-held unchanged, and ``except`` names the 33 nets, so the check proves every held net and every grid shape
-unchanged. The equivalence check compares the final netlist with the patched RTL's synthesis, and the RTL check
-with the patched RTL. The floorplan check and the scan simulation read the change's list of used spares, while
-release 1.3's list stays empty.
+Status bit 14, ``RING_UNDEFINED`` (interface manual, Status register), was added to release 1.3's final database
+as a metal-only change in release 1.4 (commit b5505e7), which used 12 spare cells and routed 33 nets again. From
+release 2.0 its logic is part of the RTL of ``ring_node``, the bench and the reference model, and it is
+synthesized, placed and routed with the rest of the block. The derivation of the metal-only change is kept in the
+release notes (Release 1.4).

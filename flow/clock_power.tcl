@@ -125,7 +125,16 @@ proc load_figures {inst} {
   return [list $slew $arrival]
 }
 
-# resizing a cell drops the parasitics of the net that drives it, so each level is estimated again
+# replace_cell drops the parasitics of both nets on the cell, so a candidate was judged without the wire into
+# it, and the sized leaves then missed their slew bound by up to 21 ps (0.171 ns in release 1.3). Both nets are
+# estimated again before each candidate is judged.
+proc estimate_buffer_nets {inst} {
+  foreach pin {A X} {
+    est::estimate_parasitic_net [lindex [get_nets -of_objects [get_pins [$inst getName]/$pin]] 0]
+  }
+  sta::delays_invalid
+}
+
 set resized {}
 set level -1
 foreach item [lsort -integer -index 1 [lmap {inst height} $heights {list $inst $height}]] {
@@ -140,7 +149,10 @@ foreach item [lsort -integer -index 1 [lmap {inst height} $heights {list $inst $
   set delay_limit [expr {$height == 0 ? $::env(XPC_CLOCK_LEAF_DELAY) : $::env(XPC_CLOCK_BRANCH_DELAY)}]
   set latest [expr {[lindex [load_figures $inst] 1] + $delay_limit}]
   foreach size $sizes {
-    if {$size ne [[$inst getMaster] getName]} { replace_cell [get_cells $name] $size }
+    if {$size ne [[$inst getMaster] getName]} {
+      replace_cell [get_cells $name] $size
+      estimate_buffer_nets $inst
+    }
     lassign [load_figures $inst] slew arrival
     if {$slew <= $slew_limit && $arrival <= $latest} break
   }
