@@ -169,11 +169,14 @@ def check_timing(arguments):
         environment = {
             "XPC_LIBS": CELL_LIB.format(cell), "XPC_SRAM_LIBS": SRAM_LIB.format(sram),
             "XPC_ODB": arguments.odb, "XPC_SPEF": os.path.join(views, f"xpc_{cell}.spef"),
-            "XPC_SDC": f"constraints/xpc_{mode}.sdc"}
+            "XPC_SDC": f"constraints/grade_150.sdc constraints/xpc_{mode}.sdc"}
         if nominal:
             environment["XPC_NOMINAL"] = "1"
         label = "flat" if nominal else "derated"
-        return port_slack(os.path.join(arguments.out, f"{label}_{mode}_{corner}.log"), environment)
+        found = port_slack(os.path.join(arguments.out, f"{label}_{mode}_{corner}.log"), environment)
+        for error in found["errors"]:
+            fail(f"constraints of {mode} on the database: {error}")
+        return found
 
     def model(mode, corner, arrivals):
         cell, _sram = CORNERS[corner]

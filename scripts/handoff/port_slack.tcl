@@ -1,6 +1,7 @@
 # run as: openroad -exit scripts/handoff/port_slack.tcl from the repository root, with XPC_LIBS,
-# XPC_SDC and either XPC_ODB (and XPC_SRAM_LIBS, a pattern with NAME for the macro) or XPC_NETLIST
-# and XPC_TOP set, XPC_SPEF where the design has parasitics, and XPC_NOMINAL to drop the derates
+# XPC_SDC (files read in order) and either XPC_ODB (and XPC_SRAM_LIBS, a pattern with NAME for the
+# macro) or XPC_NETLIST and XPC_TOP set, XPC_SPEF where the design has parasitics, and XPC_NOMINAL to
+# drop the derates
 suppress_msg 1010
 foreach lib $::env(XPC_LIBS) { read_liberty $lib }
 if {[info exists ::env(XPC_ODB)]} {
@@ -20,7 +21,7 @@ if {$spef ne ""} { read_spef $spef }
 # the SDC's own warnings count as a failure of the view
 sta::redirect_string_begin
 set ::clock_tree_built 1
-set failed [catch {source $::env(XPC_SDC)} message]
+set failed [catch {foreach sdc $::env(XPC_SDC) { source $sdc }} message]
 set log [sta::redirect_string_end]
 puts $log
 if {$failed} { puts "SDC ERROR $message" }
