@@ -10,12 +10,23 @@ HANDOFF_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/NAME_$(call 
 # the kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C, as sign-off does
 handoff_sram_corner = $(if $(filter fast_1p32V_m40C,$1),fast_1p32V_m55C,$1)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1
+# database, Liberty and parasitics of one corner, for a session that times the block
+handoff_corner = XPC_ODB=$(HANDOFF_ODB) XPC_CELL_LIB=$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$1.lib \
+  XPC_SRAM_LIBS=$(call HANDOFF_SRAM_LIBS,$1) XPC_SPEF=$(HANDOFF)/xpc_$1.spef
+
+# The views are written at the 150 MHz grade whatever GRADE says, and the 137.5 MHz grade gets its own SDC of
+# every mode. Both grades share the timing models, because write_timing_model keeps delays, setup and hold
+# margins and clock latencies but no period or uncertainty. On run 24's final database the nine models written
+# with grade_137.sdc and with grade_150.sdc are equal byte for byte (cmp), while the worst setup slack of func at
+# slow is +0.089 ns at 7.272 ns and -0.374 ns at 6.666 ns.
+HANDOFF_GRADE_SDC := $(CURDIR)/constraints/grade_150.sdc
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xpc_$(corner).spef)
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xpc_$(mode)_$(corner).lib))
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xpc_$(mode).sdc)
+HANDOFF_SDC_137 := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xpc_137_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/xpc.gds $(HANDOFF)/xpc.lef $(HANDOFF)/xpc.v $(HANDOFF)/xpc_physical.v \
-  $(HANDOFF_SPEF) $(HANDOFF_MODELS) $(HANDOFF_SDC)
+  $(HANDOFF_SPEF) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SDC_137)
 
 .PHONY: handoff handoff-check handoff-bad-inputs
 handoff: $(HANDOFF_VIEWS)
@@ -45,21 +56,27 @@ $(HANDOFF_SPEF) &: $(HANDOFF_ODB) scripts/handoff/parasitics.tcl
 # A second one writes the timing model.
 define handoff_model
 $(HANDOFF)/work/slews_$1_$2.tcl $(if $(filter slow%,$2),$(HANDOFF)/xpc_$1.sdc) &: $(HANDOFF_ODB) $(HANDOFF)/xpc_$2.spef \
-  $(wildcard constraints/xpc_*.sdc) scripts/handoff/constraints.tcl scripts/handoff/load_block.tcl
+  $(HANDOFF_GRADE_SDC) $(wildcard constraints/xpc_*.sdc) scripts/handoff/constraints.tcl scripts/handoff/load_block.tcl
 	mkdir -p $(HANDOFF)/work $(HANDOFF_LOGS)
-	XPC_ODB=$(HANDOFF_ODB) XPC_CELL_LIB=$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$2.lib XPC_SRAM_LIBS=$(call HANDOFF_SRAM_LIBS,$2) \
-	  XPC_SPEF=$(HANDOFF)/xpc_$2.spef XPC_MODE=$1 XPC_SLEWS=$(HANDOFF)/work/slews_$1_$2.tcl \
+	XPC_GRADE_SDC=$(HANDOFF_GRADE_SDC) $(call handoff_corner,$2) XPC_MODE=$1 XPC_SLEWS=$(HANDOFF)/work/slews_$1_$2.tcl \
 	  $(if $(filter slow%,$2),XPC_SDC=$(HANDOFF)/xpc_$1.sdc) \
 	  $(HANDOFF_OPENROAD) -exit scripts/handoff/constraints.tcl > $(HANDOFF_LOGS)/constraints_$1_$2.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/constraints_$1_$2.log; exit 1; }
 
 $(HANDOFF)/xpc_$1_$2.lib: $(HANDOFF)/work/slews_$1_$2.tcl scripts/handoff/timing_model.tcl
-	XPC_ODB=$(HANDOFF_ODB) XPC_CELL_LIB=$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$2.lib XPC_SRAM_LIBS=$(call HANDOFF_SRAM_LIBS,$2) \
-	  XPC_SPEF=$(HANDOFF)/xpc_$2.spef XPC_MODE=$1 XPC_CORNER=$2 XPC_SLEWS=$$< XPC_MODEL=$$@ \
+	XPC_GRADE_SDC=$(HANDOFF_GRADE_SDC) $(call handoff_corner,$2) XPC_MODE=$1 XPC_CORNER=$2 XPC_SLEWS=$$< XPC_MODEL=$$@ \
 	  $(HANDOFF_OPENROAD) -exit scripts/handoff/timing_model.tcl > $(HANDOFF_LOGS)/model_$1_$2.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/model_$1_$2.log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# constraints of the 137.5 MHz grade, read on the same database at the slow corner
+$(HANDOFF)/xpc_137_%.sdc: $(HANDOFF_ODB) $(HANDOFF)/xpc_slow_1p08V_125C.spef $(GRADE_137_SDC) $(wildcard constraints/xpc_*.sdc) \
+  scripts/handoff/constraints.tcl scripts/handoff/load_block.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	XPC_GRADE_SDC=$(GRADE_137_SDC) $(call handoff_corner,slow_1p08V_125C) XPC_MODE=$* XPC_SDC=$@ \
+	  $(HANDOFF_OPENROAD) -exit scripts/handoff/constraints.tcl > $(HANDOFF_LOGS)/constraints_137_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/constraints_137_$*.log; exit 1; }
 
 # own check of the views against the final database
 handoff-check: $(HANDOFF_VIEWS) scripts/handoff/check_views.py scripts/handoff/port_slack.tcl scripts/handoff/compare_lef.py

@@ -1,5 +1,5 @@
 # run as: openroad -exit scripts/handoff/timing_model.tcl from the repository root, with the variables of
-# load_block.tcl, XPC_MODE, XPC_CORNER, XPC_SLEWS and XPC_MODEL set
+# load_block.tcl, XPC_GRADE_SDC, XPC_MODE, XPC_CORNER, XPC_SLEWS and XPC_MODEL set
 source scripts/handoff/load_block.tcl
 suppress_msg 1010
 
