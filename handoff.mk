@@ -83,7 +83,7 @@ handoff-check: $(HANDOFF_VIEWS) scripts/handoff/check_views.py scripts/handoff/p
 	python3 scripts/handoff/check_views.py --views $(HANDOFF) --odb $(HANDOFF_ODB) --out $(HANDOFF)/check
 
 # the check must fail on a fast model written at the slow corner, on a netlist that the parasitics do not
-# match and on a LEF with one pin moved
+# match, on a LEF with one pin moved and on constraints of the 137.5 MHz grade written at 150 MHz
 handoff-bad-inputs: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF)/bad
 	python3 tests/cases/handoff_slow_model_as_fast.py $(HANDOFF) $(HANDOFF)/bad/slow_as_fast
@@ -97,3 +97,7 @@ handoff-bad-inputs: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_moved_pin.py $(HANDOFF) $(HANDOFF)/bad/moved_pin
 	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/moved_pin --odb $(HANDOFF_ODB) \
 	  --out $(HANDOFF)/bad/moved_pin/check --only layout | grep "HANDOFF FAIL xpc.lef: pin .* against the database"
+	python3 tests/cases/handoff_sdc_wrong_grade.py $(HANDOFF) $(HANDOFF)/bad/wrong_grade
+	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/wrong_grade --odb $(HANDOFF_ODB) \
+	  --out $(HANDOFF)/bad/wrong_grade/check --only timing --modes --sdc-modes func --sdc-grades 137 \
+	  | grep "HANDOFF FAIL xpc_137_func.sdc: clk_wave period 6.6660 ns against 7.2720 ns"

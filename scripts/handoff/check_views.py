@@ -19,6 +19,10 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 
+# speed grades by the infix of their hand-off SDC (xpc_137_func.sdc). One set of timing models serves both.
+GRADES = {"150": "", "137": "137_"}
+MAIN_GRADE = "150"
+
 # Both sides are timed without derates, because write_timing_model sets them aside while it writes and the
 # model's arcs hold nominal delays. What remains is a few picoseconds: the model's values are single numbers
 # taken at the slew of the block's own drivers, and its budgets count from the mean clock arrival where the
@@ -61,10 +65,12 @@ def port_slack(log, environment):
         groups[group] = {"setup": setup, "hold": hold}
     worst = re.search(r"^WORST setup (\S+) hold (\S+)$", text, re.M)
     arrivals = dict(re.findall(r"^ARRIVAL (\S+) (\S+)$", text, re.M))
+    periods = dict(re.findall(r"^PERIOD (\S+) (\S+)$", text, re.M))
     errors = re.findall(r"^SDC ERROR (.*)$", text, re.M)
     if not groups or worst is None:
         fail(f"{os.path.basename(log)} reported no slack")
-    return {"groups": groups, "worst": worst.groups() if worst else None, "arrivals": arrivals, "errors": errors}
+    return {"groups": groups, "worst": worst.groups() if worst else None, "arrivals": arrivals, "periods": periods,
+            "errors": errors}
 
 
 def sdc_commands(path):
@@ -164,18 +170,18 @@ def check_timing(arguments):
     wrapper(netlist, top)
     cases = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
 
-    def flat(mode, corner, nominal=True):
+    def flat(mode, corner, nominal=True, grade=MAIN_GRADE):
         cell, sram = CORNERS[corner]
         environment = {
             "XPC_LIBS": CELL_LIB.format(cell), "XPC_SRAM_LIBS": SRAM_LIB.format(sram),
             "XPC_ODB": arguments.odb, "XPC_SPEF": os.path.join(views, f"xpc_{cell}.spef"),
-            "XPC_SDC": f"constraints/grade_150.sdc constraints/xpc_{mode}.sdc"}
+            "XPC_SDC": f"constraints/grade_{grade}.sdc constraints/xpc_{mode}.sdc"}
         if nominal:
             environment["XPC_NOMINAL"] = "1"
         label = "flat" if nominal else "derated"
-        found = port_slack(os.path.join(arguments.out, f"{label}_{mode}_{corner}.log"), environment)
+        found = port_slack(os.path.join(arguments.out, f"{label}_{GRADES[grade]}{mode}_{corner}.log"), environment)
         for error in found["errors"]:
-            fail(f"constraints of {mode} on the database: {error}")
+            fail(f"constraints of {mode} at grade {grade} on the database: {error}")
         return found
 
     def model(mode, corner, arrivals):
@@ -191,17 +197,19 @@ def check_timing(arguments):
 
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", open(netlist).read(), re.M)))
 
-    def reread(mode):
+    def reread(grade, mode):
         cell, sram = CORNERS["slow"]
         libs = [CELL_LIB.format(cell)] + [SRAM_LIB.format(sram).replace("NAME", name) for name in macros]
-        return port_slack(os.path.join(arguments.out, f"reread_{mode}.log"), {
+        return port_slack(os.path.join(arguments.out, f"reread_{GRADES[grade]}{mode}.log"), {
             "XPC_LIBS": " ".join(libs), "XPC_NETLIST": netlist, "XPC_TOP": "xpc",
-            "XPC_SPEF": os.path.join(views, f"xpc_{cell}.spef"), "XPC_SDC": os.path.join(views, f"xpc_{mode}.sdc")})
+            "XPC_SPEF": os.path.join(views, f"xpc_{cell}.spef"),
+            "XPC_SDC": os.path.join(views, f"xpc_{GRADES[grade]}{mode}.sdc")})
 
+    sdc_cases = [(grade, mode) for grade in arguments.sdc_grades for mode in arguments.sdc_modes]
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         flats = {case: pool.submit(flat, *case) for case in cases}
-        originals = {mode: pool.submit(flat, mode, "slow", False) for mode in arguments.sdc_modes}
-        rereads = {mode: pool.submit(reread, mode) for mode in arguments.sdc_modes}
+        originals = {case: pool.submit(flat, case[1], "slow", False, case[0]) for case in sdc_cases}
+        rereads = {case: pool.submit(reread, *case) for case in sdc_cases}
         models = {case: pool.submit(lambda case: model(*case, flats[case].result()["arrivals"]), case) for case in cases}
 
         for (mode, corner), future in models.items():
@@ -213,18 +221,23 @@ def check_timing(arguments):
             compare(f"{mode} {CORNERS[corner][0]}", expected, found, TOLERANCE,
                     budgeted(os.path.join(views, f"xpc_{mode}.sdc")))
 
-        for mode, future in rereads.items():
+        for (grade, mode), future in rereads.items():
+            name = f"xpc_{GRADES[grade]}{mode}.sdc"
             found = future.result()
             for error in found["errors"]:
-                fail(f"xpc_{mode}.sdc on the netlist: {error}")
-            expected = originals[mode].result()
+                fail(f"{name} on the netlist: {error}")
+            expected = originals[(grade, mode)].result()
+            for clock in sorted(set(expected["periods"]) | set(found["periods"])):
+                periods = [side["periods"].get(clock, "no") for side in (found, expected)]
+                if periods[0] != periods[1]:
+                    fail(f"{name}: {clock} period {periods[0]} ns against {periods[1]} ns at grade {grade}")
             if found["worst"] is None or expected["worst"] is None:
                 continue
-            print(f"xpc_{mode}.sdc on the netlist at slow: worst setup {found['worst'][0]} hold {found['worst'][1]}, "
-                  f"constraints on the database {expected['worst'][0]} and {expected['worst'][1]}")
+            print(f"{name} on the netlist at slow: worst setup {found['worst'][0]} hold {found['worst'][1]}, "
+                  f"constraints of grade {grade} on the database {expected['worst'][0]} and {expected['worst'][1]}")
             for side, written, original in zip(("setup", "hold"), found["worst"], expected["worst"]):
                 if abs(float(written) - float(original)) > SDC_TOLERANCE:
-                    fail(f"xpc_{mode}.sdc gives {side} {written} ns against {original} ns from the constraints")
+                    fail(f"{name} gives {side} {written} ns against {original} ns from the constraints")
 
 
 def check_lef(arguments):
@@ -268,6 +281,7 @@ def main():
     parser.add_argument("--modes", nargs="*", default=["func", "capture"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--sdc-modes", nargs="*", default=["func", "shift", "capture"])
+    parser.add_argument("--sdc-grades", nargs="*", default=sorted(GRADES, reverse=True), choices=sorted(GRADES))
     parser.add_argument("--only", choices=["timing", "layout"])
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()

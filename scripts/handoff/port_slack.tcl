@@ -54,6 +54,7 @@ dict for {group ports} $groups {
   set way [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
   puts "GROUP $group setup [worst max $way $ports] hold [worst min $way $ports]"
 }
+foreach clock [all_clocks] { puts "PERIOD [get_name $clock] [format %.4f [get_property $clock period]]" }
 puts "WORST setup [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]] hold [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
 # mean clock arrival at the registers, where the constraints give it
