@@ -101,3 +101,12 @@ handoff-bad-inputs: $(HANDOFF_VIEWS)
 	python3 scripts/handoff/check_views.py --views $(HANDOFF)/bad/wrong_grade --odb $(HANDOFF_ODB) \
 	  --out $(HANDOFF)/bad/wrong_grade/check --only timing --modes --sdc-modes func --sdc-grades 137 \
 	  | grep "HANDOFF FAIL xpc_137_func.sdc: clk_wave period 6.6660 ns against 7.2720 ns"
+
+# Release 1.4's pin table in doc/generated/, from its hand-off abstract named by RELEASE_LEF (run 24's
+# handoff_undefined/xpc.lef). A new abstract must keep its outline, pins and pin order.
+RELEASE_PIN_TABLE := doc/generated/release_1_4_pins.tsv
+.PHONY: release-pin-table
+release-pin-table:
+	@test -n "$(RELEASE_LEF)" || { echo 'release-pin-table: name the abstract of release 1.4, as RELEASE_LEF=.../xpc.lef'; exit 1; }
+	python3 scripts/handoff/pin_table.py write $(RELEASE_LEF) --out $(RELEASE_PIN_TABLE) \
+	  --source "the hand-off abstract xpc.lef of release 1.4, run 24, commit b5505e7"
