@@ -105,8 +105,19 @@ handoff-bad-inputs: $(HANDOFF_VIEWS)
 # Release 1.4's pin table in doc/generated/, from its hand-off abstract named by RELEASE_LEF (run 24's
 # handoff_undefined/xpc.lef). A new abstract must keep its outline, pins and pin order.
 RELEASE_PIN_TABLE := doc/generated/release_1_4_pins.tsv
-.PHONY: release-pin-table
+.PHONY: release-pin-table abstract-compare bad-abstract-compare
 release-pin-table:
 	@test -n "$(RELEASE_LEF)" || { echo 'release-pin-table: name the abstract of release 1.4, as RELEASE_LEF=.../xpc.lef'; exit 1; }
 	python3 scripts/handoff/pin_table.py write $(RELEASE_LEF) --out $(RELEASE_PIN_TABLE) \
 	  --source "the hand-off abstract xpc.lef of release 1.4, run 24, commit b5505e7"
+
+abstract-compare: $(HANDOFF)/xpc.lef
+	python3 scripts/handoff/pin_table.py compare $< --table $(RELEASE_PIN_TABLE)
+
+# the comparison must fail on the abstract with one pin moved, and name that pin
+bad-abstract-compare: $(HANDOFF)/xpc.lef
+	rm -rf build/bad/abstract && mkdir -p build/bad/abstract
+	python3 tests/cases/handoff_moved_pin.py $(<D) build/bad/abstract > build/bad/abstract/moved.txt
+	! python3 scripts/handoff/pin_table.py compare build/bad/abstract/xpc.lef --table $(RELEASE_PIN_TABLE) \
+	  > build/bad/abstract/compare.log
+	grep -F "ABSTRACT FAIL pin $$(cut -d' ' -f2 build/bad/abstract/moved.txt) at " build/bad/abstract/compare.log

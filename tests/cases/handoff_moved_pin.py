@@ -1,4 +1,4 @@
-# Bad hand-off views for the LEF check: the first signal pin of the abstract moved 4.8 um along its
+# Bad hand-off views for the LEF checks: the first signal pin of the abstract moved 4.8 um along its
 # edge. Every other view is linked from the real set.
 # Run as: python3 tests/cases/handoff_moved_pin.py VIEWS OUT
 import os
@@ -18,6 +18,6 @@ def moved(match):
 
 text = open(os.path.join(views, "xpc.lef")).read()
 pin = re.search(r"  PIN (\S+)\n    DIRECTION (INPUT|OUTPUT) ;.*?  END \1\n", text, re.S)
-block = re.sub(r"RECT\s+([-\d. ]+?)\s*;", moved, pin.group(0), count=1)
+block = re.sub(r"RECT\s+([-\d. ]+?)\s*;", moved, pin.group(0))
 open(os.path.join(out, "xpc.lef"), "w").write(text.replace(pin.group(0), block))
 print(f"pin {pin.group(1)} moved by 4.8 um")
