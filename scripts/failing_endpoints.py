@@ -3,7 +3,8 @@
 scripts/failing_endpoints.tcl lists every failing endpoint of a mode with its startpoint. Each clk_wave endpoint of
 func and capture is put in the class of the specification's table of the 150 MHz grade, by the names of its start
 and end; a pair that no rule takes fails the run, so the rules are widened by hand rather than a class guessed.
-Endpoints of other clocks are counted apart.
+Endpoints of other clocks are counted apart. Endpoints that pass by less than a margin (--near) are counted as well,
+to show how close each class is.
 """
 
 import argparse
@@ -35,10 +36,11 @@ CLASSES = [
 ]
 
 
-def run(odb, mode, grade, out):
+def run(odb, mode, grade, out, near):
     listing = out / f"{mode}.tsv"
     listing.unlink(missing_ok=True)
-    env = dict(os.environ, XPC_ODB=str(odb), XPC_MODE=mode, XPC_GRADE_SDC=str(grade), XPC_ENDPOINTS=str(listing))
+    env = dict(os.environ, XPC_ODB=str(odb), XPC_MODE=mode, XPC_GRADE_SDC=str(grade), XPC_ENDPOINTS=str(listing),
+               XPC_SLACK_MAX=str(near))
     done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(SCRIPT)], cwd=ROOT, env=env,
                           capture_output=True, text=True, timeout=3600)
     (out / f"{mode}.log").write_text(done.stdout + done.stderr)
@@ -57,12 +59,13 @@ def main():
     parser.add_argument("--grade", type=Path, default=ROOT / "constraints" / "grade_150.sdc")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--run", required=True, help="the run that made the database, as 'run 25'")
+    parser.add_argument("--near", type=float, default=0.1, help="endpoints below this slack are counted as near")
     args = parser.parse_args()
     if not args.odb.is_file():
         sys.exit(f"failing endpoints: missing {args.odb}")
     args.out.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(2) as pool:
-        results = dict(zip(MODES, pool.map(lambda mode: run(args.odb.resolve(), mode, args.grade.resolve(), args.out.resolve()), MODES)))
+        results = dict(zip(MODES, pool.map(lambda mode: run(args.odb.resolve(), mode, args.grade.resolve(), args.out.resolve(), args.near), MODES)))
 
     classes = {name: [] for name, _ in CLASSES}
     others = {}
@@ -70,6 +73,8 @@ def main():
     for mode, rows in results.items():
         for _, slack, start, start_clock, end, end_clock, cells, buffers in rows:
             if end_clock != "clk_wave":
+                if float(slack) >= 0:
+                    continue
                 others.setdefault(f"{mode} {end_clock}", []).append(float(slack))
                 continue
             name = next((name for name, rule in CLASSES if rule(start, end)), None)
@@ -81,15 +86,17 @@ def main():
     lines = [f"Failing clk_wave setup endpoints at the slow corner on global-route parasitics, {args.run}, "
              f"{args.grade.name}.", "",
              ".. list-table::", "   :header-rows: 1", "",
-             "   * - class", "     - endpoints (func, capture)", "     - worst slack (ns)", "     - worst path (cells, of them buffers)"]
+             "   * - class", "     - failing endpoints (func, capture)", f"     - below +{args.near:.2f} ns (func, capture)",
+             "     - worst slack (ns)", "     - worst path (cells, of them buffers)"]
     for name, rows in classes.items():
         if not rows:
-            lines += [f"   * - {name}", "     - 0, 0", "     - ", "     - "]
+            lines += [f"   * - {name}", "     - 0, 0", "     - 0, 0", "     - ", "     - "]
             continue
         rows.sort()
         slack, mode, start, end, cells, buffers = rows[0]
-        counts = ", ".join(str(len({row[3] for row in rows if row[1] == m})) for m in MODES)
-        lines += [f"   * - {name}", f"     - {counts}", f"     - {slack:+.3f}",
+        failing = ", ".join(str(len({row[3] for row in rows if row[1] == m and row[0] < 0})) for m in MODES)
+        near = ", ".join(str(len({row[3] for row in rows if row[1] == m})) for m in MODES)
+        lines += [f"   * - {name}", f"     - {failing}", f"     - {near}", f"     - {slack:+.3f}",
                   f"     - ``{start}`` to ``{end}`` ({mode}, {cells}, {buffers})"]
     lines.append("")
     for key, slacks in sorted(others.items()):

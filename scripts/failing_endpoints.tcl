@@ -1,7 +1,7 @@
-# Every failing setup endpoint of one mode at the slow corner on a globally routed database, one line each,
-# for scripts/failing_endpoints.py.
+# Every setup endpoint of one mode below XPC_SLACK_MAX at the slow corner on a globally routed database, one line
+# each, for scripts/failing_endpoints.py.
 # run as: openroad -exit scripts/failing_endpoints.tcl from the repository root, with XPC_ODB, XPC_MODE,
-# XPC_GRADE_SDC and XPC_ENDPOINTS set
+# XPC_GRADE_SDC, XPC_SLACK_MAX and XPC_ENDPOINTS set
 # the three corners that the layer capacitances name; the kit has no SRAM view at -40 C, so the fast corner
 # takes the one at -55 C
 define_corners slow typ fast
@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 
 set out [open $::env(XPC_ENDPOINTS) w]
 set count 0
-foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack -corner slow] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(XPC_SLACK_MAX) -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack -corner slow] {
   set path [$path_end path]
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
