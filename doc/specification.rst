@@ -173,8 +173,9 @@ at the macro pins, and the page select and window come one stage later. The lane
    * - total, against 268 (the hub samples beat 7 at the next edge)
      - 265
 
-The lane multiply is written as Booth partial products and a carry-save tree in its first stage and a 32-bit add
-in its second. The select that loads the first product of an electrode sits after the accumulator's adder, so its
+The lane multiply is written as Booth partial products, a carry-save tree and the low 16 bits of the
+carry-propagate add in its first stage, and the upper 16 bits with the low half's carry in its second (Release
+2.0). The select that loads the first product of an electrode sits after the accumulator's adder, so its
 fanout stays off the adder path. The 40-bit accumulate loop meets the clock only with the flow's parallel-prefix
 adder map and its delay-driven mapping script, which synthesis keeps. Ring writes reach the SRAM in the cycle
 that they arrive, so a reset one edge later cannot lose a write that the handshake has already delivered.
@@ -1805,3 +1806,101 @@ as a metal-only change in release 1.4 (commit b5505e7), which used 12 spare cell
 release 2.0 its logic is part of the RTL of ``ring_node``, the bench and the reference model, and it is
 synthesized, placed and routed with the rest of the block. The derivation of the metal-only change is kept in the
 release notes (Release 1.4).
+
+Release 2.0: 150 MHz speed grade
+--------------------------------
+
+Release 2.0 is one implementation that meets two speed grades from the same final database. The 150 MHz grade
+runs ``clk_wave`` at 6.666 ns, which gives 586 kS/s of electrode frames at 8 lanes for a chip whose electrode DAC
+oscillator runs at 150 MHz. The 137.5 MHz grade is that of releases 1.0 to 1.4. Only ``clk_wave``'s period and its
+setup uncertainty differ between the grades. The other clocks, the port budgets in ns, the insertion and skew
+limits, the cycle counts, the outline, the pins and their order, the macro places and the spare rules are the
+same, and so is the function, which is release 1.4's. The flow closes at the 150 MHz grade, the harder one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - 150 MHz grade
+     - 137.5 MHz grade
+     - where it is set
+   * - ``clk_wave`` period
+     - 6.666 ns
+     - 7.272 ns
+     - ``constraints/grade_150.sdc``, ``grade_137.sdc``
+   * - ``clk_wave`` setup uncertainty (3% of the period)
+     - 0.200 ns
+     - 0.219 ns
+     - the same files
+   * - sign-off configuration and design file
+     - ``xpc_150``, ``design_150.json``
+     - ``xpc``, ``design.json``
+     - ``signoff/``
+   * - power at the workload, at most
+     - 78.5 mW
+     - 72 mW
+     - the locked limits
+
+Speed grade setting
+~~~~~~~~~~~~~~~~~~~
+
+A grade file sets the Tcl globals ``::xpc_wave_period`` and ``::xpc_wave_setup_uncertainty``, and each mode's
+constraints read them. The period stands in eleven places: the four ``create_clock`` commands of ``clk_wave`` (func,
+shift, capture and the flow's constraints), the maximum delays from ``rst_wave_n`` and ``scan_occ_wave``, from
+``scan_in`` in func and capture, and the three crossings into ``clk_wave`` (the request and ring reset
+synchronizers and the command payload). The uncertainty stands in the four modes' clock uncertainties. A sign-off
+mode lists the grade file ahead of its constraints, and the flow reads the file that ``GRADE`` names (150 by
+default). The synthesis period (``ABC_CLOCK_PERIOD_IN_PS``) and the ``clk_wave`` of the OCC, scan and four-state
+benches are taken from the same file, and the bench of sign-off takes its period from the design file's first
+clock.
+
+``make grade-sdc`` writes each mode's constraints at both grades as the timer reads them and fails unless they
+differ only where ``clk_wave``'s period and setup uncertainty stand, the 150 MHz grade's files hold no 7.272 ns, and
+the two design files differ only in that period. The written files differ in 17 lines over func, shift, capture
+and the flow's constraints, because the timer writes the three port maximum delays of a mode as one command.
+``make bad-grade-sdc`` leaves one crossing at 7.272 ns and must see the check fail.
+
+Note that the flow's synthesis script (``ABC_AREA = 1``) maps with ``map -B 0.9``, which takes no delay target,
+so the synthesis period does not change the netlist. Mapped with a period of 5,000 ps instead of 6,666 ps, the
+netlist's cell area was the same to the square micron. The speed script (``ABC_AREA = 0``) gave 3.3% more area and
+a slower accumulate loop (0.58 ns short of 6.666 ns at the slow corner before any wire), so it is not used.
+
+Where the time goes at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's database cannot say where the time goes, because its repair stopped each path at about +0.05 ns
+of the 7.272 ns period. The classes therefore come from a trial run (run 25): release 1.4's RTL with the status
+bit folded in, synthesized at the 150 MHz grade and taken through the present floorplan, placement, tree, repair
+and global route at 6.666 ns. ``scripts/failing_endpoints.py`` reads every ``clk_wave`` setup endpoint of func and
+capture at the slow corner on the global-route parasitics and puts it in a class by its start and end. An endpoint
+in no class fails the script.
+
+.. include:: generated/trial_classes.rst
+
+Two endpoints fail, both in electrode lane 4, and the SRAM read, band, sequencer, port, reset and crossing classes
+have none. The netlist alone, timed at the slow corner with ideal clocks and no wire, shows why the lanes are the
+class that fails: the carry-save tree of the first multiply stage leaves 2.74 ns of the period unused, while the
+32-bit add of the second stage leaves 0.48 ns, the 40-bit accumulate 0.45 ns and the round and saturate 0.51 ns.
+A lane whose stages are placed far apart, as lane 4's are (its carry-save registers beside coefficient memory C1
+and its accumulator 450 um south), has no room for the wire.
+
+.. list-table:: Fix chosen for each class
+   :header-rows: 1
+   :widths: 34 66
+
+   * - class
+     - fix
+   * - multiply, second stage
+     - The first stage's register bank moves along the path past the low 16 bits of the carry-propagate add.
+       The bank then holds the low product bits with their carry and the upper halves of the sum and carry (49
+       registers a lane instead of 60), and the second stage adds only the upper 16 bits. No stage is added, the
+       latency stays 266 cycles, and 88 registers fewer are clocked.
+   * - 40-bit accumulate with clear
+     - No change to the loop, which stays one cycle. Its only failing endpoint is lane 4's, caused by distance.
+       With the multiply fix the netlist alone leaves 1.11 ns for it (run 26's synthesis), against 0.45 ns.
+   * - SRAM read, capture band to window, sequencer, round and saturate, ports, resets and crossings
+     - No endpoint fails. No change.
+
+The sequencer's fanout to the lanes is not split, because the sequencer class has no endpoint within 0.1 ns of
+failing. The flow's repair at global route, the timing ECO after the route and their margins stay as they are.

@@ -19,8 +19,12 @@ module wave_lane
   logic [31:0]             level2_carry [2];
   logic [31:0]             level3_sum;
   logic [31:0]             level3_carry;
-  logic [31:0]             partial_sum;
-  logic [31:0]             partial_carry;
+  logic [31:0]             final_sum;
+  logic [31:0]             final_carry;
+  logic [16:0]             low_sum;
+  logic [15:0]             partial_sum;
+  logic [15:0]             partial_carry;
+  logic [16:0]             partial_low;
   logic [31:0]             product;
 
   function automatic logic [31:0] sum3(logic [31:0] x, logic [31:0] y, logic [31:0] z);
@@ -68,14 +72,23 @@ module wave_lane
   assign level3_sum = sum3(level2_sum[0], level2_carry[0], level2_sum[1]);
   assign level3_carry = carry3(level2_sum[0], level2_carry[0], level2_sum[1]);
 
-  // multiply, first stage ends in carry-save form
+  // last carry-save level
+  assign final_sum = sum3(level3_sum, level3_carry, level2_carry[1]);
+  assign final_carry = carry3(level3_sum, level3_carry, level2_carry[1]);
+
+  // The low half of the carry-propagate add is done ahead of the first register bank, where the carry-save
+  // tree leaves about 2.7 ns of the 6.666 ns period unused, so the bank holds the low product bits with their
+  // carry and the upper halves of the sum and carry.
+  assign low_sum = {1'b0, final_sum[15:0]} + {1'b0, final_carry[15:0]};
+
   always_ff @(posedge clk) begin
-    partial_sum <= sum3(level3_sum, level3_carry, level2_carry[1]);
-    partial_carry <= carry3(level3_sum, level3_carry, level2_carry[1]);
+    partial_sum <= final_sum[31:16];
+    partial_carry <= final_carry[31:16];
+    partial_low <= low_sum;
   end
 
   always_ff @(posedge clk) begin
-    product <= partial_sum + partial_carry;
+    product <= {partial_sum + partial_carry + 16'(partial_low[16]), partial_low[15:0]};
   end
 
   // The first product of an electrode loads the accumulator. The select sits
