@@ -221,10 +221,12 @@ foreach macro $macros {
 }
 
 # the nearest open node to a point
+# A cell that global placement leaves deep over a macro (up to 300 um in from its edge) takes the nearest node
+# off the macro, since legalization moves it out.
 proc grid_node {x y} {
   set ix [expr {min($::grid_nx - 1, max(0, round(double($x - [$::core xMin]) / $::grid_step)))}]
   set iy [expr {min($::grid_ny - 1, max(0, round(double($y - [$::core yMin]) / $::grid_step)))}]
-  for {set reach 0} {$reach < 6} {incr reach} {
+  for {set reach 0} {$reach < 31} {incr reach} {
     for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy} {
       for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx} {
         set jx [expr {$ix + $dx}]
