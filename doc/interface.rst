@@ -20,7 +20,7 @@ Ports
    * - ``clk_wave``
      - in
      - 
-     - electrode clock, 137.5 MHz (7.272 ns)
+     - electrode clock, 150 MHz (6.666 ns) or 137.5 MHz (7.272 ns) by speed grade
    * - ``clk_tone``
      - in
      - 
@@ -113,6 +113,37 @@ Samples, amplitudes, coefficients and DAC codes are 16-bit two's complement. A b
 value ``i`` in bits ``16 i + 15`` to ``16 i``. In the formulas below, ``round(x / 2^s)`` is
 ``floor((x + 2^(s-1)) / 2^s)``, ``sat16`` clips to -32,768 ... 32,767, ``sat17`` clips to -65,536 ... 65,535 and
 ``satu16`` clips to 0 ... 65,535. Each intermediate value is computed exactly before it is rounded and clipped.
+
+Speed grades
+------------
+
+The block is made in one implementation that meets two speed grades. At the 150 MHz grade ``clk_wave`` runs at
+6.666 ns, and at the 137.5 MHz grade, that of releases 1.0 to 1.4, at 7.272 ns. The grades differ in
+``clk_wave``'s period alone. Every behaviour in this manual is counted in clock cycles and is the same at both
+grades, so only the times in ns that follow from a cycle count differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - 150 MHz grade
+     - 137.5 MHz grade
+   * - ``clk_wave`` period
+     - 6.666 ns
+     - 7.272 ns
+   * - electrode frame interval, 256 cycles
+     - 1,706.5 ns (586 kS/s of frames)
+     - 1,861.6 ns (537 kS/s of frames)
+   * - electrode latency, 266 cycles
+     - 1,773.2 ns
+     - 1,934.4 ns
+   * - ``clk_tone``, ``clk_ring``, ``clk_scan``
+     - 8.0, 40, 40 ns
+     - the same
+
+The electrode latency is 266 cycles in release 2.0, as in release 1.4, and ``elec_in_ready`` falls for a frame's
+last beat on the same cycles.
 
 Electrode path
 --------------
