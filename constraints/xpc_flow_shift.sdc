@@ -9,3 +9,14 @@ set_input_delay {*}$tester -max 20.0 -add_delay $test_inputs
 set_input_delay {*}$tester -min 0.0 -add_delay $test_inputs
 set_output_delay {*}$tester -max 20.0 -add_delay $test_outputs
 set_output_delay {*}$tester -min 0.0 -add_delay $test_outputs
+
+# synchronizer inputs and qualified payloads in shift
+# Every chain runs on clk_scan in shift, so the crossings that the functional constraints free of hold have a
+# hold check at sign-off. Run 25 missed one by 0.019 ns, a ring request register beside its tone synchronizer.
+# The flow's clocks reach these registers through both clock muxes, so the check is restored for clk_scan alone.
+set sync_inputs [get_pins {ring_*_bridge.*.first*/D}]
+unset_path_exceptions -hold -to $sync_inputs
+set_false_path -hold -from [get_clocks {clk_wave clk_tone clk_ring}] -to $sync_inputs
+set payloads [get_pins {ring_*_bridge.cmd_payload*/D}]
+unset_path_exceptions -hold -from [get_cells {ring_*_bridge.payload*}] -to $payloads
+set_false_path -hold -from [get_clocks {clk_wave clk_tone clk_ring}] -to $payloads

@@ -52,11 +52,13 @@ proc extract_corners {} {
 }
 
 # setup or hold missed on the extracted parasitics, recovery and removal included
+# Hold under half the repair margin counts as missed too. Release 1.3's design-rule round left an SRAM write
+# input at +0.013 ns here (+0.015 ns at sign-off), and the rounds ended because only a negative slack counted.
 proc timing_missed {label} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   utl::info FLW 997 [format "%s: worst setup slack %.3f ns, hold %.3f ns" $label $setup $hold]
-  return [expr {$setup < 0 || $hold < 0}]
+  return [expr {$setup < 0 || $hold < 0.5 * $::env(HOLD_SLACK_MARGIN)}]
 }
 
 # SRAM pins over the flow's slew and capacitance margins at the slow corner
