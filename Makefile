@@ -127,6 +127,20 @@ bad-grade-sdc: $(RESULTS)/3_3_place_gp.odb
 	! python3 scripts/grade_sdc.py --odb $< --root build/bad/grade --out build/bad/grade/out > build/bad/grade/out.log
 	grep -q "GRADE SDC FAIL: func line .*: 7.272 ns at both grades" build/bad/grade/out.log
 
+# The sequencer's register copies, one for each lane group, must each be a flip-flop of its own in the
+# synthesized netlist; with keep removed from one copy, synthesis merges it and the check must fail.
+.PHONY: copy-check bad-copy-check
+copy-check: $(RESULTS)/1_synth.odb
+	python3 scripts/copy_check.py $(RESULTS)/1_2_yosys.v
+BAD_COPIES := $(CURDIR)/build/bad/copies
+bad-copy-check:
+	rm -rf $(BAD_COPIES) && mkdir -p $(BAD_COPIES)
+	cp -r rtl $(BAD_COPIES)/ && cd $(BAD_COPIES) && patch -s -p1 < $(CURDIR)/tests/cases/copy_keep_removed.patch
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BAD_COPIES)/flow \
+	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(BAD_COPIES)/,$(RTL))" do-yosys-canonicalize do-yosys > $(BAD_COPIES)/synth.log 2>&1
+	! python3 scripts/copy_check.py $(BAD_COPIES)/flow/results/ihp-sg13g2/xpc/base/1_2_yosys.v > $(BAD_COPIES)/check.log
+	grep -q "COPY CHECK FAIL: 1 of 2 copies .*first_lanes_.* (0 flip-flops)" $(BAD_COPIES)/check.log
+
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $<
 
@@ -356,7 +370,7 @@ bad-spare-list:
 	grep -q "holds no spare cell" build/bad/spare_list/no_spares.log || { cat build/bad/spare_list/no_spares.log; exit 1; }
 
 # the landing test: model, bench, own simulations, the flow through global placement and the early run
-ci: model-test function occ-sim xcheck-sim ci-place grade-sdc bad-grade-sdc scan-sim bad-inputs
+ci: model-test function occ-sim xcheck-sim copy-check bad-copy-check ci-place grade-sdc bad-grade-sdc scan-sim bad-inputs
 	signoff run signoff/xpc_150.toml --early $(RESULTS)/3_3_place_gp.odb -j 8
 
 include handoff.mk

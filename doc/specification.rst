@@ -1902,5 +1902,42 @@ and its accumulator 450 um south), has no room for the wire.
    * - SRAM read, capture band to window, sequencer, round and saturate, ports, resets and crossings
      - No endpoint fails. No change.
 
-The sequencer's fanout to the lanes is not split, because the sequencer class has no endpoint within 0.1 ns of
-failing. The flow's repair at global route, the timing ECO after the route and their margins stay as they are.
+The sequencer's first-product flag selects 40 accumulator bits in each of the eight lanes, 320 loads. It is
+copied once for each group of four lanes (``first_lanes_0_3`` and ``first_lanes_4_7``), so that each copy can be
+placed with its group. The trial had no sequencer endpoint within 0.1 ns of failing, so the copies do not fix a
+failing class. They halve the flag's fanout for one more register. Synthesis merges equal registers unless they
+carry ``keep``, so each copy's process carries it, and ``make copy-check`` finds each copy by name as a flip-flop of
+its own in the synthesized netlist. ``make bad-copy-check`` removes ``keep`` from one copy and must see the check
+fail. The flow's repair at global route, the timing ECO after the route and their margins stay as they are, except
+for the two hold changes under Hold below.
+
+.. list-table:: Power of each change at the workload, estimated before the change (typical corner)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - change
+     - registers
+     - 137.5 MHz (mW)
+     - 150 MHz (mW)
+   * - first multiply stage's bank moved past the low half of the add
+     - -88
+     - -0.79
+     - -0.86
+   * - first-product flag copied for each lane group
+     - +1
+     - +0.01
+     - +0.01
+   * - clock buffers sized with the wire into them
+     - 0
+     - +0.3
+     - +0.3
+   * - hold repaired in shift at the synchronizer inputs, and to half the margin after the ECO's last round
+     - 0
+     - +0.02
+     - +0.02
+
+A register that loads in most cycles costs about 9 uW at the workload at 137.5 MHz (7 uW of its own and 2 to 3 of
+its share of the clock network), and 9.8 uW at 150 MHz. The lanes run in about 99% of the workload, so the removed
+registers save nearly their whole figure. The sizing figure is the clock power of the leaves that move up one size
+where the wire into them was missed. Each figure is an estimate, and the measured power of release 2.0 stands in
+Measured power below.

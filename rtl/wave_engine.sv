@@ -32,7 +32,7 @@ module wave_engine
   logic                            window_load;
   logic                            window_mask;
   logic                            lane_enable;
-  logic                            lane_first;
+  logic [1:0]                      lane_first;
   logic                            pass_done;
   logic                            lane_clk;
   logic [LANES-1:0][15:0]          samples;
@@ -113,7 +113,7 @@ module wave_engine
       .clk    (lane_clk),
       .sample (samples[lane]),
       .coef   (coefs[lane]),
-      .first  (lane_first),
+      .first  (lane_first[lane / 4]),
       .acc    (sums[lane])
     );
   end

@@ -12,7 +12,7 @@ module wave_seq (
   output logic       window_load,
   output logic       window_mask,
   output logic       lane_enable,
-  output logic       lane_first,
+  output logic [1:0] lane_first,
   output logic       pass_done
 );
 
@@ -32,7 +32,9 @@ module wave_seq (
   logic [2:1] window_step;
   logic [2:1] mask_step;
   logic [5:1] valid_step;
-  logic [5:1] first_step;
+  logic [4:1] first_step;
+  (* keep *) logic first_lanes_0_3;
+  (* keep *) logic first_lanes_4_7;
   logic [6:1] last_step;
 
   // frame counters, cycle is {pass, 7 - tap, neighbour}
@@ -99,8 +101,28 @@ module wave_seq (
       window_step <= {window_step[1], running & (cycle[2:0] == 3'd0)};
       mask_step <= {mask_step[1], {1'b0, ~cycle[5:3]} >= frames};
       valid_step <= {valid_step[4:1], running};
-      first_step <= {first_step[4:1], running & (cycle[5:0] == 6'd0)};
+      first_step <= {first_step[3:1], running & (cycle[5:0] == 6'd0)};
       last_step <= {last_step[5:1], running & (cycle[5:0] == 6'd63)};
+    end
+  end
+
+  // The first-product flag selects 40 accumulator bits in each lane. One copy for each group of four lanes is
+  // placed with its group, and keep stops synthesis from merging the equal registers.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_lanes_0_3 <= 1'b0;
+    end else begin
+      first_lanes_0_3 <= first_step[4];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_lanes_4_7 <= 1'b0;
+    end else begin
+      first_lanes_4_7 <= first_step[4];
     end
   end
 
@@ -108,7 +130,7 @@ module wave_seq (
   assign window_load = window_step[2];
   assign window_mask = mask_step[2];
   assign lane_enable = valid_step[3] | valid_step[4] | valid_step[5];
-  assign lane_first = first_step[5];
+  assign lane_first = {first_lanes_4_7, first_lanes_0_3};
   assign pass_done = last_step[6];
 
 endmodule
