@@ -311,6 +311,23 @@ OPENROAD_SCRIPT = openroad -no_init -threads 4 -exit
 XPC_CHANNEL := $(shell sed -n 's/^export XPC_CHANNEL = //p' flow/config.mk)
 XPC_CAPTURE_BAND := $(shell sed -n 's/^export XPC_CAPTURE_BAND = //p' flow/config.mk)
 
+# release 2.0 against release 1.4 for the run record, from the sign-off reports of both grades and release 1.4's
+# (RELEASE_BEFORE, run 24's xpc_undefined folder or one rebuilt from commit b5505e7); RUN names this run
+RELEASE_BEFORE ?=
+.PHONY: release-table bad-release-table
+release-table:
+	@test -n "$(RUN)" -a -n "$(RELEASE_BEFORE)" || { echo 'release-table: set RUN="run NN" and RELEASE_BEFORE'; exit 1; }
+	python3 scripts/release_table.py --before $(RELEASE_BEFORE) --after-137 $(SIGNOFF_OUT_137) --after-150 $(SIGNOFF_OUT) \
+	  --before-run "run 24" --after-run "$(RUN)" --out build/final/release_table.rst
+bad-release-table:
+	rm -rf build/bad/release_table && mkdir -p build/bad/release_table
+	python3 tests/cases/release_table_figure_removed.py $(SIGNOFF_OUT) build/bad/release_table/after_150
+	! python3 scripts/release_table.py --before $(SIGNOFF_OUT_137) --after-137 $(SIGNOFF_OUT_137) \
+	  --after-150 build/bad/release_table/after_150 --before-run "run 0" --after-run "run 0" \
+	  --out build/bad/release_table/table.rst > build/bad/release_table/table.log 2>&1
+	grep -q "no figure power_mw" build/bad/release_table/table.log
+	test ! -e build/bad/release_table/table.rst
+
 # the worst-path excerpt needs a sign-off run, so its bad inputs are not part of the landing test
 .PHONY: bad-worst-paths
 bad-worst-paths:

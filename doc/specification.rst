@@ -1941,3 +1941,19 @@ its share of the clock network), and 9.8 uW at 150 MHz. The lanes run in about 9
 registers save nearly their whole figure. The sizing figure is the clock power of the leaves that move up one size
 where the wire into them was missed. Each figure is an estimate, and the measured power of release 2.0 stands in
 Measured power below.
+
+Hold
+~~~~
+
+Two changes to the flow give hold its margin where it was thin.
+
+- In shift every chain runs on ``clk_scan``, so the paths into the synchronizers' first stages and the qualified
+  payload registers have a hold check at sign-off, while the functional constraints free them of hold. The flow's
+  own constraints reach these registers through both clock muxes, so ``constraints/xpc_flow_shift.sdc`` restores
+  the check for ``clk_scan`` alone and the flow repairs it. Run 25 missed one such path by 0.019 ns at sign-off, a
+  ring request register beside its tone synchronizer.
+- Release 1.3's thinnest hold path, +0.015 ns at the fast corner, ran from ``u_wave.u_in.write_data[23]`` into the
+  write port of history memory H2, whose hold time at the fast corner is 0.39 ns. The timing ECO had repaired it
+  to the 0.05 ns margin, and its design-rule round that followed left it at +0.013 ns in the ECO's own view. The
+  rounds ended there, because only a negative slack counted as missed. The ECO now counts hold under half its
+  margin as missed, so another round repairs it.

@@ -37,3 +37,55 @@ the same place, where the 7.272 ns period hid it. The picture shows the eight la
 
 The worst tone setup path at global route passes by +0.065 ns at 8.0 ns, from ``u_tone.g_lane[1].u_lane.acc[34]``
 to ``u_tone.u_vec.g_lane[1].y[116]``.
+
+Trial carried to sign-off
+-------------------------
+
+The trial's database was then taken through detailed route, the timing ECO and the GDS, and signed off at both
+grades on the same database (``make signoff`` in the trial's build), to learn what the route and the ECO make of
+the two lanes and to have power figures before any change. After detailed route the ECO found 64 endpoints short
+of its 0.05 ns setup margin on the extracted parasitics, the worst in the tone domain (-0.452 ns at
+``u_tone.u_vec.g_lane[1].y[38]``). It repaired them to +0.046 ns in its own view, and its rounds ended at +0.043 ns
+of setup and +0.051 ns of hold.
+
+.. code-block:: text
+
+   [INFO FLW-0997] routed: worst setup slack 0.047 ns, hold 0.046 ns
+   [INFO FLW-0997] round 1: worst setup slack 0.043 ns, hold -0.021 ns
+   [INFO FLW-0997] round 2: worst setup slack 0.043 ns, hold 0.051 ns
+
+Both sign-off runs failed one item, the same one:
+
+.. code-block:: text
+
+   FAIL  slack        56 of 57 items passed
+         fail hold/shift/fast_1p32V_m40C: -0.01925 ns (at least 0), ring_tone_bridge.request$_DFFE_PN0P_/Q to
+         ring_tone_bridge.u_request_sync.first$_DFF_PN0_/D; 1 of 10347 endpoints miss, by 0.01925 ns in all
+
+In shift every chain runs on ``clk_scan``, so the tone bridge's request register and the first stage of its
+synchronizer in the tone domain form a hold path, which the functional constraints free of hold. The two
+registers stand side by side (0.17 ns of data path), and the synchronizer's branch of the tone tree reaches it
+0.25 ns after the ring tree reaches the request. The flow never saw the path. Its constraints now restore that
+check for ``clk_scan`` at every synchronizer input and qualified payload (specification, Release 2.0, Hold).
+
+Every other check passed at both grades. Setup at the slow corner was +0.045 ns in func and capture at 150 MHz,
+on the coefficient memory C2's read into ``u_wave.u_coef.capture[141]``, and lane 4 no longer failed after the
+ECO. Power at the workload was 73.33 mW at 150 MHz and 68.41 mW at 137.5 MHz, against 78.5 and 72 mW. The worst
+clock-pin slew below a sized leaf was 0.279 ns against the sizing's own bound of 0.150 ns (``FLW-1019``).
+
+What the trial decided
+----------------------
+
+- The multiply's second stage is the one class that fails on the netlist's logic depth, with 0.48 ns of the
+  period left before any wire, so its fix is in the RTL (the first stage's bank moves past the low half of the
+  add). The accumulate's only failing endpoint was lane 4's, caused by distance.
+- The sequencer, SRAM read, band, port, reset and crossing classes need no change.
+- The shift-mode hold check at synchronizer inputs and qualified payloads goes into the flow's constraints.
+- Power leaves 5.2 mW at 150 MHz and 3.6 mW at 137.5 MHz for the changes.
+
+Not run or not checked
+----------------------
+
+- The trial's figures were not recorded in ``runs/signoff.csv``, which holds the release's.
+- Lane 4's placement was not changed. Its distance remains, and the release carries it with the second stage's
+  added margin.
