@@ -125,50 +125,48 @@ proc load_figures {inst} {
   return [list $slew $arrival]
 }
 
-# resizing a cell drops the parasitics of both nets on it, so a size is first chosen without the wire into the
-# buffer, and each level is then estimated again and judged with its wire. A buffer that misses its bounds there
-# takes the next size, until the level holds them. Judged without that wire, the sized leaves missed their slew
-# bound by up to 21 ps in release 1.3 (0.171 ns) and 129 ps in run 25 (0.279 ns).
-set levels {}
-dict for {inst height} $heights { dict lappend levels $height $inst }
+# resizing a cell drops the parasitics of the net that drives it, so each level is estimated again
 set resized {}
-set upsized 0
-foreach height [lsort -integer [dict keys $levels]] {
+set level -1
+foreach item [lsort -integer -index 1 [lmap {inst height} $heights {list $inst $height}]] {
+  lassign $item inst height
+  if {$height != $level} {
+    estimate_parasitics -placement
+    set level $height
+  }
+  set name [$inst getName]
+  set original [[$inst getMaster] getName]
   set slew_limit [expr {$height == 0 ? $::env(XPC_CLOCK_SLEW) : $::env(XPC_CLOCK_BRANCH_SLEW)}]
   set delay_limit [expr {$height == 0 ? $::env(XPC_CLOCK_LEAF_DELAY) : $::env(XPC_CLOCK_BRANCH_DELAY)}]
-  estimate_parasitics -placement
-  set latest {}
-  foreach inst [dict get $levels $height] {
-    dict set latest $inst [expr {[lindex [load_figures $inst] 1] + $delay_limit}]
+  set latest [expr {[lindex [load_figures $inst] 1] + $delay_limit}]
+  foreach size $sizes {
+    if {$size ne [[$inst getMaster] getName]} { replace_cell [get_cells $name] $size }
+    lassign [load_figures $inst] slew arrival
+    if {$slew <= $slew_limit && $arrival <= $latest} break
   }
-  set original {}
-  foreach inst [dict get $levels $height] {
-    set name [$inst getName]
-    dict set original $inst [[$inst getMaster] getName]
-    foreach size $sizes {
-      if {$size ne [[$inst getMaster] getName]} { replace_cell [get_cells $name] $size }
-      lassign [load_figures $inst] slew arrival
-      if {$slew <= $slew_limit && $arrival <= [dict get $latest $inst]} break
-    }
-  }
-  for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -placement
-    set missed {}
-    foreach inst [dict get $levels $height] {
-      lassign [load_figures $inst] slew arrival
-      set size [lsearch $sizes [[$inst getMaster] getName]]
-      if {($slew > $slew_limit || $arrival > [dict get $latest $inst]) && $size >= 0 && $size < [llength $sizes] - 1} {
-        lappend missed $inst [lindex $sizes [expr {$size + 1}]]
-      }
-    }
-    if {![llength $missed]} break
-    foreach {inst size} $missed { replace_cell [get_cells [$inst getName]] $size }
-    incr upsized [expr {[llength $missed] / 2}]
-  }
-  dict for {inst cell} $original { dict incr resized "$cell>[[$inst getMaster] getName]" }
+  dict incr resized "$original>[[$inst getMaster] getName]"
 }
-utl::info FLW 1017 "$upsized clock buffers took a larger size once judged with the wire into them"
 utl::info FLW 1018 "clock buffers sized to their loads: $resized"
+
+# A size is chosen without the wire into the buffer, because resizing a cell drops the parasitics of both nets
+# on it, and the leaves then missed their slew bound by up to 21 ps in release 1.3 (0.171 ns) and 129 ps in run
+# 25 (0.279 ns). With the tree estimated again, each leaf that misses its bound takes the next size.
+set upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set missed {}
+  dict for {inst height} $heights {
+    if {$height != 0} continue
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {[lindex [load_figures $inst] 0] > $::env(XPC_CLOCK_SLEW) && $size >= 0 && $size < [llength $sizes] - 1} {
+      lappend missed $inst [lindex $sizes [expr {$size + 1}]]
+    }
+  }
+  if {![llength $missed]} break
+  foreach {inst size} $missed { replace_cell [get_cells [$inst getName]] $size }
+  incr upsized [expr {[llength $missed] / 2}]
+}
+utl::info FLW 1017 "$upsized leaf buffers took a larger size once judged with the wire into them"
 estimate_parasitics -placement
 
 set worst 0.0
