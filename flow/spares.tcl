@@ -157,17 +157,6 @@ proc footprint {x y width} {
   return [list $x $y [expr {$x + $width}] [expr {$y + 2 * $::row_height}]]
 }
 
-# Synchronizer stages stand side by side from the stitch on and are held FIRM through detailed placement
-# (sync_hold.tcl), so a cluster on them can't be legalized. Cluster c52 landed on the ring reset synchronizer in
-# run 26.
-set sync_boxes {}
-foreach pair [synchronizer_pairs $block] {
-  foreach stage [lrange $pair 1 2] {
-    set cell [$stage getBBox]
-    lappend sync_boxes [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-  }
-}
-
 set clusters {}
 proc free_for_cluster {box} {
   lassign $box x0 y0 x1 y1
@@ -187,9 +176,6 @@ proc free_for_cluster {box} {
   }
   foreach cluster $::clusters {
     if {[box_distance $box [lindex $cluster 1]] < [um 20]} { return 0 }
-  }
-  foreach stage $::sync_boxes {
-    if {[overlaps $box $stage]} { return 0 }
   }
   return 1
 }

@@ -41,7 +41,9 @@ foreach pair $pairs {
   if {$second eq ""} { utl::error FLW 1002 "synchronizer $name has no second stage" }
   set first_box [$first getBBox]
   set second_box [$second getBBox]
-  if {[stages_abut $first $second]} {
+  # A pair placed before the spare stage can abut under a spare cluster fixed since, so it is kept only when
+  # both stages are clear of the fixed cells (cluster c52 on the ring reset synchronizer, run 26).
+  if {[stages_abut $first $second] && [free_span $taken {*}[box_corners $first_box]] && [free_span $taken {*}[box_corners $second_box]]} {
     lappend taken [box_corners $first_box] [box_corners $second_box]
     incr kept
     continue
