@@ -305,6 +305,34 @@ bad-power:
 	  > build/bad/power.log 2>&1; then exit 1; fi
 	grep -q "fields where 6 are expected" build/bad/power.log
 
+# power at the workload by clock domain for a release record, from a sign-off folder and the final database that
+# it read. RUN names the run, as RUN="run 25".
+POWER_DOMAINS_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_DOMAINS_ODB ?= $(ECO)/6_final.odb
+POWER_DOMAINS_OUT ?= build/final/power_domains.rst
+.PHONY: power-domains bad-power-domains
+power-domains:
+	@test -n "$(RUN)" || { echo 'power-domains: name the run that made the figures, as RUN="run 25"'; exit 1; }
+	python3 scripts/power_domains.py --run "$(RUN)" --signoff $(POWER_DOMAINS_SIGNOFF) --odb $(POWER_DOMAINS_ODB) \
+	  --out $(POWER_DOMAINS_OUT)
+
+# every bad folder must stop the table with its own message and leave no table behind
+POWER_DOMAIN_CASES := line_cut instance_renamed total_changed clocks_missing
+bad-power-domains:
+	rm -rf build/bad/power_domains && mkdir -p build/bad/power_domains
+	python3 tests/cases/power_domains_bad_signoff.py $(POWER_DOMAINS_SIGNOFF) build/bad/power_domains
+	for case in $(POWER_DOMAIN_CASES); do \
+	  if python3 scripts/power_domains.py --run "run 0" --signoff build/bad/power_domains/$$case --odb $(POWER_DOMAINS_ODB) \
+	    --out build/bad/power_domains/$$case.rst > build/bad/power_domains/$$case.log 2>&1; \
+	  then echo "power domains passed on $$case"; exit 1; fi; \
+	  if test -e build/bad/power_domains/$$case.rst; then echo "power domains wrote a table on $$case"; exit 1; fi; \
+	  echo "$$case: $$(cat build/bad/power_domains/$$case.log)"; \
+	done
+	grep -q "instances.tsv:[0-9]*: 5 fields where 6 are expected" build/bad/power_domains/line_cut.log
+	grep -q "_renamed of instances.tsv is not in the database" build/bad/power_domains/instance_renamed.log
+	grep -q "the domains add up to .* mW, and the internal, switching and leakage" build/bad/power_domains/total_changed.log
+	grep -q "missing .*power/clocks.log" build/bad/power_domains/clocks_missing.log
+
 # SRAM pin nets, capture bands and clock nets
 PIN_REPORT = XPC_ROOT=$(CURDIR) XPC_CHANNEL=$(XPC_CHANNEL) XPC_CAPTURE_BAND=$(XPC_CAPTURE_BAND) FLOW_HOME=$(FLOW_HOME)
 OPENROAD_SCRIPT = openroad -no_init -threads 4 -exit
