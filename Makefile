@@ -139,7 +139,7 @@ bad-copy-check:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BAD_COPIES)/flow \
 	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(BAD_COPIES)/,$(RTL))" do-yosys-canonicalize do-yosys > $(BAD_COPIES)/synth.log 2>&1
 	! python3 scripts/copy_check.py $(BAD_COPIES)/flow/results/ihp-sg13g2/xpc/base/1_2_yosys.v > $(BAD_COPIES)/check.log
-	grep -q "COPY CHECK FAIL: 1 of 2 copies .*first_lanes_.* (0 flip-flops)" $(BAD_COPIES)/check.log
+	grep -q "COPY CHECK FAIL: 1 of 10 copies .*first_lanes_4_7 (0 flip-flops)" $(BAD_COPIES)/check.log
 
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $<

@@ -1911,6 +1911,14 @@ its own in the synthesized netlist. ``make bad-copy-check`` removes ``keep`` fro
 fail. The flow's repair at global route, the timing ECO after the route and their margins stay as they are, except
 for the two hold changes under Hold below.
 
+The tone domain's worst setup path ran from the tone sequencer's operand index through nine buffers to tone lane
+1 in release 1.3 (4.36 ns of the then 7.272 ns shown for it), and in run 25 through nine buffers of the index's
+fanout tree (3.7 ns of them) to ``u_tone.g_lane[1].u_lane.operand_a[2]``, +0.073 ns at 8.0 ns. The index selects a
+row of each lane's vector registers (``tone_vec``), which stand along the south edge, beside the tone output pins.
+It is copied once for each tone lane (``operand_index_lane0`` and ``operand_index_lane1``, with ``keep``), so each
+lane's row selects have a register of their own placed with them and half the fanout. ``make copy-check`` finds
+these eight flip-flops too.
+
 .. list-table:: Power of each change at the workload, estimated before the change (typical corner)
    :header-rows: 1
    :widths: 52 16 16 16
@@ -1927,6 +1935,10 @@ for the two hold changes under Hold below.
      - +1
      - +0.01
      - +0.01
+   * - tone operand index copied for each tone lane
+     - +8
+     - +0.04
+     - +0.04
    * - clock buffers sized with the wire into them
      - 0
      - +0.3

@@ -28,6 +28,8 @@ module tone_engine
   logic [5:0]                           read_address;
   logic [1:0]                           operand_phase;
   logic [3:0]                           operand_index;
+  logic [3:0]                           operand_index_lane0;
+  logic [3:0]                           operand_index_lane1;
   logic                                 accumulate_first;
   logic [1:0]                           accumulate_phase;
   logic                                 write_y;
@@ -62,24 +64,26 @@ module tone_engine
   );
 
   tone_seq u_seq (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .frame_start      (frame_start),
-    .start_allowed    (start_allowed),
-    .busy             (sequence_busy),
-    .lane_enable      (lane_enable),
-    .read_crosstalk   (read_crosstalk),
-    .read_cubic       (read_cubic),
-    .read_address     (read_address),
-    .operand_phase    (operand_phase),
-    .operand_index    (operand_index),
-    .accumulate_first (accumulate_first),
-    .accumulate_phase (accumulate_phase),
-    .write_y          (write_y),
-    .write_p          (write_p),
-    .write_g          (write_g),
-    .write_z          (write_z),
-    .write_index      (write_index)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .frame_start         (frame_start),
+    .start_allowed       (start_allowed),
+    .busy                (sequence_busy),
+    .lane_enable         (lane_enable),
+    .read_crosstalk      (read_crosstalk),
+    .read_cubic          (read_cubic),
+    .read_address        (read_address),
+    .operand_phase       (operand_phase),
+    .operand_index       (operand_index),
+    .operand_index_lane0 (operand_index_lane0),
+    .operand_index_lane1 (operand_index_lane1),
+    .accumulate_first    (accumulate_first),
+    .accumulate_phase    (accumulate_phase),
+    .write_y             (write_y),
+    .write_p             (write_p),
+    .write_g             (write_g),
+    .write_z             (write_z),
+    .write_index         (write_index)
   );
 
   tone_coef u_coef (
@@ -134,6 +138,7 @@ module tone_engine
     .write_g       (write_g),
     .write_index   (write_index),
     .operand_index (operand_index),
+    .lane_index    ({operand_index_lane1, operand_index_lane0}),
     .y_operand     (y_operand),
     .g_operand     (g_operand),
     .power         (power),

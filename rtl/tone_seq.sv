@@ -10,6 +10,8 @@ module tone_seq (
   output logic [5:0] read_address,
   output logic [1:0] operand_phase,
   output logic [3:0] operand_index,
+  output logic [3:0] operand_index_lane0,
+  output logic [3:0] operand_index_lane1,
   output logic       accumulate_first,
   output logic [1:0] accumulate_phase,
   output logic       write_y,
@@ -93,6 +95,26 @@ module tone_seq (
 
   assign busy = running || valid_pipe != '0;
   assign lane_enable = valid_pipe[5:2] != '0;
+
+  // The operand index selects a row of each lane's vector registers, which stand along the south edge. One copy
+  // for each lane is placed with that lane's row selects, and keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_index_lane0 <= '0;
+    end else begin
+      operand_index_lane0 <= select_pipe[1];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_index_lane1 <= '0;
+    end else begin
+      operand_index_lane1 <= select_pipe[1];
+    end
+  end
 
   // operand select
   assign operand_phase = phase_pipe[2];

@@ -9,6 +9,7 @@ module tone_vec
   input  logic                               write_g,
   input  logic [2:0]                         write_index,
   input  logic [3:0]                         operand_index,
+  input  logic [TONE_LANES-1:0][3:0]         lane_index,
   output logic [TONE_LANES-1:0][16:0]        y_operand,
   output logic [TONE_LANES-1:0][16:0]        g_operand,
   output logic [15:0]                        power,
@@ -78,9 +79,9 @@ module tone_vec
       end
     end
 
-    assign y_operand[lane] = y[operand_index[2:0]];
-    assign g_operand[lane] = g[operand_index[2:0]];
-    assign power_bank[lane] = p[operand_index[3:1]];
+    assign y_operand[lane] = y[lane_index[lane][2:0]];
+    assign g_operand[lane] = g[lane_index[lane][2:0]];
+    assign power_bank[lane] = p[lane_index[lane][3:1]];
   end
 
   assign power = power_bank[operand_index[0]];

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 COPIES = ["u_wave.u_seq.first_lanes_0_3", "u_wave.u_seq.first_lanes_4_7"]
+COPIES += [f"u_tone.u_seq.operand_index_lane{lane}[{bit}]" for lane in range(2) for bit in range(4)]
 
 
 def main():
