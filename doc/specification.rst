@@ -1912,8 +1912,8 @@ fail. The flow's repair at global route, the timing ECO after the route and thei
 for the two hold changes under Hold below.
 
 The tone domain's worst setup path ran from the tone sequencer's operand index through nine buffers to tone lane
-1 in release 1.3 (4.36 ns of the then 7.272 ns shown for it), and in run 25 through nine buffers of the index's
-fanout tree (3.7 ns of them) to ``u_tone.g_lane[1].u_lane.operand_a[2]``, +0.073 ns at 8.0 ns. The index selects a
+1 in release 1.3 (4.36 ns of data path, run 21), and in run 25 through nine buffers of the index's fanout tree
+(3.7 ns of them) to ``u_tone.g_lane[1].u_lane.operand_a[2]``, +0.073 ns at 8.0 ns. The index selects a
 row of each lane's vector registers (``tone_vec``), which stand along the south edge, beside the tone output pins.
 It is copied once for each tone lane (``operand_index_lane0`` and ``operand_index_lane1``, with ``keep``), so each
 lane's row selects have a register of their own placed with them and half the fanout. ``make copy-check`` finds
