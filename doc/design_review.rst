@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started, by wo
 it. A second pass over the plan added R18 to R23, and the clip-flag change of release 1.1 had the same review
 before its RTL was written (E1 to E7), as did the power recovery of release 1.2 before its RTL and flow changes (P1
 to P5) the spare cells of release 1.3 before their flow stage (S1 to S8), and the metal-only change of release 1.4
-before its mapping was written (U1 to U5). Each row gives the failing case, its severity, the change made or the
+before its mapping was written (U1 to U5), and the 150 MHz speed grade of release 2.0 before its trial run (G1 to
+G6). Each row gives the failing case, its severity, the change made or the
 reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the
 clip cases of release 1.1 by what they test.
 
@@ -364,3 +365,47 @@ clip cases of release 1.1 by what they test.
        on a net that would exceed eight. The decode is taken from header-qualified nets, and none reaches more
        than eight, so no ``buf_4`` is used.
      - sign-off ``electrical`` of ``xpc_undefined``; the change's bad input with ``ring_out[5]`` tapped (run 24)
+   * - G1
+     - The flow synthesizes flat, and synthesis merges two flip-flops with equal type, inputs and reset unless both
+       carry ``keep``. Copies of a sequencer register, one for each lane group, would come out as one register that
+       still drives all the lanes, and the placement would find one name.
+     - serious
+     - Each copy's process carries ``keep``: the first-product flag's copies ``first_lanes_0_3`` and
+       ``first_lanes_4_7``, and the tone operand index's ``operand_index_lane0`` and ``operand_index_lane1``.
+     - ``make copy-check`` on the synthesized netlist, and ``make bad-copy-check`` with ``keep`` removed from one
+       copy (both in ``make ci``)
+   * - G2
+     - The 72 mW goal at 137.5 MHz binds the same database as the 78.5 mW goal at 150 MHz. Added registers and
+       stages cost about 9 uW a register, 2.3 mW a stage across the coefficient and sample path and 4.3 mW a
+       carry-save stage, which two stages and the sizing would spend.
+     - serious
+     - No stage is added. The multiply's first register bank moves along its path and 88 registers go. Each
+       change's power is estimated in the specification (Release 2.0) before the change and measured after.
+     - sign-off power at both grades; the power by domain and group in the clean run's record
+   * - G3
+     - Release 1.3's netlist was mapped and repaired at 7.272 ns, so at 6.666 ns every repaired path shows about
+       -0.54 ns, and classing those endpoints would spend latency and power on paths that the tools close.
+     - serious
+     - The classes come from a trial of release 1.4's RTL synthesized and repaired at 6.666 ns through global
+       route. Only the multiply's second stage failed on logic depth, and only it reached the RTL.
+     - run 25 with ``scripts/failing_endpoints.py`` and its classes table
+   * - G4
+     - The period of ``clk_wave`` stands in eleven places of the constraints, with four uncertainties, the
+       synthesis period and three own benches. One left at 7.272 ns would hold the 150 MHz grade to the slower bound.
+     - minor
+     - One grade file sets the period and uncertainty for all of them.
+     - ``make grade-sdc``, and ``make bad-grade-sdc`` with one crossing left at 7.272 ns (both in ``make ci``)
+   * - G5
+     - The history memories' clock-to-output is about 5.33 ns at the capture load and leaf slew (5.60 ns
+       derated), which leaves about 0.55 ns for setup, the band wire and the skew at 6.666 ns.
+     - minor
+     - The SRAM read class was judged with these figures. In the trial its worst endpoint passed by 0.034 ns
+       (coefficient memory C2) and the history's by 0.049 ns, so no change was made.
+     - run 25's SRAM read class; sign-off setup at both grades
+   * - G6
+     - An added stage moves the electrode latency from 266 towards 268 cycles and may move when ``elec_in_ready``
+       falls for a frame's last beat, which the chip's pulse sequencer schedules against.
+     - minor
+     - No stage is added, so the latency stays 266 cycles and the ready timing is release 1.4's. The interface
+       manual states both grades' latency in cycles and ns.
+     - the locked bench's latency figures at both grades (266 and 281 cycles)
