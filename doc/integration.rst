@@ -193,6 +193,39 @@ The block needs no halo of its own. Its rows stop 10.08 um inside the west and e
 the south and north edges, and only pin wires and the strap ends lie in that margin. Chip cells may abut the
 outline, provided that the Metal2 access to the pins on the south and north edges stays open.
 
+Speed grades
+------------
+
+One block serves two speed grades, and the chip chooses one by the period at which it runs ``clk_wave``: 150 MHz
+(6.666 ns) or 137.5 MHz (7.272 ns). The layout, the views other than the SDC, the pins and the port budgets in ns
+are the same at both grades. What differs is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 150 MHz grade
+     - 137.5 MHz grade
+   * - ``clk_wave`` period, setup uncertainty
+     - 6.666 ns, 0.200 ns
+     - 7.272 ns, 0.219 ns
+   * - maximum delays from ``rst_wave_n``, ``scan_occ_wave`` and ``scan_in`` (func, capture), and into the
+       ``clk_wave`` synchronizers
+     - 6.666 ns
+     - 7.272 ns
+   * - SDC of each mode in the hand-off views
+     - ``xpc_MODE.sdc``
+     - ``xpc_137_MODE.sdc``
+   * - power at the workload
+     - 78.5 mW or less
+     - 72 mW or less
+
+The setup slack, the hold slack and the power that each grade's sign-off measured are in the release notes
+(Release 2.0). The timing models (``xpc_MODE_CORNER.lib``) are one set for both grades, because each model written
+with the 137.5 MHz grade's constraints was equal byte for byte to the one written with the 150 MHz grade's
+(release 1.4's database, before release 2.0).
+
 Clocks
 ------
 
@@ -258,7 +291,7 @@ carries 20 fF.
      - 0, 20 (``clk_scan``)
    * - ``scan_in[7:0]``
      - input
-     - bounded by 7.272, no hold check
+     - bounded by one ``clk_wave`` period, no hold check
      - 0, 20 (``clk_scan``)
      - as func
    * - ``scan_out[7:0]``
@@ -268,7 +301,7 @@ carries 20 fF.
      - not timed
 
 The resets and capture requests are bounded in every mode from the pin, with no hold check: ``rst_wave_n`` and
-``scan_occ_wave`` by 7.272 ns, ``rst_tone_n`` and ``scan_occ_tone`` by 8.0 ns, and ``rst_ring_n`` by 40 ns.
+``scan_occ_wave`` by one ``clk_wave`` period (6.666 or 7.272 ns by grade), ``rst_tone_n`` and ``scan_occ_tone`` by 8.0 ns, and ``rst_ring_n`` by 40 ns.
 ``scan_mode`` and ``scan_en`` are constant within each mode, so the chip drives them by the test protocol below.
 
 Resets
@@ -441,8 +474,8 @@ Hand-off views
      - ``xpc_CORNER.spef``
      - each corner
    * - constraints
-     - ``xpc_MODE.sdc``
-     - each mode
+     - ``xpc_MODE.sdc`` (150 MHz grade), ``xpc_137_MODE.sdc`` (137.5 MHz grade)
+     - each mode at each grade
 
 ``MODE`` is ``func``, ``shift`` or ``capture``, and ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C``.
