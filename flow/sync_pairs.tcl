@@ -10,8 +10,14 @@ proc box_corners {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# fixed cells other than the stages themselves, since the OCC's synchronizers are held fixed from the tree on
+set stages {}
+foreach pair [synchronizer_pairs $block] {
+  foreach stage [lrange $pair 1 2] { dict set stages $stage 1 }
+}
 set taken {}
 foreach inst [$block getInsts] {
+  if {[dict exists $stages $inst]} continue
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} { lappend taken [box_corners [$inst getBBox]] }
 }
 
@@ -43,7 +49,8 @@ foreach pair $pairs {
   set second_box [$second getBBox]
   # A pair placed before the spare stage can abut under a spare cluster fixed since, so it is kept only when
   # both stages are clear of the fixed cells (cluster c52 on the ring reset synchronizer, run 26).
-  if {[stages_abut $first $second] && [free_span $taken {*}[box_corners $first_box]] && [free_span $taken {*}[box_corners $second_box]]} {
+  set clear [expr {[free_span $taken {*}[box_corners $first_box]] && [free_span $taken {*}[box_corners $second_box]]}]
+  if {[stages_abut $first $second] && ($clear || [$first isFixed] || [$second isFixed])} {
     lappend taken [box_corners $first_box] [box_corners $second_box]
     incr kept
     continue
