@@ -1969,3 +1969,37 @@ Two changes to the flow give hold its margin where it was thin.
   to the 0.05 ns margin, and its design-rule round that followed left it at +0.013 ns in the ECO's own view. The
   rounds ended there, because only a negative slack counted as missed. The ECO now counts hold under half its
   margin as missed, so another round repairs it.
+
+Latency
+~~~~~~~
+
+No stage is added, so every cycle count is release 1.4's at both grades. The multiply's register bank moved along
+its path, and each lane still has two multiply stages and one accumulate stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - cycles
+     - 150 MHz grade (ns)
+     - 137.5 MHz grade (ns)
+   * - electrode latency, against 268 cycles
+     - 266
+     - 1,773.2
+     - 1,934.4
+   * - electrode frame interval
+     - 256
+     - 1,706.5
+     - 1,861.6
+   * - tone latency (``clk_tone``), against 300 cycles
+     - 281
+     - 2,248.0
+     - 2,248.0
+   * - tone frame interval (``clk_tone``)
+     - 272
+     - 2,176.0
+     - 2,176.0
+
+The locked bench measures the cycle counts at both grades (``bench_wave_latency_cycles`` and the others of
+sign-off).
