@@ -1,9 +1,11 @@
 Tocantins-XPC releases
 ======================
 
-The block ``xpc`` has been released five times. Each release is named by its commit. Releases 1.0, 1.2 and 1.3 were built through the whole flow. Release 1.1 is a functional ECO on release
-1.0's final database, and release 1.4 is a metal-only change on release 1.3's final database. Every release keeps
-the ports, pins, pin order and outline of release 1.0.
+The block ``xpc`` has been released six times. Each release is named by its commit. Releases 1.0, 1.2, 1.3 and 2.0
+were built through the whole flow. Release 1.1 is a functional ECO on release 1.0's final database, and release 1.4
+is a metal-only change on release 1.3's final database. Every release keeps the ports, pins, pin order and outline
+of release 1.0. Release 2.0 is the first to be signed off at two speed grades, with ``clk_wave`` at 150 MHz and at
+137.5 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +35,10 @@ the ports, pins, pin order and outline of release 1.0.
      - b5505e7
      - status bit 14 (``RING_UNDEFINED``), a metal-only change on release 1.3's final database
      - run 24
+   * - 2.0
+     - COMMIT20
+     - 150 MHz speed grade, signed off at 150 MHz and at 137.5 MHz from one final database
+     - RUN20
 
 Rebuilding a release
 --------------------
@@ -41,10 +47,14 @@ A release is rebuilt from its commit in a clone of the repository, with ``build/
 folder. ``git checkout 60c84df`` followed by ``make signoff`` rebuilds release 1.0 from synthesis to GDS and signs
 it off, and ``make handoff`` then writes its views. Commits e97d5f2 and eb2bfc2 rebuild releases 1.2 and 1.3 in
 the same way. At commit f948c1b ``make signoff`` rebuilds release 1.0, runs the clip ECO on its final database and
-signs both off, ``make handoff`` writes release 1.1's views, and ``make handoff-1.0`` writes release 1.0's. At
-commit b5505e7 ``make signoff`` rebuilds release 1.3, runs release 1.4's change on its final database and signs both
-off, ``make handoff`` writes release 1.3's views and ``make undefined-handoff`` release 1.4's. The runs below name
-the commit at which each one was started.
+signs both off, ``make handoff`` writes release 1.1's views, and ``make handoff-1.0`` writes release 1.0's.
+
+Releases 1.3 and 1.4 are rebuilt from commit b5505e7. There ``make signoff`` rebuilds release 1.3, runs release
+1.4's change on its final database and signs both off, ``make handoff`` writes release 1.3's views, and ``make
+undefined-handoff`` writes release 1.4's. From release 2.0 the change's function is in the sources, and its stage,
+configuration and patches are no longer on the main line. At release 2.0's commit ``make signoff`` builds release
+2.0 and signs it off at both grades, and ``make handoff`` writes its views. The runs below name the commit at which
+each one was started.
 
 Release 1.0
 -----------
