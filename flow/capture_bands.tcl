@@ -31,6 +31,7 @@ proc move_to_band {inst pin macro_box band} {
 
 set moved 0
 set buffered 0
+set unbuffered 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set macro_box [$macro getBBox]
@@ -42,6 +43,22 @@ foreach macro [$block getInsts] {
       foreach load [$net getITerms] {
         set inst [$load getInst]
         if {$inst eq $macro || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        # A buffer that placement's repair put between a read data pin and its one capture register left the
+        # register free to drift, 1,283 um in run 26 (C3's rdata[48]). At placement the register takes the pin
+        # again and the buffer goes.
+        if {[info exists ::xpc_band_unbuffer] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          set buffer_net [[$inst findITerm X] getNet]
+          set sinks [lsearch -all -inline -not -exact [$buffer_net getITerms] [$inst findITerm X]]
+          if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isSequential]} {
+            set sink [lindex $sinks 0]
+            $sink disconnect
+            $sink connect $net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $buffer_net
+            set inst [$sink getInst]
+            incr unbuffered
+          }
+        }
         if {[in_band $inst $pin $macro_box $band]} continue
         move_to_band $inst $pin $macro_box $band
         incr moved
@@ -75,4 +92,4 @@ foreach macro [$block getInsts] {
     incr buffered
   }
 }
-utl::info FLW 980 "$moved SRAM pin cells moved into their capture bands, $buffered band buffers added"
+utl::info FLW 980 "$moved SRAM pin cells moved into their capture bands, $buffered band buffers added, $unbuffered read buffers removed"

@@ -1,4 +1,6 @@
+set ::xpc_band_unbuffer 1
 source $::env(XPC_ROOT)/flow/capture_bands.tcl
+unset ::xpc_band_unbuffer
 # chains are stitched by location, so the synchronizer stages move first
 source $::env(XPC_ROOT)/flow/sync_pairs.tcl
 source $::env(XPC_ROOT)/flow/scan_stitch.tcl
