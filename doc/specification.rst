@@ -1899,7 +1899,14 @@ and its accumulator 450 um south), has no room for the wire.
    * - 40-bit accumulate with clear
      - No change to the loop, which stays one cycle. Its only failing endpoint is lane 4's, caused by distance.
        With the multiply fix the netlist alone leaves 1.11 ns for it (run 26's synthesis), against 0.45 ns.
-   * - SRAM read, capture band to window, sequencer, round and saturate, ports, resets and crossings
+   * - SRAM read into the capture bands
+     - No endpoint failed in the trial. With the other fixes in place, run 26 failed 8 endpoints at global route
+       (-0.074 ns) and 3 after the route (-0.021 ns, C3's ``rdata[48]`` into ``u_wave.u_coef.capture[240]``). The
+       timing-driven placement had put a buffer between 26 read data pins and their capture registers, and the
+       capture band step moved the buffer, which it took for the pin cell, while the register drifted up to
+       1,283 um away. At placement the capture band step now removes such a buffer and moves the register into the
+       band. This is a fix of distance, in placement, with no change to the RTL.
+   * - capture band to window, sequencer, round and saturate, ports, resets and crossings
      - No endpoint fails. No change.
 
 The sequencer's first-product flag selects 40 accumulator bits in each of the eight lanes, 320 loads. It is
