@@ -236,6 +236,24 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - not read
+   * - 25
+     - c978642
+     - trial of release 1.4's RTL at the 150 MHz grade: global route classed (2 failing endpoints, lane 4), then signed off at both grades as a development measure; one shift hold miss at both
+     - -0.408 (global route), +0.045 (sign-off, 150 MHz)
+     - 0
+     - -0.019 (sign-off, shift)
+     - 0
+     - 0
+     - not read
+   * - 26
+     - f169f39 to 369d07c
+     - release 2.0's fixes on a development build, six attempts; the last reached the timing ECO, which left three SRAM read endpoints short
+     - -0.074 (global route), -0.029 (ECO)
+     - 0
+     - +0.053 (ECO)
+     - 0
+     - not run
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -248,6 +266,8 @@ checkout", "Run 13: recovery repaired in the timing ECO", "Run 14: make signoff 
 1.0", "Run 15: the clip ECO on a development build" and "Run 16: make signoff from a clean checkout, releases 1.0
 and 1.1", "Run 17: power recovery on development builds", "Run 18: release 1.2", "Run 19: make signoff from a clean checkout, release 1.2", "Run 20: spare cells on a
 development build", "Run 21: make signoff from a clean checkout, release 1.3", "Run 22: make signoff from a
-clean checkout of release 1.3's commit", "Run 23: the RING_UNDEFINED change on a development build" and "Run 24:
-make signoff from a clean checkout, releases 1.3 and 1.4". From run 7 on, slack is
+clean checkout of release 1.3's commit", "Run 23: the RING_UNDEFINED change on a development build", "Run 24:
+make signoff from a clean checkout, releases 1.3 and 1.4", "Run 25: release 1.4's RTL at the 150 MHz grade, trial to
+global route", "Run 26: release 2.0 on a development build" and "Run 27: make signoff from a clean checkout, release
+2.0". From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.
