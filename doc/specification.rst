@@ -1898,7 +1898,9 @@ and its accumulator 450 um south), has no room for the wire.
        latency stays 266 cycles, and 88 registers fewer are clocked.
    * - 40-bit accumulate with clear
      - No change to the loop, which stays one cycle. Its only failing endpoint is lane 4's, caused by distance.
-       With the multiply fix the netlist alone leaves 1.11 ns for it (run 26's synthesis), against 0.45 ns.
+       With the multiply fix the netlist alone leaves 1.11 ns for it, against 0.45 ns. In run 27 lane 4 still
+       failed five endpoints at global route (-0.125 ns), and after the detailed route the timing ECO found no
+       setup endpoint short of its 0.05 ns margin. Lane 4's stretch is not fixed in the placement.
    * - SRAM read into the capture bands
      - No endpoint failed in the trial. With the other fixes in place, run 26 failed 8 endpoints at global route
        (-0.074 ns) and 3 after the route (-0.021 ns, C3's ``rdata[48]`` into ``u_wave.u_coef.capture[240]``). The
