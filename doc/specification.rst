@@ -1898,7 +1898,7 @@ and its accumulator 450 um south), has no room for the wire.
        latency stays 266 cycles, and 88 registers fewer are clocked.
    * - 40-bit accumulate with clear
      - No change to the loop, which stays one cycle. Its only failing endpoint is lane 4's, caused by distance.
-       With the multiply fix the netlist alone leaves 1.11 ns for it, against 0.45 ns. In run 27 lane 4 still
+       With the multiply fix the netlist alone leaves 0.99 ns for it, against 0.45 ns. In run 27 lane 4 still
        failed five endpoints at global route (-0.125 ns), and after the detailed route the timing ECO found no
        setup endpoint short of its 0.05 ns margin. Lane 4's stretch is not fixed in the placement.
    * - SRAM read into the capture bands
