@@ -142,6 +142,7 @@ proc limit_violations {label} {
     if {$check eq "capacitance"} { lappend ::xpc_capacitance_drivers $name }
     dict incr counts $check
   }
+  set ::xpc_limit_counts $counts
   utl::info FLW 996 "$label: [dict get $counts slew] slew, [dict get $counts capacitance] capacitance and [dict get $counts fanout] fanout violations at the limits"
   return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout]}]
 }
@@ -333,7 +334,12 @@ while {([llength $misses] > 0 || $limits > 0 || $timing) && $round < 3} {
   # Steiner trees for the nets that repair_design rebuffers. With a routing source it builds them from the
   # incremental global route, which holds no complete route for most nets after a detailed route (RSZ-0074).
   est::set_parasitics_src placement
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  # A first round for capacitance alone only upsizes the drivers over their limit. In run 27 repair_design on
+  # placement estimates rebuffered 46 nets for two capacitance misses and took setup from +0.114 to -0.569 ns.
+  if {[llength $misses] > 0 || [dict get $::xpc_limit_counts slew] > 0 || [dict get $::xpc_limit_counts fanout] > 0
+      || ($round > 1 && [dict get $::xpc_limit_counts capacitance] > 0)} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  }
   # repair_design judges the nets that it rebuffers on placement estimates, so a driver that stays over its
   # capacitance limit on the routed wiring (a scan register's output at 0.31 pF against 0.30 pF at slow) takes
   # the next drive strength of its cell
