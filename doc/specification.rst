@@ -634,7 +634,10 @@ After the route the ECO extracts again and judges every SRAM pin against the flo
 margins, and every net against its slew, capacitance and fanout limits at every corner. Where either is missed, or setup or hold is, it
 repairs design rules on the routed parasitics, puts a buffer at each SRAM pin still over its margin, repairs
 timing again, routes the changes and extracts again, for up to three rounds, and it stops with an error if a
-design-rule miss is left. The ECO times recovery and removal too, which the flow's own repair leaves out, because
+design-rule miss is left. Hold under half the repair margin counts as missed. A first round that is sent by
+capacitance misses alone only gives each driver over its limit the next drive strength, because ``repair_design``
+judges on placement estimates and rebuffered 46 nets for two such misses in run 27, at a cost of 0.68 ns of
+setup. The ECO times recovery and removal too, which the flow's own repair leaves out, because
 the tone reset tree missed recovery at the crosstalk memory's capture registers by 0.67 ns after a design-rule
 round that repaired no timing (run 12). Antenna repair
 rounds follow, judged the same way.
