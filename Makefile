@@ -276,7 +276,7 @@ signoff-scripts: $(FINAL_NETLIST)
 	python3 scripts/check_floorplan.py --odb $(ECO)/6_final.odb
 	$(PIN_REPORT) XPC_ODB=$(ECO)/6_final.odb XPC_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  XPC_REPORT=build/final/pin_report.txt $(OPENROAD_SCRIPT) scripts/pin_report.tcl
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --odb $(ECO)/6_final.odb --out build/final/worst_paths.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --config signoff/xpc_150.toml --odb $(ECO)/6_final.odb --out build/final/worst_paths.txt
 	openroad -python -no_init scripts/grid_current.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT)
 
 # the period-dependent own checks at the 137.5 MHz grade, on the same final database and netlist; no flow
@@ -287,7 +287,7 @@ signoff-scripts-137:
 	XPC_GRADE_SDC=$(GRADE_137_SDC) python3 scripts/clock_targets.py --odb $(ECO)/6_final.odb \
 	  --spef slow=$(SIGNOFF_OUT_137)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT_137)/parasitics/fast_1p32V_m40C.spef \
 	  --out build/final/clock_targets_137
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT_137) --odb $(ECO)/6_final.odb --out build/final/worst_paths_137.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT_137) --config signoff/xpc.toml --odb $(ECO)/6_final.odb --out build/final/worst_paths_137.txt
 
 # power by instance at the workload from a sign-off run: clock cells by domain, level and cell, chains,
 # register banks with their load fractions and SRAM port duties. POWER_BEFORE names an earlier sign-off folder

@@ -596,6 +596,24 @@ order and outline are release 1.3's. What changes for the chip:
   68.41 mW (estimate, run 24).
 - No port, frame interval, latency, port budget, reset rule or test protocol changes.
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 150 MHz speed grade (Speed grades above) and folds release 1.4's status bit into the sources.
+It is built through the whole flow, so the clock trees, the mean clock arrivals and every view must be taken from
+its hand-off. What changes for the chip:
+
+- The outline, the pins, their order and their shapes are release 1.4's, as the comparison of release 2.0's
+  abstract with release 1.4's pin table shows (run 28).
+- The function, the cycle counts and the ready timing are release 1.4's at both grades: electrode latency 266
+  cycles and frame interval 256, tone latency 281 and frame interval 272 (interface manual, Speed grades).
+- Every port budget in ns is unchanged. The maximum delays that follow ``clk_wave``'s period shrink to 6.666 ns at
+  the 150 MHz grade.
+- Power at the workload is 70.96 mW at 150 MHz and 66.24 mW at 137.5 MHz (estimate, run 28), against 68.41 mW
+  for release 1.4.
+- The spare clusters and groups are placed again by release 1.3's rules, so their list (Spare cells) is release
+  2.0's.
+
 Open items
 ----------
 

@@ -367,6 +367,31 @@ def rerun(session):
     return None
 
 
+def load_config(path):
+    """A sign-off configuration with its included files merged in and its [vars] put into the paths."""
+    if not path.is_file():
+        sys.exit(f"WORST PATHS FAIL: missing {path}")
+    config = tomllib.loads(path.read_text())
+    includes = config.get("include", [])
+    merged = {}
+    for name in [includes] if isinstance(includes, str) else includes:
+        for key, value in load_config(ROOT / name).items():
+            if isinstance(value, list):
+                merged.setdefault(key, []).extend(value)
+            else:
+                merged.setdefault(key, value)
+    for key, value in config.items():
+        if isinstance(value, list):
+            merged.setdefault(key, []).extend(value)
+        elif key != "include":
+            merged[key] = value
+    variables = config.get("vars", {})
+    for mode in merged.get("mode", []):
+        mode["sdc"] = [re.sub(r"\$(\w+)", lambda match: variables.get(match.group(1), match.group(0)), sdc)
+                       for sdc in mode["sdc"]]
+    return merged
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", type=Path, nargs="?", default=ROOT / "build" / "signoff" / "xpc")
@@ -380,7 +405,7 @@ def main():
 
     run = args.run.resolve()
     errors = []
-    config = tomllib.loads(args.config.read_text())
+    config = load_config(args.config)
     modes = {mode["name"]: [str(ROOT / sdc) for sdc in mode["sdc"]] for mode in config.get("mode", [])}
     macros = [macro["name"] for macro in config.get("macro", [])]
     figures = {}
