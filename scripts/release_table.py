@@ -70,8 +70,8 @@ def main():
         for mode in MODES:
             for corner in CORNERS:
                 add(f"{kind}, {mode}, {corner.split('_')[0]} (ns)", f"{kind}_slack_{mode}_{corner}_ns", slack)
-    add("clock skew, worst domain and mode (ns)", "clock_skew_ns", lambda value: f"{value:.3f}")
-    add("insertion delay, latest (ns)", "clock_latency_ns", lambda value: f"{value:.3f}")
+    add("sign-off's clock_skew_ns (ns)", "clock_skew_ns", lambda value: f"{value:.3f}")
+    add("sign-off's clock_latency_ns (ns)", "clock_latency_ns", lambda value: f"{value:.3f}")
     add("clock-pin slew, typical (ps)", "clock_slew_ps", lambda value: f"{value:.1f}")
     add("power at the workload (mW)", "power_mw", lambda value: f"{value:.2f}")
     for group in ("clock", "sequential", "combinational", "macro"):
@@ -82,11 +82,12 @@ def main():
     add("registers", "registers", lambda value: f"{value:,}")
     add("cell area (um2)", "cell_area_um2", lambda value: f"{value:,.0f}")
     add("utilization (%)", "utilisation_pct", lambda value: f"{value:.1f}")
-    add("electrode latency (cycles)", "bench_wave_latency_cycles", str)
-    add("electrode frame interval (cycles)", "bench_wave_frame_cycles", str)
-    add("tone latency (cycles)", "bench_tone_latency_cycles", str)
-    add("tone frame interval (cycles)", "bench_tone_frame_cycles", str)
-    add("DRC violations", "drc_violations", str)
+    cycles = lambda value: f"{value:.0f}"
+    add("electrode latency (cycles)", "bench_wave_latency_cycles", cycles)
+    add("electrode frame interval (cycles)", "bench_wave_frame_cycles", cycles)
+    add("tone latency (cycles)", "bench_tone_latency_cycles", cycles)
+    add("tone frame interval (cycles)", "bench_tone_frame_cycles", cycles)
+    add("DRC violations", "drc_violations", cycles)
     for name in CHECKS:
         cells = [check(before, name, args.before), check(after_137, name, args.after_137), "",
                  check(after_150, name, args.after_150)]
