@@ -170,11 +170,11 @@ proc free_for_cluster {box} {
   foreach area [concat $::channels $::hot_spots] {
     if {[overlaps $box $area]} { return 0 }
   }
-  # legalization moves the OCC cells a few microns after this stage, so a cluster keeps 110 um from them for the
-  # floorplan check's 100 um (c51 ended at 99.8 um in run 27)
+  # legalization moves the OCC cells after this stage, so a cluster keeps 103 um from them for the floorplan
+  # check's 100 um (c51 ended at 99.8 um in run 27). At 110 um the OCC corner was left 161 um from a spare.
   foreach inst $::occ_cells {
     set cell [$inst getBBox]
-    if {[box_distance $box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]] < [um 110]} { return 0 }
+    if {[box_distance $box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]] < [um 103]} { return 0 }
   }
   foreach cluster $::clusters {
     if {[box_distance $box [lindex $cluster 1]] < [um 20]} { return 0 }
