@@ -617,53 +617,37 @@ its hand-off. What changes for the chip:
 Open items
 ----------
 
-Release 1.3 passes every check of sign-off in runs 21 and 22, and every own check passes on its final database.
-In run 24, ``make signoff`` signs off release 1.3 again and then release 1.4's change with its own configuration
-(``signoff/xpc_undefined.toml``). Both end SIGNOFF PASS, and every own check passes on both final
-databases. ``signoff run signoff/xpc_undefined.toml --release`` on the same build ends SIGNOFF PASS too. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual
-is met in the run that it names.
+Release 2.0 passes every check of sign-off at both grades in RUNX, from one final database, and every own check
+passes on it at the 150 MHz grade, as do the OCC simulation, the clock targets and the worst paths at the 137.5 MHz
+grade. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual is met
+in the run that it names.
 
 The chip must check two items that the block cannot. Metal density is the chip's (above). Antenna rules at the
 block's pins depend on the chip's own wiring, for which the abstract carries the pins' gate and diffusion areas.
 
-The block meets every target with the following known weaknesses.
+The block meets every target with the following known weaknesses, against release 1.4 (run 24).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 40 32
+   :widths: 28 36 36
 
    * - item
-     - release 1.3 (run 21)
      - release 1.4 (run 24)
+     - release 2.0 (RUNX)
    * - hold at the fast corner, every mode
-     - +0.015 ns on one path
-     - +0.015 ns, the same path
+     - +0.015 ns, an SRAM write input of H2
+     - HOLDX
    * - ``clk_wave`` skew at slow, against 0.6 ns
-     - 0.416 ns, against 0.370 ns in release 1.2 (run 19)
      - 0.416 ns
+     - SKEWX
    * - worst clock-pin slew below a sized leaf at slow, against the sizing's bound of 0.150 ns
      - 0.171 ns
-     - the same trees, held by the frozen check and not measured again
+     - SLEWX
+   * - worst tone setup path at slow (``clk_tone`` at 8.0 ns)
+     - 4.36 ns of data path through nine buffers to tone lane 1 (run 21)
+     - TONEX
    * - gates over the ratio of 200 under the stricter antenna deck
-     - none (run 22's GDS, run outside make after release 1.3)
      - none (run 24)
+     - not run on release 2.0's GDS
 
-The hold minimum is one path at the fast corner, the same in every mode. A metal-only change can repair hold only
-with the spare delay gates, so a new hop of release 1.4 that misses must use them.
-
-``clk_wave``'s skew widened from 0.370 to 0.416 ns in release 1.3. Its earliest sink is
-``u_wave.u_hist.capture[80]`` in a capture band (2.017 ns) and its latest ``u_wave.u_coef.capture[209]``
-(2.432 ns). Spare flip-flops arrive within 1 ps of both ends but are not the ends. The paths to the two ends have
-not been traced, so the cause of the widening is not known.
-
-The clock buffer sizing does not hold its own slew bound exactly, most likely because each candidate size is judged
-without the wire into the buffer. Clock-pin slew at the typical corner is 105.1 ps against the 150 ps limit, so
-it was left as it is. Release 1.4 keeps release 1.3's clock trees.
-
-A stricter reading of the kit's antenna deck counts a diffusion only from the metal level that joins it. On
-release 1.0's GDS (run 14) it finds 14 gates on two nets inside the block at ratios of 201.3 to 202.9 against 200,
-and on release 1.1's (run 15) the same gates and none on a net of the ECO. On release 1.3's GDS (run 22, run once
-after release 1.3) and on release 1.4's (run 24) it finds none. The kit's deck, as sign-off runs it, passes every
-one of these. The stricter deck is a copy of the kit's ``antenna.drc`` edited so that a diode counts only on the
-level that reaches it, run with ``klayout -b`` on the block's GDS outside make, and it is not part of the project's
-checks.
+WEAKNESSTEXT
