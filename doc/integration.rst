@@ -617,7 +617,7 @@ its hand-off. What changes for the chip:
 Open items
 ----------
 
-Release 2.0 passes every check of sign-off at both grades in RUNX, from one final database, and every own check
+Release 2.0 passes every check of sign-off at both grades in run 29, from one final database, and every own check
 passes on it at the 150 MHz grade, as do the OCC simulation, the clock targets and the worst paths at the 137.5 MHz
 grade. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual is met
 in the run that it names.
@@ -633,21 +633,44 @@ The block meets every target with the following known weaknesses, against releas
 
    * - item
      - release 1.4 (run 24)
-     - release 2.0 (RUNX)
+     - release 2.0 (run 29)
    * - hold at the fast corner, every mode
      - +0.015 ns, an SRAM write input of H2
-     - HOLDX
+     - +0.050 ns, a scan path in the tone domain; the SRAM write inputs are no longer the thinnest
    * - ``clk_wave`` skew at slow, against 0.6 ns
      - 0.416 ns
-     - SKEWX
+     - 0.545 ns
    * - worst clock-pin slew below a sized leaf at slow, against the sizing's bound of 0.150 ns
      - 0.171 ns
-     - SLEWX
+     - 0.276 ns, at ``sg13g2_buf_16`` branch buffers that drive a few loads over long wires
    * - worst tone setup path at slow (``clk_tone`` at 8.0 ns)
      - 4.36 ns of data path through nine buffers to tone lane 1 (run 21)
-     - TONEX
+     - +0.255 ns of slack, from ``u_tone.u_seq.first_pipe[5]`` to tone lane 1's accumulator
    * - gates over the ratio of 200 under the stricter antenna deck
      - none (run 24)
      - not run on release 2.0's GDS
 
-WEAKNESSTEXT
+The hold minimum is one scan path at the fast corner, the same in every mode. The margin that release 1.3's SRAM
+write input lost in the timing ECO's last design-rule round is now repaired (specification, Release 2.0, Hold).
+
+``clk_wave``'s skew widened from 0.416 to 0.545 ns, within the 0.6 ns target. Its earliest sink is
+``u_wave.u_hist.capture[111]`` (2.001 ns) below H3's region sub-tree, and its latest ``u_wave.u_coef.coefs[113]``
+(2.573 ns) at the end of the electrode register tree, whose last three levels the power sizing took down to
+``sg13g2_buf_4``. Each level stays within its sizing bound, and the bounds add up along that branch.
+
+The clock buffer sizing now judges each leaf with the wire into it, and no leaf needed a larger size. The worst
+clock-pin slew below a sized buffer, 0.276 ns against the sizing's 0.150 ns bound, stands at ``sg13g2_buf_16``
+buffers that cannot take a larger size. Clock-pin slew at the typical corner is 98.1 ps against the 150 ps
+limit.
+
+Electrode lane 4 stretches over about 550 um of the centre column, from beside coefficient memory C1 to the round
+and saturate registers. Its accumulator failed five endpoints at global route (-0.248 ns) and passed after the
+route, at +0.284 ns, the worst ``clk_wave`` path at 150 MHz. The placement does not keep the lanes compact.
+
+The pin report counts the first cell on an SRAM read data net as its capture cell. A register behind a buffer
+there is not checked by name, and the capture band step now removes such buffers at placement.
+
+The stricter copy of the kit's antenna deck (a diffusion counted only from the metal level that joins it), run
+once on run 29's GDS outside make, reports two gates at the south edge at x = 490.2 um, beside the tone input
+pins, under Ant.b on Metal3 to TopMetal2 with a computed ratio of 0. The kit's deck, as sign-off runs it, passes
+them, and the gates were not examined further. The deck is not part of the project's checks.

@@ -36,9 +36,9 @@ of release 1.0. Release 2.0 is the first to be signed off at two speed grades, w
      - status bit 14 (``RING_UNDEFINED``), a metal-only change on release 1.3's final database
      - run 24
    * - 2.0
-     - COMMIT20
+     - 5ac7c12
      - 150 MHz speed grade, signed off at 150 MHz and at 137.5 MHz from one final database
-     - RUN20
+     - run 29
 
 Rebuilding a release
 --------------------
@@ -806,3 +806,44 @@ held unchanged, and ``except`` names the 33 nets, so the check proves every held
 unchanged. The equivalence check compares the final netlist with the patched RTL's synthesis, and the RTL check
 with the patched RTL. The floorplan check and the scan simulation read the change's list of used spares, while
 release 1.3's list stays empty.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 150 MHz speed grade. It is one implementation, closed with ``clk_wave`` at 6.666 ns, whose
+final database is signed off at 150 MHz (``signoff/xpc_150.toml``, against the 150 MHz grade's locked limits) and at
+137.5 MHz (``signoff/xpc.toml``). Release 1.4's status bit is folded into the RTL, bench and model, and the
+metal-only change's stage left the main line. One grade file sets ``clk_wave``'s period and uncertainty for the
+constraints, the synthesis and the own benches (specification, Release 2.0).
+
+Run 25 was the trial of release 1.4's RTL at 6.666 ns. Two endpoints of electrode lane 4 failed at global route,
+in the multiply's second stage (-0.408 ns) and the accumulate (-0.038 ns). The fixes, derived in the
+specification, are:
+
+- the multiply's first register bank moved past the low half of the carry-propagate add (88 registers fewer);
+- the first-product flag copied for each group of four lanes, and the tone operand index for each tone lane, each
+  copy with ``keep`` and checked by name in the synthesized netlist;
+- a repair buffer between an SRAM read data pin and its capture register removed at placement, so the register
+  stands in the band (26 of them in runs 26 to 29);
+- the shift-mode hold check restored at the synchronizer inputs and qualified payloads in the flow's constraints,
+  and hold under half the margin repaired again by the timing ECO;
+- a first ECO round for capacitance alone that upsizes the drivers instead of rebuffering;
+- clock leaves judged again with their wire after sizing, and fixes to the spare and synchronizer placement.
+
+No stage is added, and every cycle count is release 1.4's. Run 26 developed the fixes on a development build, and
+run 27, started as the clean run, found the ECO's capacitance round and two own-check failures that run 29 carries
+the fixes for. Release 2.0 is commit 5ac7c12. Run 29 built it with one ``make signoff`` from a clean
+checkout of that commit in 65 minutes on 8 threads and ended SIGNOFF PASS for ``xpc_150`` and for ``xpc`` (29
+checks each), with every own check passing at the 150 MHz grade and the OCC simulation, clock targets and worst
+paths at both. Setup is +0.255 ns and hold +0.050 ns at both grades, the worst setup path at 150 MHz in
+``clk_wave`` is +0.284 ns, and power at the workload is 70.92 mW at 150 MHz and 66.20 mW at 137.5 MHz. The table
+below is release 2.0 against release 1.4 (run 24).
+
+.. include:: ../doc/generated/release_2_0_table.rst
+
+The worst setup path at both grades is in the tone domain, at 8.0 ns, so the 150 MHz grade's ``clk_wave`` paths
+have more margin than it. Power by clock domain at the workload, from sign-off's per-instance power (estimates):
+
+.. include:: ../doc/generated/power_domains_150.rst
+
+.. include:: ../doc/generated/power_domains_137.rst

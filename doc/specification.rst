@@ -18,7 +18,7 @@ Targets
    * - target
      - value
    * - ``clk_wave``, ``clk_tone``, ``clk_ring``, ``clk_scan``
-     - 7.272 ns, 8.0 ns, 40 ns, 40 ns
+     - 6.666 ns (150 MHz grade) or 7.272 ns (137.5 MHz grade), 8.0 ns, 40 ns, 40 ns
    * - sign-off corners
      - slow (1.08 V, 125 C) with maximum RC, fast with minimum RC, 5% OCV
    * - setup uncertainty, hold uncertainty
@@ -33,6 +33,8 @@ Targets
      - 300 ``clk_tone`` cycles
    * - electrode frame interval, tone frame interval
      - 256 and 320 cycles
+   * - power at the workload, func, typical corner
+     - 78.5 mW at the 150 MHz grade, 72 mW at the 137.5 MHz grade
    * - static IR drop
      - 3% a rail
    * - size
@@ -2015,3 +2017,34 @@ its path, and each lane still has two multiply stages and one accumulate stage.
 
 The locked bench measures the cycle counts at both grades (``bench_wave_latency_cycles`` and the others of
 sign-off).
+
+Measured power
+~~~~~~~~~~~~~~
+
+Run 29 measured 70.92 mW at 150 MHz and 66.20 mW at 137.5 MHz at the workload, against the trial's 73.33 and
+68.41 mW (run 25) and release 1.4's 68.41 mW at 137.5 MHz (run 24). The estimates above gave about -0.4 mW for the
+changes together, and the measured saving is larger, 2.41 mW at 150 MHz and 2.21 mW at 137.5 MHz. By
+sign-off's groups at 137.5 MHz the clock network fell from 16.96 to 15.76 mW and the registers from 25.73 to
+25.20 mW, while the SRAMs stayed at 20.09 mW. The net effect of the changes in the clock tree, the placement
+and the 88 fewer registers is not separated further. The release notes (Release 2.0) give the power by clock
+domain at both grades.
+
+Clock trees at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees keep release 1.3's structure. Three of the known weaknesses of release 1.3 were traced in run 29.
+
+- ``clk_wave``'s skew at slow is 0.545 ns, against 0.416 ns in release 1.3. Its earliest sink is
+  ``u_wave.u_hist.capture[111]`` at 2.001 ns, the last of three levels below the mouth of H3's region sub-tree.
+  Its latest is ``u_wave.u_coef.coefs[113]`` at 2.573 ns, at the end of the register tree of the electrode domain,
+  whose last three levels the sizing took down to ``sg13g2_buf_4`` (0.24, 0.23 and 0.21 ns against about 0.13 ns
+  for ``sg13g2_buf_16``). Each size stays within its bound of 10 ps (branches) or 30 ps (leaves) later than
+  ``sg13g2_buf_16``, so the bounds add up along a deep branch. ``scripts/clock_path.tcl`` lists both paths.
+- The sizing of the clock buffers now judges the leaves again with the wire into them, and no leaf needed a
+  larger size (``FLW-1017``). The worst clock-pin slew below a sized buffer is still 0.276 ns against the
+  sizing's own 0.150 ns bound. It stands at ``sg13g2_buf_16`` buffers above the lane clock gates and the region
+  roots, which drive a few loads over long wires and cannot take a larger size. Clock-pin slew at the typical
+  corner is 98.1 ps against the 150 ps limit.
+- The thinnest hold path of release 1.3 had its margin taken by the ECO's last design-rule round (Hold above).
+  Hold at the fast corner is +0.050 ns in run 29, on a scan path in the tone domain, and the SRAM write inputs
+  are no longer the thinnest (the electrode domain's worst is +0.054 ns).

@@ -254,6 +254,33 @@ area (cells and macros) that the flow reports.
      - 0
      - not run
      - not read
+   * - 27
+     - c629f34, ECO at 11c7f3b
+     - make signoff from a clean checkout, stopped in the timing ECO's rounds; with the capacitance-only round, SIGNOFF PASS for xpc_150 and xpc, two own checks failed
+     - +0.116 (sign-off, both grades)
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - not read
+   * - 28
+     - 11c7f3b
+     - make signoff from a clean checkout, stopped in the timing ECO once run 27 showed the own checks that it would fail
+     - not reached
+     - 
+     - 
+     - 0
+     - not run
+     - not read
+   * - 29
+     - 5ac7c12
+     - make signoff from a clean checkout, release 2.0, SIGNOFF PASS for xpc_150 and xpc on one final database, every own check passing
+     - +0.255 (sign-off, both grades)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -268,6 +295,7 @@ and 1.1", "Run 17: power recovery on development builds", "Run 18: release 1.2",
 development build", "Run 21: make signoff from a clean checkout, release 1.3", "Run 22: make signoff from a
 clean checkout of release 1.3's commit", "Run 23: the RING_UNDEFINED change on a development build", "Run 24:
 make signoff from a clean checkout, releases 1.3 and 1.4", "Run 25: release 1.4's RTL at the 150 MHz grade, trial to
-global route", "Run 26: release 2.0 on a development build" and "Run 27: make signoff from a clean checkout, release
-2.0". From run 7 on, slack is
+global route", "Run 26: release 2.0 on a development build", "Run 27: release 2.0 from a clean checkout, stopped in the timing
+ECO" and "Run 29: make signoff from a clean checkout, release 2.0". Run 28 has no record of its own; the run 27
+record says why it was stopped. From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.

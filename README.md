@@ -5,56 +5,44 @@ control chip, in IHP SG13G2. Its tone path multiplies each frame of 16 AOD ampli
 matrix and scales each tone for the RF amplifier's cubic cross-compression, on two MAC lanes. Its electrode path
 filters 32 DC electrode samples through an 8-tap FIR over each electrode and seven neighbours, on eight lanes, and
 saturates them to DAC code. A register ring loads the coefficient memories, swaps the electrode pages and reports
-status. The block `xpc` is one flat level with ten SRAMs and three functional clocks (`clk_wave` 137.5 MHz,
-`clk_tone` 125 MHz, `clk_ring` 25 MHz) plus a scan clock.
+status. The block `xpc` is one flat level with ten SRAMs and three functional clocks (`clk_wave`, `clk_tone`
+125 MHz, `clk_ring` 25 MHz) plus a scan clock. It comes in two speed grades from one layout: `clk_wave` at
+150 MHz (6.666 ns) or at 137.5 MHz (7.272 ns).
 
-![routed layout of release 1.4, with the spares that it uses and the nets that it routes again highlighted](runs/xpc_undefined_die.png)
+![routed layout of release 2.0](runs/xpc_routed.png)
 
-The current release is 1.4 (commit b5505e7). It adds status bit 14, `RING_UNDEFINED`, which records a header with
-a reserved opcode or an undefined command, to release 1.3 by a metal-only change on release 1.3's final database:
-12 spare cells are wired in and exactly 33 nets are routed again, and no cell is added, removed, resized or moved.
-The masks that differ are Metal1 to Metal5 and Via1 to Via4. Run 24 built both releases with one `make signoff`
-from a clean checkout at that commit and ended SIGNOFF PASS for `xpc` (release 1.3) and `xpc_undefined` (release
-1.4), with every own check passing on both final databases. The release notes in `doc/` describe every release
-with its runs and its table of results.
+The current release is 2.0 (commit 5ac7c12). It is one implementation, closed at 150 MHz, whose final database is
+signed off at both speed grades: `signoff/xpc_150.toml` at 150 MHz and `signoff/xpc.toml` at 137.5 MHz. Its
+function is release 1.4's. Run 29 built it with one `make signoff` from a clean checkout at that commit and ended
+SIGNOFF PASS for both configurations, with every own check passing at the 150 MHz grade and the period-dependent
+ones at both. The release notes in `doc/` describe every release with its runs and its tables of results.
 
 ## Targets and results
 
-| target | required | measured | run |
+| target | required | 150 MHz grade | 137.5 MHz grade |
 |---|---|---|---|
-| electrode frame interval | 256 clk_wave cycles | 256 | bench `workload`, sign-off of `xpc_undefined`, run 24 |
-| electrode latency | 268 cycles or less | 266 | as above |
-| tone frame interval | 320 clk_tone cycles | 272 | as above |
-| tone latency | 300 cycles or less | 281 | as above |
-| outline | 2,612,000 um2 or less | 2,611,720 um2 (2,272.80 x 1,149.12 um) | sign-off, run 24 |
-| cells, places, fill, clock tree, ports, pins, pin order, outline against release 1.3 | unchanged | unchanged: 0 cells added, removed, resized and moved | sign-off's frozen check, run 24 |
-| wiring against release 1.3 | only the nets that the change alters | 33 nets routed again, every other net and grid shape held on every routing and cut layer | as above |
-| masks that differ from release 1.3's | metal and via layers only | Metal1 to Metal5, Via1 to Via4 | layer XOR of the two GDS files, run 24 |
-| spare cells | spares for later changes | 12 of 1,619 used, 145 spare flip-flops unused | floorplan check, run 24 |
-| any placed cell to the nearest spare cluster or group | 150 um or less, round the macros | 143.2 um | as above |
-| any register to the nearest unused spare flip-flop of its clock | 225 um or less, round the macros | 201.3 um | as above |
-| setup, every mode, slow, typical and fast | met | +0.089 ns (func and capture, slow) | sign-off, run 24 |
-| hold, every mode, slow, typical and fast | met | +0.015 ns (fast, every mode) | sign-off, run 24 |
-| insertion delay from the block pin | 3.0 ns or less | 2.43 ns (clk_wave), 2.74 ns (clk_tone), latest sink at slow | `make undefined-signoff-scripts`, run 24, on sign-off's parasitics |
-| skew within each fast domain | 0.6 ns or less | 0.42 ns (clk_wave), 0.46 ns (clk_tone) at slow, every mode | as above |
-| clock-pin slew at typ | 150 ps or less | 105.1 ps | sign-off, run 24 |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss; the tapped nets reach 8 loads at most | sign-off, run 24 |
-| SRAM pin cells in their capture bands | every one | every one | pin report, run 24 |
-| clock nets round a macro | none | none | pin report, run 24 |
-| synchronizer stages side by side | 25 um or less apart | every one | pin report, run 24 |
-| routing, antennas, DRC, LVS | clean | clean | sign-off, run 24 |
-| static IR drop | 3% a rail | 0.35% (4.2 mV) | sign-off, run 24, fed at both ends of every TopMetal1 strap |
-| power at the workload, func, typical | 72 mW or less | 68.4 mW (estimate, as release 1.3) | sign-off, run 24 |
-| equivalence with the patched RTL | proved | proved, with scan held off | sign-off, run 24 |
-| line and branch coverage | 90% | 100% and 100% | sign-off, run 24 |
-| mutants caught | every one, or an argument | 28 of 30 and 18 of 20; survivors 5, 17, 105 and 107, argued in the run 21 and run 24 records | sign-off, run 24 |
-| OCC simulation, RTL and final netlist | two full pulses, no runt | pass over 32 captures each | `make undefined-signoff-scripts`, run 24 |
-| scan shift, 0011 flush | every chain, unused spares named | pass, 8 chains, chain 3 at 145 cells with the used spare flip-flop | as above |
-| four-state simulation | no unknown control output after reset | pass | as above |
+| `clk_wave` period | 6.666 ns, 7.272 ns | 6.666 ns | 7.272 ns |
+| setup, every mode, slow, typical and fast | met | +0.255 ns (func, slow) | +0.255 ns (func, slow) |
+| hold, every mode, slow, typical and fast | met | +0.050 ns (shift, fast) | +0.050 ns (shift, fast) |
+| insertion delay from the block pin, at slow | 3.0 ns or less | 2.45 ns (clk_wave), 2.73 ns (clk_tone) | the same trees |
+| skew within each fast domain, at slow | 0.6 ns or less | 0.55 ns (clk_wave), 0.50 ns (clk_tone) | the same trees |
+| power at the workload, func, typical | 78.5 mW, 72 mW or less | 70.92 mW (estimate) | 66.20 mW (estimate) |
+| electrode latency and frame interval | 268 cycles or less, 256 | 266 and 256 cycles | 266 and 256 cycles |
+| tone latency and frame interval | 300 cycles or less, 320 or less | 281 and 272 cycles | the same |
+| static IR drop | 3% a rail | 0.38% | 0.35% |
+| outline, pins, pin order | release 1.4's | unchanged (2,272.80 x 1,149.12 um, 310 pins) | the same layout |
+| clock-pin slew at typ | 150 ps or less | 98.1 ps | the same |
+| routing, antennas, DRC, LVS | clean | clean | clean |
+| line and branch coverage | 90% | 100% and 100% | bench only |
+| mutants caught | every one, or an argument | 93.3% and 90% of the control draw; survivors 5, 17, 105 and 107, argued in the run 21 and run 24 records | not run |
+| any placed cell to the nearest spare cluster or group | 150 um or less, round the macros | 136.0 um | the same layout |
+| any register to the nearest unused spare flip-flop of its clock | 225 um or less, round the macros | 205.5 um | the same layout |
+| cells, area, utilization | | 45,659 placed, 679,079 um2 of cells, 60.6% | the same |
 
-Every figure in the table comes from run 24 at commit b5505e7. Release 1.3's final database in run 24 is byte for
-byte run 22's. SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay simulation
-and is an estimate.
+Every figure comes from run 29 at commit 5ac7c12: sign-off's reports, and the clock targets of `make signoff` on
+sign-off's parasitics. SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay
+simulation and is an estimate. The release notes (Release 2.0) hold the table of every mode and corner against
+release 1.4.
 
 ## Releases
 
@@ -65,45 +53,43 @@ and is an estimate.
 | 1.2 | e97d5f2 | clock power recovery | run 19 (also run 18) |
 | 1.3 | eb2bfc2 | spare cells for metal-only changes | runs 21 and 22 |
 | 1.4 | b5505e7 | status bit 14, `RING_UNDEFINED`, a metal-only change on release 1.3's final database | run 24 |
+| 2.0 | 5ac7c12 | 150 MHz speed grade, signed off at 150 MHz and 137.5 MHz from one final database | run 27 |
 
-A release is rebuilt from its commit. In a clone of the repository, `git checkout e97d5f2` followed by
-`make signoff` rebuilds release 1.2 from synthesis to GDS and signs it off, and `make handoff` then writes its
-views. The other releases are rebuilt the same way from their commits. At commit f948c1b, `make signoff`
-rebuilds release 1.0 and runs the clip ECO on its final database, so both are signed off (release notes,
-Rebuilding a release). From commit b5505e7, `make signoff` rebuilds release 1.3 and runs release 1.4's change on
-its final database, so both are signed off, and `make undefined-handoff` writes release 1.4's views.
+A release is rebuilt from its commit: in a clone of the repository, `git checkout 5ac7c12` followed by
+`make signoff` rebuilds release 2.0 from synthesis to GDS and signs it off at both grades, and `make handoff` then
+writes its views. Releases 1.3 and 1.4 are both rebuilt from commit b5505e7, and the release notes say how each
+earlier release is rebuilt.
 
 ## Sign-off and open items
 
 Sign-off is the installed `signoff` command, which the project needs and does not copy or wrap (`signoff help`).
-Only a run that ends SIGNOFF PASS is sign-off. `make signoff` runs it on the rebuilt block together with the
-project's own checks. Open items stand in `signoff/pending`, which is empty, so it holds no row of the project's
-own checks and no `tool:` row.
+Only a run that ends SIGNOFF PASS is sign-off. `make signoff` runs it on the rebuilt block at both grades together
+with the project's own checks. Open items stand in `signoff/pending`, which is empty, so it holds no row of the
+project's own checks and no `tool:` row. The integration notes list the known weaknesses (Open items).
 
 ## Using it
 
 The tools come from the machine: OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, the
 IHP SG13G2 kit and `signoff`. `.ci/run` installs make and pytest and calls `make ci`, which is the project's test
-command.
+command. `GRADE=150` (the default) or `GRADE=137` chooses the speed grade of the flow and of the own checks.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: model tests and the clip cases against their generator, release 1.4's patched model tests, the bench, coverage and mutants through `signoff` for release 1.3 and for release 1.4's patched copy (with the extra back-pressure run), the OCC and four-state simulations, the flow through global placement with its checks, the scan flush, each own check on its bad input, and the early sign-off run |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
-| `make signoff` | rebuilds release 1.3 to GDS, runs `signoff run signoff/xpc.toml` in full (recorded in `runs/signoff.csv`) and the project's own checks on the final database, then runs release 1.4's change and its sign-off and own checks the same way. The own checks are: scan flush, four-state simulation, OCC simulation on the RTL and on the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin, clock-net and synchronizer report, the worst paths of each mode and the grid currents |
-| `make power-breakdown`, `bad-power` | power by instance from the sign-off run: clock cells by domain, level and cell, chains, register banks with their load fractions, SRAM port duties, and with `POWER_BEFORE` and `POWER_BEFORE_ODB` a before-and-after table against an earlier run; the breakdown on a truncated instance list |
-| `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
-| `make layout-picture` | writes `runs/xpc_routed.png`, the picture of the final layout, from the final database |
-| `make spare-picture`, `make spare-list RUN="run NN"` | the final layout with the spare clusters and groups highlighted (`runs/xpc_spares.png`), and the spare list of the integration notes (`doc/generated/spares.rst`); `make bad-spare-list` shows the list failing on a database without spares |
-| `make clock-tables RUN="run NN"` | the clock-skew and mean-arrival tables of the specification and the integration notes (`doc/generated/`), from a sign-off run; `make bad-clock-tables` shows them failing on a report without a figure and a truncated timing file |
-| `make function` | `signoff run signoff/xpc.toml --only lock,design,bench,coverage,mutants` |
-| `make clock-targets` | insertion and skew by mode and corner on the tree database |
-| `make undefined-src`, `undefined-synth`, `undefined-function`, `undefined-model-test` | release 1.4's patched copy of the RTL, bench and model in `build/undefined/src`, its synthesis, the function checks of its sign-off configuration and the patched model's tests |
-| `make undefined-eco`, `undefined-final` | the change on release 1.3's final database (`flow/undefined_eco.py` with the mapping `flow/undefined_map.py`): spares joined, the changed nets routed with every other net held, then the finish and GDS steps of the flow variant `undefined` |
-| `make undefined-signoff-run`, `undefined-signoff-scripts` | `signoff run signoff/xpc_undefined.toml` in full (recorded in `runs/signoff.csv`) and the own checks on the changed database, with the scan chains compared against release 1.3's |
-| `make undefined-handoff` | release 1.4's views in `build/handoff_undefined/`, with their check and its bad inputs |
-| `make undefined-layer-xor`, `undefined-table`, `undefined-picture` | the GDS layers that differ from release 1.3's, the before-and-after table against release 1.3 and the pictures of the change (`runs/xpc_undefined.png`, `runs/xpc_undefined_die.png`) |
-| `make undefined-bad-inputs`, `bad-layer-xor`, `bad-undefined-table` | the change's own checks, the layer comparison and the table generator, each on its bad inputs |
+| `make ci` | the landing test: model tests and the clip cases against their generator, the lock, design and bench at both grades, coverage and mutants at the 150 MHz grade, the OCC and four-state simulations, the register-copy check, the flow through global placement with its checks, the grades' constraint comparison, the scan flush, each own check on its bad input, and the early sign-off run |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages at the grade chosen; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
+| `make signoff` | rebuilds the block to GDS at the 150 MHz grade and runs `signoff run` for `xpc_150` and `xpc` side by side (both recorded in `runs/signoff.csv`), then the own checks: scan flush, four-state simulation, OCC simulation on the RTL and the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin, clock-net and synchronizer report, the worst paths of each mode and the grid currents, and at the 137.5 MHz grade the OCC simulation, clock targets and worst paths again |
+| `make grade-sdc`, `bad-grade-sdc` | each mode's constraints written at both grades must differ only in `clk_wave`'s period and uncertainty; the check on a crossing left at 7.272 ns |
+| `make copy-check`, `bad-copy-check` | the sequencer's register copies, one flip-flop each in the synthesized netlist; the check with `keep` removed from one copy |
+| `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode at both grades; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
+| `make abstract-compare`, `bad-abstract-compare` | the LEF abstract's outline and every pin against release 1.4's pin table (`doc/generated/release_1_4_pins.tsv`); the comparison on an abstract with one pin moved |
+| `make release-table RUN="run NN" RELEASE_BEFORE=...`, `bad-release-table` | the table of both grades against release 1.4 for a run record, from the sign-off reports |
+| `make power-domains RUN="run NN"`, `bad-power-domains` | power at the workload by clock domain and by registers, clock network, other logic and SRAMs |
+| `make power-breakdown`, `bad-power` | power by instance from the sign-off run: clock cells by domain, level and cell, chains, register banks, SRAM port duties |
+| `make layout-picture` | writes `runs/xpc_routed.png`, the picture of the final layout |
+| `make spare-picture`, `make spare-list RUN="run NN"` | the spare clusters and groups highlighted (`runs/xpc_spares.png`) and listed (`doc/generated/spares.rst`) |
+| `make clock-tables RUN="run NN"` | the clock-skew and mean-arrival tables of the specification and the integration notes |
+| `make function` | `signoff run` with lock, design, bench, coverage and mutants at the 150 MHz grade, and lock, design and bench at the 137.5 MHz grade |
+| `python3 scripts/failing_endpoints.py` | the failing `clk_wave` endpoints of a globally routed database by class (the trial of the 150 MHz grade) |
 
 ## Where things are
 
@@ -112,10 +98,9 @@ command.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the own simulation benches |
 | `model/` | the bit-exact reference model and the generators of `tests/cases/` |
-| `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the flow's own |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`), the flow's own, and one file for each speed grade |
 | `flow/` | flow settings and hook scripts |
-| `scripts/` | own checks: floorplan targets with the spare rules, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, the power breakdown, the generators of `doc/generated/`, and the hand-off views and their check |
-| `eco/` | release 1.4's patches and design file |
-| `signoff/` | sign-off configurations of the block and of release 1.4's change, locked limits, open items |
+| `scripts/` | own checks and generators: floorplan targets with the spare rules, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, the grades' constraints, the register copies, the power breakdowns, the release table, and the hand-off views and their check |
+| `signoff/` | sign-off configurations of both grades, their shared part, the locked limits and open items |
 | `doc/` | specification, interface manual, integration notes, release notes, design review; `doc/generated/` holds tables written by scripts from a run |
 | `runs/` | run table, run records, layout pictures |
