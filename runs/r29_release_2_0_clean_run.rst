@@ -122,3 +122,24 @@ Not run or not checked
 - The stricter antenna deck ran once outside make (integration notes, Open items).
 - Mutant 105 survives in the control draw as in release 1.4, and 5, 17 and 107 as before. No new test was written.
 - Lane 4's stretch and the clock skew's growth are listed in the integration notes' open items.
+
+Release runs
+------------
+
+On the same build, after the run:
+
+.. code-block:: text
+
+   signoff run signoff/xpc_150.toml --release   SIGNOFF PASS xpc_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/xpc.toml --release       SIGNOFF PASS xpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make handoff handoff-check handoff-bad-inputs   HANDOFF PASS, and each bad input fails the check
+   make abstract-compare bad-abstract-compare      ABSTRACT PASS; the abstract with clk_ring moved fails
+   make bad-worst-paths bad-power bad-release-table bad-power-domains bad-clock-tables   each fails on its bad input
+
+The hand-off views hold the SDC of every mode at both grades (``xpc_MODE.sdc`` and ``xpc_137_MODE.sdc``), and the
+check read each grade's SDC back on the netlist. The abstract comparison found the outline and every one of the
+310 pins, with its direction, layer, shape and place, equal to release 1.4's table, and the pin order along each
+edge unchanged. A first attempt at the hand-off ran beside ``make layout-picture`` in the same build, and the two
+makes raced on a stage stamp (``rm: cannot remove .../grt.sha.new``), so the GDS view was not written. Run alone,
+the hand-off passed as above, and the picture was written directly from the final database with
+``scripts/layout_picture.tcl``.
