@@ -619,7 +619,8 @@ Open items
 
 Release 2.0 passes every check of sign-off at both grades in run 29, from one final database, and every own check
 passes on it at the 150 MHz grade, as do the OCC simulation, the clock targets and the worst paths at the 137.5 MHz
-grade. ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual is met
+grade. ``signoff run --release`` of both configurations on the same build ends SIGNOFF PASS too.
+``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual is met
 in the run that it names.
 
 The chip must check two items that the block cannot. Metal density is the chip's (above). Antenna rules at the

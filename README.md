@@ -15,7 +15,9 @@ The current release is 2.0 (commit 5ac7c12). It is one implementation, closed at
 signed off at both speed grades: `signoff/xpc_150.toml` at 150 MHz and `signoff/xpc.toml` at 137.5 MHz. Its
 function is release 1.4's. Run 29 built it with one `make signoff` from a clean checkout at that commit and ended
 SIGNOFF PASS for both configurations, with every own check passing at the 150 MHz grade and the period-dependent
-ones at both. The release notes in `doc/` describe every release with its runs and its tables of results.
+ones at both. On the same build `signoff run --release` ended SIGNOFF PASS for both configurations, and the
+hand-off views with the SDC of both grades passed their check. The release notes in `doc/` describe every release
+with its runs and its tables of results.
 
 ## Targets and results
 
