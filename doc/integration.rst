@@ -307,13 +307,13 @@ The resets and capture requests are bounded in every mode from the pin, with no 
 Resets
 ------
 
-The three resets are independent, active low and may be asserted and released in any order. Each pin must be
-held low for at least 160 ns with all three functional clocks running, because each reset asserts and releases
-on its own domain's clock and also reaches both sides of each ring handshake. A domain runs from the third edge
-of its clock after the pin rises, and an input port takes its first beat at the fourth edge at the earliest.
-The hub's side of each wide port must be reset with the domain behind it, because the first beat after a reset
-is beat 0 of a frame. The ring refuses packets for an engine until six ``clk_ring`` cycles after that engine's
-reset pin rises. The effect of each reset alone is given in the interface manual (Resets).
+The three resets are independent, active low and may be asserted and released in any order. Each pin must be held low
+for at least 160 ns with all three functional clocks running, because each reset asserts and releases on its own
+domain's clock and also reaches both sides of each ring handshake. A domain runs from the third edge of its clock
+after the pin rises, and an input port takes its first beat at the fourth edge at the earliest. The hub's side of each
+wide port must be reset with the domain behind it, because the first beat after a reset is beat 0 of a frame. The ring
+refuses packets for an engine until the second to the fourth ``clk_ring`` edge after that engine's reset pin rises,
+and performs them from the fourth. The effect of each reset alone is given in the interface manual (Resets).
 
 In shift and capture the reset pins reach their domains directly, so the tester holds them high except to reset
 a domain. After a test session every domain must be reset, as above, once ``scan_mode`` has fallen.

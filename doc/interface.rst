@@ -171,8 +171,9 @@ keep the values of the last beat, and both are 0 after the electrode reset.
 Flow control
 ~~~~~~~~~~~~
 
-``elec_in_ready`` is 1 for beats 0 to 6 of a frame while a frame buffer is free, except that it can be 0 for one
-cycle ahead of beat 6 when a gap in ``elec_in_valid`` has just passed and the engine cannot yet start the frame.
+``elec_in_ready`` is 1 for beats 0 to 6 of a frame, except that it is 0 at an edge at which beat 6 is due when, at
+the edge before, ready was 1 and no beat was offered, and the engine could not start a frame whose beat 7 came at
+this edge. This repeats every other cycle while ``elec_in_valid`` stays 0.
 For beat 7 it is 1 only when the engine can start that frame two cycles after accepting it. The electrode latency, from the rising edge that
 accepts beat 7 of a frame to the rising edge at which ``elec_out_valid`` is 1 with beat 7 of its output frame,
 is therefore the same number of ``clk_wave`` cycles for every frame, and it is at most 268. The engine takes 256
@@ -208,10 +209,11 @@ Output beat ``b`` carries ``z[4 b]`` ... ``z[4 b + 3]``. The four beats of a fra
 its tones complete. The tone output has no beat index, and the first output beat after the tone reset is beat 0. Between beats
 ``tone_out_data`` keeps the value of the last beat, and it is 0 after the tone reset.
 
-``tone_in_ready`` follows the electrode rule. Beats 0 to 2 are accepted while an amplitude buffer is free, except
-that ready can be 0 for one cycle ahead of beat 2 just after a gap in ``tone_in_valid``, and beat 3 only when the
-lanes can start that frame two cycles later. The tone latency, from the edge that accepts
-beat 3 to the edge at which the frame's last output beat is valid, is the same for every frame and at most 300
+``tone_in_ready`` follows the electrode rule. Beats 0 to 2 are accepted at any time, beat 0 not while the hold bit is
+set, except that ready is 0 at an edge at which beat 2 is due when, at the edge before, ready was 1 and no beat was
+offered, and beat 3 could not have been taken at this edge; while the hold bit is set the same holds ahead of beat 3.
+Beat 3 is accepted only when the lanes can start that frame two cycles later. The tone latency, from the edge that
+accepts beat 3 to the edge at which the frame's last output beat is valid, is the same for every frame and at most 300
 ``clk_tone`` cycles. Frames offered back to back are accepted at least every 320 cycles.
 
 Register ring
@@ -296,14 +298,16 @@ ignored.
      - 
      - forwarded, no effect, and from release 1.4 sets ``RING_UNDEFINED``
 
-Electrode writes and commands 0x0 to 0x2 go to the electrode engine, tone writes and commands 0x3 to 0x7 to the
-tone engine, and 0x8 to both. Each engine is reached through a request and acknowledge handshake across the clock
-boundary. After a packet for an engine, the master must send at least three other bytes (idle or a status read)
-before the next packet for the same engine. The handshake is then always free in time. A packet that finds it
-still busy is not performed and sets ``RING_OVERRUN``. ``CLEAR_ERRORS`` needs both handshakes, and is refused as a
-whole when either is busy. While an engine's domain is in reset, and until six ring cycles after its reset pin
-rises, its handshake counts as busy, so a packet for that engine is refused in the same way. A ring reset alone leaves both
-handshakes free, so a packet for an engine is performed as soon as the ring domain runs again.
+Electrode writes and commands 0x0 to 0x2 go to the electrode engine, tone writes and commands 0x3 to 0x7 to the tone
+engine, and 0x8 to both. Each engine is reached through a request and acknowledge handshake across the clock boundary.
+After a packet for an engine, the master must send at least three other bytes (idle or a status read) before the next
+packet for the same engine. The handshake is then always free in time. A packet that finds it still busy is not
+performed and sets ``RING_OVERRUN``. ``CLEAR_ERRORS`` needs both handshakes, and is refused as a whole when either is
+busy. While the ring sees an engine's domain in reset, from the second to the fourth ``clk_ring`` edge after its reset
+pin falls until the second to the fourth edge after the pin rises, its handshake counts as busy, so a packet for that
+engine is refused in the same way. A packet that the ring takes after the pin falls but before it sees the reset can
+be lost, and then sets ``WAVE_DROPPED`` or ``TONE_DROPPED``. A ring reset alone leaves both handshakes free, so a
+packet for an engine is performed as soon as the ring domain runs again.
 
 Status register
 ~~~~~~~~~~~~~~~
@@ -368,13 +372,15 @@ Status register
 Status bits 0 to 7 and 11 are brought from the engines' domains through synchronizers. A status read whose header
 arrives at least eight ring cycles after the last byte of a packet for an engine shows that packet's effect on
 bits 0 to 7 and 11, except that ``TONE_HELD`` and the end of ``ELEC_BUSY`` wait for the engine as described below.
+A change that an engine makes by itself (a clear ends, a selection takes effect, the hold is granted) is shown by a
+status read whose header arrives at least three ring cycles after it.
 
 Bits 8 to 10 and, from release 1.4, bit 14 are the ring's sticky bits. A performed ``CLEAR_ERRORS`` clears them and
 the ring reset clears them, but a refused ``CLEAR_ERRORS`` clears none of them and a status read leaves them as they
 are. While an engine's domain is held in reset, every ``CLEAR_ERRORS`` is refused because that engine's handshake
 counts as busy. Each attempt then sets ``RING_OVERRUN``, so bits 8 to 10 and 14 stay set until the ring reset, or
-until a ``CLEAR_ERRORS`` that arrives once the handshake is free again (six ring cycles after the engine's reset pin
-rises).
+until a ``CLEAR_ERRORS`` that arrives once the handshake is free again (from the fourth ``clk_ring`` edge after the
+engine's reset pin rises).
 
 A ring reset that ends inside a packet leaves the node without the packet's boundary, so each remaining byte of
 the cut packet with bit 7 set is read as a header. A data byte such as 0xFC then sets ``RING_UNDEFINED`` (opcode
@@ -401,7 +407,8 @@ the precompensation did not hold for that pass or frame.
 - ``CLEAR_ERRORS`` leaves bits 12 and 13 as they are.
 - No clip sets a bit in scan mode (``scan_mode`` 1), because the registers that follow the toggles hold shifted
   bits there until the ring clock has run. A status read in capture returns 0 in bits 12 and 13.
-- The ring reset clears both bits. No reset sets them: not the ring reset when it ends, and not an engine reset,
+- The ring reset clears both bits. A clip that reaches the ring node while the ring domain is in reset is lost. No
+  reset sets them: not the ring reset when it ends, and not an engine reset,
   while it lasts or when it ends. A clip in the last four ring cycles before an engine's reset asserts inside the
   block can be lost. An engine whose domain is held in reset does not stop the other engine's bit.
 
@@ -445,9 +452,10 @@ Tone coefficients
 The tone memories have no shadow page, so the engine must be held while they change.
 
 - ``TONE_HOLD`` sets the hold bit. The input port then finishes the frame that it is receiving (if beats 0 to 2
-  of a frame were accepted, beat 3 is still accepted by the usual rule) and accepts no further beat. The engine
-  computes every frame that it has accepted, sends its output beats and then stops, and ``TONE_HELD`` rises. An
-  idle engine stops at once. ``TONE_HOLD`` while the hold bit is set has no effect.
+  of a frame were accepted, beat 3 is still accepted by the rule of Tone path) and accepts no further beat. The
+  engine computes every frame that it has accepted, sends its output beats and then stops, and ``TONE_HELD`` rises.
+  An idle engine stops at once. If beats 0 to 2 of a frame have been accepted, ``TONE_HELD`` waits until the hub
+  sends beat 3 and that frame's output has left. ``TONE_HOLD`` while the hold bit is set has no effect.
 - A tone write, ``TONE_CLEAR_CROSSTALK``, ``TONE_CLEAR_CUBIC`` and ``TONE_LOAD_DONE`` are performed only while
   ``TONE_HELD`` is 1 and ``TONE_BUSY`` is 0. Otherwise they are not performed and set ``TONE_ERROR``.
 - A clear writes zero to all 256 coefficients of one memory in 64 cycles, with ``TONE_BUSY`` at 1.
@@ -483,7 +491,9 @@ Meeting requests
    * - ring reset and a request crossing to an engine
      - performed at most once, as a whole or not at all; ring status is cleared by the ring reset
    * - engine reset and a request crossing to it
-     - performed at most once; when it may have been lost, ``WAVE_DROPPED`` or ``TONE_DROPPED`` is set
+     - performed at most once; when it may have been lost, ``WAVE_DROPPED`` or ``TONE_DROPPED`` is set. A packet
+       whose last byte reaches the ring at least five ring cycles before the engine's reset pin falls is performed
+       and sets no DROPPED bit
    * - packet for an engine whose handshake is busy
      - refused, ``RING_OVERRUN`` set
    * - ready against the last beat
@@ -493,7 +503,9 @@ Resets
 ------
 
 Each reset pin is active low and may change at any time. Inside the block each reset asserts and releases
-synchronously to its own domain's clock, two or three edges after the pin changes. Registers that drive the
+synchronously to its own domain's clock, at the second edge after the pin changes, or at the third when the pin
+changes within the synchronizer's setup window. The ports that a reset clears are 0 from that edge, so the hub
+samples 0 from the next one, the third edge after the pin falls (or the fourth). Registers that drive the
 SRAMs therefore never change between clock edges, and the SRAM contents survive every reset, except that a clear
 stopped by the reset leaves its page or memory partly cleared. Each reset pin must be held low for at least
 160 ns (four ``clk_ring`` periods) with all three functional clocks running. That covers the domain's own
@@ -506,26 +518,27 @@ synchronizer and the synchronizers that take the reset to both sides of each rin
    * - reset
      - effect
    * - ``rst_wave_n`` alone
-     - The electrode ports stop: ``elec_in_ready`` and ``elec_out_valid`` are 0 from the third ``clk_wave`` edge
-       after the pin falls until the reset ends. Frames in flight are lost, the frame count restarts (history is
-       masked again), the active page number returns to 0, and ``ELEC_VALID``, ``ELEC_BUSY`` and ``ELEC_ERROR``
-       clear, so outputs are the zero code until the ring selects a page. The coefficient pages and the history
-       memory keep their contents. A request crossing to the engine is performed at most once, and
-       ``WAVE_DROPPED`` is set when it may have been lost. The tone engine and the ring continue.
+     - The electrode ports stop: ``elec_in_ready`` and ``elec_out_valid`` are 0 from the reset until it ends. Frames
+       in flight are lost, the frame count restarts (history is masked again), the active page number returns
+       to 0, and ``ELEC_VALID``, ``ELEC_BUSY`` and ``ELEC_ERROR`` clear, so outputs are the zero code until the
+       ring selects a page. The coefficient pages and the history memory keep their contents. A request
+       crossing to the engine is performed at most once, and ``WAVE_DROPPED`` is set when it may have been
+       lost. The tone engine and the ring continue.
    * - ``rst_tone_n`` alone
      - The tone ports stop in the same way. ``TONE_VALID``, ``TONE_HOLD``, ``TONE_HELD``, ``TONE_BUSY`` and
        ``TONE_ERROR`` clear, the memories keep their contents, and outputs are zero until the ring sends
        ``TONE_HOLD``, ``TONE_LOAD_DONE`` and ``TONE_RELEASE``. ``TONE_DROPPED`` is set when a crossing request may
        have been lost. The electrode engine and the ring continue.
    * - ``rst_ring_n`` alone
-     - The ring node returns to idle and ``ring_out`` is 0x00 from the third ``clk_ring`` edge after the pin
-       falls until the reset ends. A packet being received is lost, and when the reset ends inside a packet its
-       remaining bytes are read as headers (Status register). Bits 8 to 10 and 14 clear. Both engines keep running
-       on the coefficients and valid bits that they have, and a request already presented to an engine completes.
+     - The ring node returns to idle and ``ring_out`` is 0x00 from the reset until it ends. A packet being received is
+       lost, and when the reset ends inside a packet its remaining bytes are read as headers (Status register).
+       Bits 8 to 10 and 14 clear. Both engines keep running on the coefficients and valid bits that they have,
+       and every packet whose last byte the ring took at an edge before the pin fell is performed.
    * - all together
      - all of the above
    * - end of a reset
-     - the domain runs from the third edge of its clock after the pin rises. The ring node takes the byte sampled
+     - the domain runs from the edge after its reset releases, the third edge of its clock after the pin rises (or the
+       fourth). The ring node takes the byte sampled
        at that edge. An input port raises its ready register at that edge, so its first beat is taken at the
        fourth edge at the earliest.
 
