@@ -278,6 +278,8 @@ signoff-scripts: $(FINAL_NETLIST)
 	  XPC_REPORT=build/final/pin_report.txt $(OPENROAD_SCRIPT) scripts/pin_report.tcl
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --config signoff/xpc_150.toml --odb $(ECO)/6_final.odb --out build/final/worst_paths.txt
 	openroad -python -no_init scripts/grid_current.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT)
+	python3 scripts/scan_enable.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT) --out build/final/scan_enable
+	$(MAKE) --no-print-directory bad-scan-enable
 
 # the period-dependent own checks at the 137.5 MHz grade, on the same final database and netlist; no flow
 # prerequisite, since the flow's stages are built at the 150 MHz grade
@@ -288,6 +290,16 @@ signoff-scripts-137:
 	  --spef slow=$(SIGNOFF_OUT_137)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT_137)/parasitics/fast_1p32V_m40C.spef \
 	  --out build/final/clock_targets_137
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT_137) --config signoff/xpc.toml --odb $(ECO)/6_final.odb --out build/final/worst_paths_137.txt
+	python3 scripts/scan_enable.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT_137) --grade $(GRADE_137_SDC) \
+	  --out build/final/scan_enable_137
+
+# the scan enable check must fail once the wave domain's latest scan enable sits behind a chain of delay cells
+.PHONY: bad-scan-enable
+bad-scan-enable:
+	python3 scripts/scan_enable.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT) --late-from build/final/scan_enable \
+	  --out build/final/scan_enable_bad > build/final/scan_enable_bad.log 2>&1; \
+	  status=$$?; cat build/final/scan_enable_bad.log; \
+	  test $$status -ne 0 && grep -q "^slow wave .*: miss bound rule" build/final/scan_enable_bad.log
 
 # power by instance at the workload from a sign-off run: clock cells by domain, level and cell, chains,
 # register banks with their load fractions and SRAM port duties. POWER_BEFORE names an earlier sign-off folder

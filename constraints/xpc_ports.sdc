@@ -19,6 +19,9 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] 40.0
 # reset release is timed at the synchronizer output
 set_false_path -hold -from [get_ports rst_ring_n]
 
+# scan enable margin, before a controller's first capture pulse
+set ::xpc_scan_enable_margin 1.0
+
 # capture requests
 # the tester changes a capture request only while scan_en is 1, long before the clock controller reads it.
 set_max_delay -ignore_clock_latency -from [get_ports scan_occ_wave] $::xpc_wave_period

@@ -2,7 +2,8 @@
 
 Each mode's constraints are read by the timer at each grade (scripts/grade_sdc.tcl) and written out. The two
 written files must match line for line, except where the 137.5 MHz grade has clk_wave's period and the 150 MHz
-grade has its own, or where clk_wave's setup uncertainty stands. The 150 MHz grade's files may hold no number equal
+grade has its own, where clk_wave's setup uncertainty stands, or where a bound on scan_en moves by two periods'
+difference (the capture bound of two clk_wave periods, and the flow's input delay set from it). The 150 MHz grade's files may hold no number equal
 to the 137.5 MHz period, so a place left at 7.272 ns fails, and each mode must give clk_wave both its period and its
 uncertainty from the grade. The design files of the grades must differ only in clk_wave's period and target and in
 the grade file that their flow constraints name, with the period equal to the grade's.
@@ -64,7 +65,16 @@ def compare(mode, slow, fast, values):
     uncertainty places."""
     if len(slow) != len(fast):
         fail(f"{mode}: {len(slow)} lines at 137.5 MHz against {len(fast)} at 150 MHz")
-    periods = uncertainties = 0
+    periods = uncertainties = scan_enables = 0
+    two_periods = 2 * abs(values["137"]["wave_period"] - values["150"]["wave_period"])
+    # the whole command that each line belongs to, since the timer breaks long commands over lines
+    commands, lines = [], []
+    for line in fast:
+        lines.append(line)
+        if not line.endswith("\\"):
+            commands += [" ".join(lines)] * len(lines)
+            lines = []
+    commands += [" ".join(lines)] * len(lines)
     for index, (a, b) in enumerate(zip(slow, fast), 1):
         if a == b:
             tokens = [number(token) for token in b.split()]
@@ -75,6 +85,8 @@ def compare(mode, slow, fast, values):
         if len(left) != len(right):
             fail(f"{mode} line {index} differs in more than numbers:\n  137.5 MHz: {a}\n  150 MHz:   {b}")
         uncertainty = left[0] == "set_clock_uncertainty" and "-setup" in left and "clk_wave" in a
+        command = commands[index - 1]
+        scan_enable = command.split()[0] in ("set_max_delay", "set_input_delay") and "{scan_en}" in command
         for x, y in zip(left, right):
             if x == y:
                 continue
@@ -83,6 +95,8 @@ def compare(mode, slow, fast, values):
                 periods += 1
             elif uncertainty and pair == (values["137"]["wave_setup_uncertainty"], values["150"]["wave_setup_uncertainty"]):
                 uncertainties += 1
+            elif scan_enable and None not in pair and two_periods > 0 and abs(abs(pair[0] - pair[1]) - two_periods) < 1e-6:
+                scan_enables += 1
             else:
                 fail(f"{mode} line {index}: {x} at 137.5 MHz against {y} at 150 MHz, neither clk_wave's period nor "
                      f"its uncertainty:\n  137.5 MHz: {a}\n  150 MHz:   {b}")
@@ -92,7 +106,7 @@ def compare(mode, slow, fast, values):
     if periods == 0 or uncertainties != 1:
         fail(f"{mode}: {periods} period places and {uncertainties} uncertainty places follow the grade, expected at "
              "least one and exactly one")
-    return periods, uncertainties
+    return periods, uncertainties, scan_enables
 
 
 def designs(root, values):
@@ -132,10 +146,10 @@ def main():
         written = {key: job.result() for key, job in jobs.items()}
     total = 0
     for mode in MODES:
-        periods, uncertainties = compare(mode, written[(mode, "137")], written[(mode, "150")], values)
+        periods, uncertainties, scan_enables = compare(mode, written[(mode, "137")], written[(mode, "150")], values)
         total += periods
-        print(f"{mode}: {len(written[(mode, '150')])} lines, {periods} period places and {uncertainties} uncertainty "
-              "place differ, nothing else")
+        print(f"{mode}: {len(written[(mode, '150')])} lines, {periods} period places, {uncertainties} uncertainty "
+              f"place and {scan_enables} scan enable bounds differ, nothing else")
     print(f"GRADE SDC PASS: {total} period and {len(MODES)} uncertainty places follow the grade in {len(MODES)} modes")
 
 

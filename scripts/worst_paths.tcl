@@ -3,18 +3,7 @@ set corner $::env(XPC_CORNER)
 set spef $::env(XPC_SPEF)
 set out $::env(XPC_OUT)
 
-# sign-off writes | as the divider when flat names hold a slash
-proc read_parasitics {spef} {
-  set divider /
-  set channel [open $spef]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S+)} $line -> divider]} break
-  }
-  close $channel
-  sta::set_path_divider $divider
-  read_spef $spef
-  sta::set_path_divider /
-}
+source scripts/sta_common.tcl
 
 # one corner's views
 foreach liberty [split $::env(XPC_LIBERTY) \n] {
