@@ -108,6 +108,8 @@ def judge(corner, code, rows_path, log, limits):
     selects = []
     with open(rows_path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
+            if row["kind"] == "antenna":
+                continue
             if row["kind"] == "mux_select":
                 late = number(row["arrival_late_ns"])
                 if late is None:

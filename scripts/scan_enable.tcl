@@ -10,12 +10,9 @@ set block [ord::get_db_block]
 
 # bad input: a chain of delay cells between one pin and the net that drove it
 if {[info exists ::env(XPC_LATE_PIN)] && $::env(XPC_LATE_PIN) ne ""} {
-  set split [string last / $::env(XPC_LATE_PIN)]
-  set inst_name [string range $::env(XPC_LATE_PIN) 0 [expr {$split - 1}]]
-  set term_name [string range $::env(XPC_LATE_PIN) [expr {$split + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || $inst eq ""} { error "no instance $inst_name for the late pin" }
-  set iterm [$inst findITerm $term_name]
+  set late_pin [get_pins $::env(XPC_LATE_PIN)]
+  set inst [sta::sta_to_db_inst [$late_pin instance]]
+  set iterm [$inst findITerm [get_property $late_pin lib_pin_name]]
   set net [$iterm getNet]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   $iterm disconnect
@@ -87,6 +84,8 @@ foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
     lassign [data_arrivals $pin] early late
     puts $channel [join [list $name $master mux_select - {} {} [format %.4f $early] [format %.4f $late] {}] \t]
     continue
+  } elseif {[string match sg13g2_antenna* $master]} {
+    set kind antenna
   } elseif {$port eq "SCE" && [string match sg13g2_slgcp* $master]} {
     set kind lane_gate
   } elseif {$port eq "SCE"} {
@@ -97,7 +96,8 @@ foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
     set kind other
   }
   dict set reached $name 1
-  set clocks [rise_arrivals [cell_pin $inst CLK]]
+  set clock_pin [cell_pin $inst CLK]
+  set clocks [expr {[llength $clock_pin] ? [rise_arrivals $clock_pin] : {}}]
   lassign [data_arrivals $pin] early late
   set slack [get_property $pin slack_max]
   if {![dict size $clocks]} {
@@ -113,17 +113,12 @@ close $channel
 
 # every scan enable pin that no tie cell holds must be reached
 set missed 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SCE]
-  if {$iterm eq "NULL" || $iterm eq ""} continue
-  set name "[$inst getName]/SCE"
+foreach pin [get_pins -quiet */SCE] {
+  set name [get_full_name $pin]
   if {[dict exists $reached $name]} continue
-  set net [$iterm getNet]
   set tied 0
-  if {$net ne "NULL" && $net ne ""} {
-    foreach other [$net getITerms] {
-      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
-    }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]]} { set tied 1 }
   }
   if {!$tied} {
     puts "UNREACHED $name"
