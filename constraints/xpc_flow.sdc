@@ -35,12 +35,8 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out[*]}]
 
 # scan ports
 set tester [at_mean_arrival clk_scan]
-set_input_delay {*}$tester -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$tester -max 20.0 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*] scan_en}]
-# scan_en changes the capture bound before clk_scan's next edge. clk_scan's setup uncertainty exceeds any
-# register's clock arrival above the mean, so the repair meets a tighter bound than capture mode's, everywhere
-# but at the controllers' own registers, which clk_scan does not reach.
-set_input_delay {*}$tester -max [expr {40.0 - (2 * $::xpc_wave_period - $::xpc_scan_enable_margin)}] [get_ports scan_en]
 set_output_delay {*}$tester -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
 # scan_mode only changes between test sessions

@@ -20,3 +20,10 @@ set_false_path -hold -from [get_clocks {clk_wave clk_tone clk_ring}] -to $sync_i
 set payloads [get_pins {ring_*_bridge.cmd_payload*/D}]
 unset_path_exceptions -hold -from [get_cells {ring_*_bridge.payload*}] -to $payloads
 set_false_path -hold -from [get_clocks {clk_wave clk_tone clk_ring}] -to $payloads
+
+# scan enable
+# From the tree on, scan_en has capture mode's bound after its change 20 ns past the edge. The check keeps
+# clk_scan's setup uncertainty, which exceeds any register's clock arrival above the mean, so repair meets a
+# tighter bound than capture mode's. Placement keeps the tester's window alone, since a new slack on scan_en there
+# reweights the timing-driven placement and moves the whole layout.
+set_max_delay -from [get_ports scan_en] [expr {20.0 + 2 * $::xpc_wave_period - $::xpc_scan_enable_margin}]
