@@ -299,7 +299,7 @@ bad-scan-enable:
 	python3 scripts/scan_enable.py --odb $(ECO)/6_final.odb --signoff $(SIGNOFF_OUT) --late-from build/final/scan_enable \
 	  --out build/final/scan_enable_bad > build/final/scan_enable_bad.log 2>&1; \
 	  status=$$?; cat build/final/scan_enable_bad.log; \
-	  test $$status -ne 0 && grep -q "^slow wave .*: miss bound rule" build/final/scan_enable_bad.log
+	  test $$status -ne 0 && grep -q "^capture slow wave .*: miss bound rule" build/final/scan_enable_bad.log
 
 # power by instance at the workload from a sign-off run: clock cells by domain, level and cell, chains,
 # register banks with their load fractions and SRAM port duties. POWER_BEFORE names an earlier sign-off folder

@@ -302,7 +302,12 @@ carries 20 fF.
 
 The resets and capture requests are bounded in every mode from the pin, with no hold check: ``rst_wave_n`` and
 ``scan_occ_wave`` by one ``clk_wave`` period (6.666 or 7.272 ns by grade), ``rst_tone_n`` and ``scan_occ_tone`` by 8.0 ns, and ``rst_ring_n`` by 40 ns.
-``scan_mode`` and ``scan_en`` are constant within each mode, so the chip drives them by the test protocol below.
+``scan_mode`` is constant within each mode. ``scan_en`` changes at a fall of ``clk_scan``. The mode constraints hold
+it by case analysis, and the block's scan enable check times it: in shift in the window 0, 20 against
+``clk_scan``, and in capture its fall from the pin, with no hold check, within two
+``clk_wave`` periods less 1 ns (12.332 or 13.544 ns by grade) in the ``clk_wave`` domain, 15 ns in the
+``clk_tone`` domain and 20 ns in the ``clk_ring`` domain. The capture bound counts from the block's pin, so the
+chip's delay to the pin does not add to it.
 
 Resets
 ------
@@ -399,10 +404,10 @@ A pattern shifts in as many ``clk_scan`` cycles as the longest chain holds cells
 #. ``scan_mode`` is 1 for the whole session, and the functional clocks run.
 #. With ``scan_en`` at 1, ``clk_scan`` shifts the chains. While ``scan_en`` is 1 the tester sets the capture
    request of the one domain to be captured (``scan_occ_wave`` or ``scan_occ_tone``).
-#. The tester lowers ``scan_en`` while ``clk_scan`` is low. The selected clock controller synchronizes the fall
+#. The tester lowers ``scan_en`` at a fall of ``clk_scan``. The selected clock controller synchronizes the fall
    into its functional clock, passes exactly two full functional pulses and closes. The ``clk_ring`` domain
    captures on ``clk_scan``.
-#. The tester raises ``scan_en`` again, while ``clk_scan`` is low and no earlier than 16 functional clock
+#. The tester raises ``scan_en`` again, at a fall of ``clk_scan`` and no earlier than 16 functional clock
    periods after it fell (116 ns for ``clk_wave``, 128 ns for ``clk_tone``), and shifts the result out.
 
 The controller switches between ``clk_scan`` and the functional clock only while both are low, so no shortened

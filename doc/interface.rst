@@ -564,7 +564,7 @@ Test modes
      - the ``clk_wave`` domain receives exactly two ``clk_wave`` pulses if ``scan_occ_wave`` is 1 and none
        otherwise, and the ``clk_tone`` domain likewise; the ``clk_ring`` domain runs on ``clk_scan``
 
-The tester changes ``scan_en`` only while ``clk_scan`` is low, changes ``scan_occ_*`` only while ``scan_en`` is 1,
+The tester changes ``scan_en`` at a fall of ``clk_scan``, changes ``scan_occ_*`` only while ``scan_en`` is 1,
 and raises ``scan_en`` again no earlier than 16 functional clock periods after it fell. Each on-chip clock
 controller synchronizes the fall of ``scan_en`` into its functional clock, passes exactly two full pulses, and
 closes. It switches between ``clk_scan`` and the functional clock only while both are low, so no shortened pulse

@@ -256,6 +256,54 @@ a frame are in its engine's lanes, from the first operand register to the last a
 clocked while their engine is idle. This changes power only, because every sum starts by loading its
 accumulator, so no port shows it.
 
+Sign-off's modes hold ``scan_en`` by case analysis, so ``scan_en`` itself is timed by an own check, which reads
+each test mode's constraints and then the mode's scan enable constraints (``xpc_shift_scan_enable.sdc``,
+``xpc_capture_scan_enable.sdc``). These free ``scan_en`` and hold the OCC mux selects instead. Freed in a sign-off
+mode, ``scan_en`` makes the crossing search take every scan port as 0, which drops the capture requests'
+crossing from it. The tester changes ``scan_en`` at a fall of ``clk_scan``. In shift it has the tester's window of
+the other test inputs against ``clk_scan``, counted from the registers' mean clock arrival as a value, because
+``scan_en`` enables the lane gates ahead of registers in the tree and a reference pin there leaves the timer's
+path search without end. In capture its fall has no input delay and is bounded from the pin to every register and
+lane gate by the capturing clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - domain
+     - bound from the pin
+     - reason
+   * - ``clk_wave``
+     - 2 x 6.666 - 1 = 12.332 ns (13.544 ns at 137.5 MHz)
+     - the OCC's first pulse comes two periods after the fall reaches it
+   * - ``clk_tone``
+     - 2 x 8 - 1 = 15 ns
+     - as ``clk_wave``
+   * - ``clk_ring``
+     - 20 ns
+     - captured by the rise of ``clk_scan`` after the fall at which ``scan_en`` changed
+
+An OCC's control registers take the fall at a functional edge, set ``capture_start`` at the next, which opens the
+gate, and pass the first pulse at the edge after that, so every scan enable and lane gate of the domain must see
+the fall within two periods of its arrival at the OCC, less setup. The bound counts from the pin and leaves out
+clock latency, so it is tighter than that rule by the fall's own arrival at the OCC and by the domain's insertion
+delay behind the OCC's registers, which run on the raw clock. The 1 ns margin holds the clock's setup uncertainty,
+which a path delay does not subtract, and the removal window of the first control register (at most 0.03 ns at
+slow), in which it can still take the fall at that edge. There is no hold check in capture: the fall comes 20 ns
+after the last shift edge, which shift times, and the rise comes after both OCCs have closed. The check measures,
+at slow and fast on sign-off's parasitics, the latest arrival of each domain, the slack against the bound, the
+slack against the rule itself (from the fall's earliest arrival at the first control register, with the
+registers' clock arrivals) and shift's setup and hold, and holds the OCC mux select driver within the 20 ns for
+which ``clk_scan`` stays low after the fall.
+
+From the clock tree on, the flow adds a bound on ``scan_en`` to the shift tester window that it repairs with:
+20 ns after the edge, where the tester's window ends, plus the ``clk_wave`` bound (32.332 ns), with
+``clk_scan``'s 1.2 ns setup uncertainty applied. That uncertainty exceeds any register's clock arrival above the
+mean, so the flow repairs the tree to a tighter bound than the check's. The OCC control registers run on the
+functional clocks, which ``clk_scan`` does not reach, so their clear is bounded by the check only. Placement keeps
+the tester's window alone: with the tighter bound in the flow's own constraints, the new slack on the still
+unbuffered ``scan_en`` net reweighted the timing-driven global placement, and the whole layout moved (run 30).
+
 Each reset pin passes through ``xpc_reset_sync`` in its own domain: two flip-flops without an asynchronous clear,
 so the domain reset asserts and releases on the domain's clock. In ``scan_mode`` the domain reset comes from its
 pin through a bypass mux, so shifting through the synchronizer never resets the domain. Each half of a ring

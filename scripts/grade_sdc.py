@@ -19,7 +19,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "grade_sdc.tcl"
-MODES = {"func": "xpc_func.sdc", "shift": "xpc_shift.sdc", "capture": "xpc_capture.sdc", "flow": "xpc_flow.sdc"}
+MODES = {"func": ["xpc_func.sdc"], "shift": ["xpc_shift.sdc"], "capture": ["xpc_capture.sdc"], "flow": ["xpc_flow.sdc"],
+         "shift scan enable": ["xpc_shift.sdc", "xpc_shift_scan_enable.sdc"],
+         "capture scan enable": ["xpc_capture.sdc", "xpc_capture_scan_enable.sdc"],
+         "flow from the tree": ["xpc_flow.sdc", "xpc_flow_shift.sdc"]}
 GRADES = {"137": "design.json", "150": "design_150.json"}
 
 
@@ -47,13 +50,13 @@ def number(token):
 
 
 def write(root, odb, grade, mode, out):
-    written = out / f"{mode}_{grade}.sdc"
+    written = out / f"{mode.replace(' ', '_')}_{grade}.sdc"
     written.unlink(missing_ok=True)
     env = dict(os.environ, XPC_ODB=str(odb), XPC_GRADE_SDC=f"constraints/grade_{grade}.sdc",
-               XPC_MODE_SDC=f"constraints/{MODES[mode]}", XPC_WRITTEN_SDC=str(written))
+               XPC_MODE_SDC=" ".join(f"constraints/{name}" for name in MODES[mode]), XPC_WRITTEN_SDC=str(written))
     run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)], cwd=root, env=env,
                          capture_output=True, text=True, timeout=900)
-    (out / f"{mode}_{grade}.log").write_text(run.stdout + run.stderr)
+    (out / f"{mode.replace(' ', '_')}_{grade}.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or "GRADE SDC WRITTEN" not in run.stdout or not written.is_file():
         lines = (run.stdout + run.stderr).strip().splitlines()
         fail(f"{mode} at grade {grade}: openroad stopped ({run.returncode}): {' | '.join(lines[-3:])}")
@@ -72,9 +75,9 @@ def compare(mode, slow, fast, values):
     for line in fast:
         lines.append(line)
         if not line.endswith("\\"):
-            commands += [" ".join(lines)] * len(lines)
+            commands += [" ".join(lines).replace("\\", " ")] * len(lines)
             lines = []
-    commands += [" ".join(lines)] * len(lines)
+    commands += [" ".join(lines).replace("\\", " ")] * len(lines)
     for index, (a, b) in enumerate(zip(slow, fast), 1):
         if a == b:
             tokens = [number(token) for token in b.split()]

@@ -1,5 +1,5 @@
-# One corner of the scan enable timing (scripts/scan_enable.py): capture mode's constraints on the final database
-# with sign-off's parasitics of that corner, one corner loaded. Writes one row for each pin that scan_en reaches.
+# one mode and corner of the scan enable check (scripts/scan_enable.py), one row for each pin that scan_en reaches
+set mode $::env(XPC_MODE)
 set corner $::env(XPC_CORNER)
 set spef $::env(XPC_SPEF)
 
@@ -26,16 +26,24 @@ if {[info exists ::env(XPC_LATE_PIN)] && $::env(XPC_LATE_PIN) ne ""} {
   puts "LATE PIN $::env(XPC_LATE_PIN) behind $::env(XPC_LATE_CELLS) delay cells"
 }
 
-# capture mode on the built tree
+# the mode with scan_en freed, on the built tree. The parasitics are read again after the constraints, since an
+# arrival asked for while they are read keeps the net models of that moment.
+read_parasitics $spef
 set ::clock_tree_built 1
 source $::env(XPC_GRADE_SDC)
-source constraints/xpc_capture.sdc
-
-# capture mode drops scan_en's hold, which leaves no earliest arrival to measure
-unset_path_exceptions -hold -from [get_ports scan_en]
-
-# parasitics after the constraints
+source constraints/xpc_$mode.sdc
+source constraints/xpc_${mode}_scan_enable.sdc
 read_parasitics $spef
+
+# capture drops scan_en's hold, which leaves no earliest arrival to measure; shift's arrivals count from the pin
+if {$mode eq "capture"} {
+  unset_path_exceptions -hold -from [get_ports scan_en]
+  set input_early 0.0
+  set input_late 0.0
+} else {
+  set input_early $scan_mean
+  set input_late [expr {$scan_mean + 20.0}]
+}
 sta::find_timing_cmd 1
 
 # earliest and latest arrival in ns of scan_en's change at a data pin, either edge
@@ -49,7 +57,7 @@ proc data_arrivals {pin} {
       while {[$paths has_next]} {
         set path [$paths next]
         if {[string match "*clock prop*" [$path tag]]} continue
-        set time [expr {[$path arrival] * 1e9}]
+        set time [expr {[$path arrival] * 1e9 - ($side eq "min" ? $::input_early : $::input_late)}]
         if {$side eq "min"} { set early [expr {min($early, $time)}] } else { set late [expr {max($late, $time)}] }
       }
       $paths finish
@@ -63,7 +71,7 @@ proc cell_pin {inst name} {
 }
 
 set channel [open $::env(XPC_ROWS) w]
-puts $channel [join {pin master kind clock clock_early_ns clock_late_ns arrival_early_ns arrival_late_ns slack_ns} \t]
+puts $channel [join {pin master kind clock clock_early_ns clock_late_ns arrival_early_ns arrival_late_ns slack_ns hold_slack_ns} \t]
 set reached {}
 set selects {}
 foreach pin [get_pins {u_clocks.u_occ_wave.u_mux.u_cell/S u_clocks.u_occ_tone.u_mux.u_cell/S}] {
@@ -82,7 +90,7 @@ foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
     # the controllers' mux selects, held by case analysis, so their driver ends the search
     dict set reached $name 1
     lassign [data_arrivals $pin] early late
-    puts $channel [join [list $name $master mux_select - {} {} [format %.4f $early] [format %.4f $late] {}] \t]
+    puts $channel [join [list $name $master mux_select - {} {} [format %.4f $early] [format %.4f $late] {} {}] \t]
     continue
   } elseif {[string match sg13g2_antenna* $master]} {
     set kind antenna
@@ -100,13 +108,14 @@ foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
   set clocks [expr {[llength $clock_pin] ? [rise_arrivals $clock_pin] : {}}]
   lassign [data_arrivals $pin] early late
   set slack [get_property $pin slack_max]
+  set hold_slack [get_property $pin slack_min]
   if {![dict size $clocks]} {
-    puts $channel [join [list $name $master $kind - {} {} [format %.4f $early] [format %.4f $late] $slack] \t]
+    puts $channel [join [list $name $master $kind - {} {} [format %.4f $early] [format %.4f $late] $slack $hold_slack] \t]
   }
   dict for {clock times} $clocks {
     lassign $times clock_early clock_late
     puts $channel [join [list $name $master $kind $clock [format %.4f $clock_early] [format %.4f $clock_late] \
-      [format %.4f $early] [format %.4f $late] $slack] \t]
+      [format %.4f $early] [format %.4f $late] $slack $hold_slack] \t]
   }
 }
 close $channel

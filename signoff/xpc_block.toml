@@ -109,12 +109,6 @@ files = ["tb/xpc_tb.sv"]
 plusargs = ["+test=backpressure +seed=6"]
 
 [[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift", "capture"]
-reason = "the tester changes scan_en at a fall of clk_scan. Shift times it against clk_scan; in capture each clock controller takes its fall through two registers of its own and passes the first pulse two periods later, and the fall is bounded from the pin to every register and lane gate within that time"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_occ_wave", "scan_occ_tone"]
 reason = "the tester changes a capture request only while scan_en is 1, and the clock controller reads it only after the fall of scan_en has passed its synchronizer"
