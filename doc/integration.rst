@@ -622,9 +622,9 @@ its hand-off. What changes for the chip:
 Open items
 ----------
 
-Release 2.0 passes every check of sign-off at both grades in run 29, from one final database, and every own check
-passes on it at the 150 MHz grade, as do the OCC simulation, the clock targets and the worst paths at the 137.5 MHz
-grade. ``signoff run --release`` of both configurations on the same build ends SIGNOFF PASS too.
+Release 2.1 passes every check of sign-off at both grades in run 31, from release 2.0's final database, and every
+own check passes on it at the 150 MHz grade, as do the OCC simulation, the clock targets, the worst paths and the
+scan enable timing at the 137.5 MHz grade. ``signoff run --release`` of both configurations on the same build ends SIGNOFF PASS too.
 ``signoff/pending`` is empty and holds no ``tool:`` row. Every pin, budget and slack in this manual is met
 in the run that it names.
 
@@ -639,7 +639,7 @@ The block meets every target with the following known weaknesses, against releas
 
    * - item
      - release 1.4 (run 24)
-     - release 2.0 (run 29)
+     - releases 2.0 and 2.1 (runs 29 and 31)
    * - hold at the fast corner, every mode
      - +0.015 ns, an SRAM write input of H2
      - +0.050 ns, a scan path in the tone domain; the SRAM write inputs are no longer the thinnest
@@ -675,6 +675,12 @@ route, at +0.284 ns, the worst ``clk_wave`` path at 150 MHz. The placement does 
 
 The pin report counts the first cell on an SRAM read data net as its capture cell. A register behind a buffer
 there is not checked by name, and the capture band step now removes such buffers at placement.
+
+``scan_en`` is timed by the block's own scan enable check with constraints of its own, because sign-off's crossing
+search takes every scan port as 0 once a mode leaves ``scan_en`` free, so sign-off's reports and the hand-off SDC
+of each mode hold ``scan_en`` constant as before. The check's shift hold counts the change from the rise of
+``clk_scan``, although the tester changes it at the fall. The flow repairs to the bound from the clock tree on,
+and the OCC control registers are bounded by the check alone.
 
 The stricter copy of the kit's antenna deck (a diffusion counted only from the metal level that joins it), run
 once on run 29's GDS outside make, reports two gates at the south edge at x = 490.2 um, beside the tone input

@@ -1,11 +1,11 @@
 Tocantins-XPC releases
 ======================
 
-The block ``xpc`` has been released six times. Each release is named by its commit. Releases 1.0, 1.2, 1.3 and 2.0
+The block ``xpc`` has been released seven times. Each release is named by its commit. Releases 1.0, 1.2, 1.3 and 2.0
 were built through the whole flow. Release 1.1 is a functional ECO on release 1.0's final database, and release 1.4
 is a metal-only change on release 1.3's final database. Every release keeps the ports, pins, pin order and outline
 of release 1.0. Release 2.0 is the first to be signed off at two speed grades, with ``clk_wave`` at 150 MHz and at
-137.5 MHz.
+137.5 MHz. Release 2.1 keeps release 2.0's final database and times ``scan_en`` in the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,11 @@ of release 1.0. Release 2.0 is the first to be signed off at two speed grades, w
      - 5ac7c12
      - 150 MHz speed grade, signed off at 150 MHz and at 137.5 MHz from one final database
      - run 29
+   * - 2.1
+     - 39c7c7b
+     - ``scan_en`` timed in shift and capture by an own check, and bounded in the flow's repair; release 2.0's
+       final database
+     - run 31
 
 Rebuilding a release
 --------------------
@@ -53,8 +58,8 @@ Releases 1.3 and 1.4 are rebuilt from commit b5505e7. There ``make signoff`` reb
 1.4's change on its final database and signs both off, ``make handoff`` writes release 1.3's views, and ``make
 undefined-handoff`` writes release 1.4's. From release 2.0 the change's function is in the sources, and its stage,
 configuration and patches are no longer on the main line. At release 2.0's commit ``make signoff`` builds release
-2.0 and signs it off at both grades, and ``make handoff`` writes its views. The runs below name the commit at which
-each one was started.
+2.0 and signs it off at both grades, and ``make handoff`` writes its views. Release 2.1's commit does the same for
+release 2.1, whose final database is release 2.0's. The runs below name the commit at which each one was started.
 
 Release 1.0
 -----------
@@ -847,3 +852,24 @@ have more margin than it. Power by clock domain at the workload, from sign-off's
 .. include:: ../doc/generated/power_domains_150.rst
 
 .. include:: ../doc/generated/power_domains_137.rst
+
+
+Release 2.1
+-----------
+
+Release 2.1 times ``scan_en`` in the test modes. Sign-off's modes hold it by case analysis, so its fall, which
+starts each capture, had been bounded only by the tester's window in the flow. Each OCC passes its first capture
+pulse two functional periods after the fall reaches it, and every scan enable and lane gate of its domain must see
+the fall by then. The own scan enable check bounds the fall from the pin by two periods less 1 ns in the wave and
+tone domains and by 20 ns in the ring domain, and measures the slack against the rule itself too. It times the
+rise in shift against ``clk_scan`` and holds the OCC mux select within ``clk_scan``'s low phase, at the slow and
+fast corners and at both grades (specification, Clocking and test). The flow repairs to a tighter bound from the
+clock tree on, and its placement is unchanged.
+
+Release 2.1 is commit 39c7c7b. Run 31 built it in a clean clone, through the flow at 477b731, whose flow inputs
+39c7c7b leaves unchanged, and with ``make signoff`` at 39c7c7b. The final database, DEF and netlist are release
+2.0's byte for byte, so every sign-off figure is release 2.0's (Release 2.0). Sign-off ended SIGNOFF PASS for
+``xpc_150`` and ``xpc``, and every own check passed. The scan enable slack at 150 MHz is +3.458 ns against the
+bound (wave domain, slow) and +7.257 ns against the rule, at 137.5 MHz +4.580 ns and +8.469 ns, and shift hold is
++0.217 ns at fast. Run 30 rebuilt release 2.0, tried the bound in sign-off's own modes, which the crossing check
+did not accept, and ran the flow once with the bound in its placement constraints, which moved the whole layout.

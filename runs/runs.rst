@@ -281,6 +281,24 @@ area (cells and macros) that the flow reports.
      - 0
      - 0
      - not read
+   * - 30
+     - 24229af, 53fde24
+     - release 2.0 rebuilt at 24229af, SIGNOFF PASS for both with run 29's figures, and the scan enable constraints tried on it; at 53fde24 the flow's tighter scan enable bound moved global placement, and the timing ECO stopped (RSZ-0074)
+     - +0.255 (24229af, sign-off); -0.49 (53fde24, ECO start)
+     - 0
+     - +0.050 (24229af)
+     - 0
+     - 0 (24229af)
+     - not read
+   * - 31
+     - 477b731 (flow), 39c7c7b (sign-off)
+     - release 2.1: release 2.0's final database byte for byte, SIGNOFF PASS for xpc_150 and xpc, every own check passing, the scan enable timing among them
+     - +0.255 (sign-off, both grades)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - not read
 
 Each run that decided something has a record beside this table: "Run 1: first synthesis, floorplan, placement and
 clock tree", "Run 2: first global route", "Run 3: clock-tree insertion", "Run 4: global-route overflow at the
@@ -296,6 +314,7 @@ development build", "Run 21: make signoff from a clean checkout, release 1.3", "
 clean checkout of release 1.3's commit", "Run 23: the RING_UNDEFINED change on a development build", "Run 24:
 make signoff from a clean checkout, releases 1.3 and 1.4", "Run 25: release 1.4's RTL at the 150 MHz grade, trial to
 global route", "Run 26: release 2.0 on a development build", "Run 27: release 2.0 from a clean checkout, stopped in the timing
-ECO" and "Run 29: make signoff from a clean checkout, release 2.0". Run 28 has no record of its own; the run 27
+ECO", "Run 29: make signoff from a clean checkout, release 2.0", "Run 30: scan enable timing on release 2.0's
+database, and a flow run stopped in the ECO" and "Run 31: scan enable timed, release 2.1". Run 28 has no record of its own; the run 27
 record says why it was stopped. From run 7 on, slack is
 sign-off's, on extracted parasitics in every mode and corner.

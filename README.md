@@ -11,13 +11,14 @@ status. The block `xpc` is one flat level with ten SRAMs and three functional cl
 
 ![routed layout of release 2.0](runs/xpc_routed.png)
 
-The current release is 2.0 (commit 5ac7c12). It is one implementation, closed at 150 MHz, whose final database is
+The current release is 2.1 (commit 39c7c7b). It is one implementation, closed at 150 MHz, whose final database is
 signed off at both speed grades: `signoff/xpc_150.toml` at 150 MHz and `signoff/xpc.toml` at 137.5 MHz. Its
-function is release 1.4's. Run 29 built it with one `make signoff` from a clean checkout at that commit and ended
-SIGNOFF PASS for both configurations, with every own check passing at the 150 MHz grade and the period-dependent
-ones at both. On the same build `signoff run --release` ended SIGNOFF PASS for both configurations, and the
-hand-off views with the SDC of both grades passed their check. The release notes in `doc/` describe every release
-with its runs and its tables of results.
+function is release 1.4's, and its final database and netlist are release 2.0's, byte for byte. Release 2.1 times
+`scan_en` in both test modes with an own check and adds its bound to the flow's repair. Run 31 built it in a
+clean clone, through the flow at commit 477b731, whose flow inputs 39c7c7b leaves unchanged, and then with
+`make signoff` at 39c7c7b. It ended SIGNOFF PASS for both configurations, with every own check passing at the 150
+MHz grade and the period-dependent ones at both. The release notes in `doc/` describe every release with its runs and its
+tables of results.
 
 ## Targets and results
 
@@ -26,6 +27,8 @@ with its runs and its tables of results.
 | `clk_wave` period | 6.666 ns, 7.272 ns | 6.666 ns | 7.272 ns |
 | setup, every mode, slow, typical and fast | met | +0.255 ns (func, slow) | +0.255 ns (func, slow) |
 | hold, every mode, slow, typical and fast | met | +0.050 ns (shift, fast) | +0.050 ns (shift, fast) |
+| `scan_en`'s fall in capture, slow and fast | every scan enable and lane gate within two functional periods of its arrival at the clock controller, less setup and 1 ns | +3.458 ns against the bound from the pin (12.332 ns, wave, slow), +7.257 ns against the rule; latest arrival 10.051 ns | +4.580 ns (tone, slow; wave +4.670 ns at 13.544 ns), +8.469 ns against the rule |
+| `scan_en` in shift against `clk_scan`, slow and fast | met | setup +8.357 ns (slow), hold +0.217 ns (fast) | the same |
 | insertion delay from the block pin, at slow | 3.0 ns or less | 2.45 ns (clk_wave), 2.73 ns (clk_tone) | the same trees |
 | skew within each fast domain, at slow | 0.6 ns or less | 0.55 ns (clk_wave), 0.50 ns (clk_tone) | the same trees |
 | power at the workload, func, typical | 78.5 mW, 72 mW or less | 70.92 mW (estimate) | 66.20 mW (estimate) |
@@ -41,8 +44,9 @@ with its runs and its tables of results.
 | any register to the nearest unused spare flip-flop of its clock | 225 um or less, round the macros | 205.5 um | the same layout |
 | cells, area, utilization | | 45,659 placed, 679,079 um2 of cells, 60.6% | the same |
 
-Every figure comes from run 29 at commit 5ac7c12: sign-off's reports, and the clock targets of `make signoff` on
-sign-off's parasitics. SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay
+Every figure comes from run 31 at commit 39c7c7b: sign-off's reports, and the clock targets and scan enable timing
+of `make signoff` on sign-off's parasitics. Run 31's sign-off figures equal run 29's, since the final database is
+the same. SRAM figures come from the kit's Liberty views. Power rests on activity from a zero-delay
 simulation and is an estimate. The release notes (Release 2.0) hold the table of every mode and corner against
 release 1.4.
 
@@ -55,11 +59,12 @@ release 1.4.
 | 1.2 | e97d5f2 | clock power recovery | run 19 (also run 18) |
 | 1.3 | eb2bfc2 | spare cells for metal-only changes | runs 21 and 22 |
 | 1.4 | b5505e7 | status bit 14, `RING_UNDEFINED`, a metal-only change on release 1.3's final database | run 24 |
-| 2.0 | 5ac7c12 | 150 MHz speed grade, signed off at 150 MHz and 137.5 MHz from one final database | run 27 |
+| 2.0 | 5ac7c12 | 150 MHz speed grade, signed off at 150 MHz and 137.5 MHz from one final database | run 29 |
+| 2.1 | 39c7c7b | `scan_en` timed in shift and capture by an own check and bounded in the flow's repair; release 2.0's final database | run 31 |
 
-A release is rebuilt from its commit: in a clone of the repository, `git checkout 5ac7c12` followed by
-`make signoff` rebuilds release 2.0 from synthesis to GDS and signs it off at both grades, and `make handoff` then
-writes its views. Releases 1.3 and 1.4 are both rebuilt from commit b5505e7, and the release notes say how each
+A release is rebuilt from its commit: in a clone of the repository, `git checkout 39c7c7b` followed by
+`make signoff` rebuilds release 2.1 from synthesis to GDS and signs it off at both grades, and `make handoff` then
+writes its views. Commit 5ac7c12 rebuilds release 2.0 in the same way. Releases 1.3 and 1.4 are both rebuilt from commit b5505e7, and the release notes say how each
 earlier release is rebuilt.
 
 ## Sign-off and open items
@@ -79,8 +84,8 @@ command. `GRADE=150` (the default) or `GRADE=137` chooses the speed grade of the
 |---|---|
 | `make ci` | the landing test: model tests and the clip cases against their generator, the lock, design and bench at both grades, coverage and mutants at the 150 MHz grade, the OCC and four-state simulations, the register-copy check, the flow through global placement with its checks, the grades' constraint comparison, the scan flush, each own check on its bad input, and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages at the grade chosen; each restarts from the database of the stage before and reruns only when the content of its inputs changes. `eco` is the timing ECO on the routed database, and `final` streams the GDS from it |
-| `make signoff` | rebuilds the block to GDS at the 150 MHz grade and runs `signoff run` for `xpc_150` and `xpc` side by side (both recorded in `runs/signoff.csv`), then the own checks: scan flush, four-state simulation, OCC simulation on the RTL and the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin, clock-net and synchronizer report, the worst paths of each mode and the grid currents, and at the 137.5 MHz grade the OCC simulation, clock targets and worst paths again |
-| `make grade-sdc`, `bad-grade-sdc` | each mode's constraints written at both grades must differ only in `clk_wave`'s period and uncertainty; the check on a crossing left at 7.272 ns |
+| `make signoff` | rebuilds the block to GDS at the 150 MHz grade and runs `signoff run` for `xpc_150` and `xpc` side by side (both recorded in `runs/signoff.csv`), then the own checks: scan flush, four-state simulation, OCC simulation on the RTL and the final netlist, clock insertion and skew on sign-off's parasitics, the floorplan targets, the SRAM pin, clock-net and synchronizer report, the worst paths of each mode, the grid currents and the scan enable timing with its bad input, and at the 137.5 MHz grade the OCC simulation, clock targets, worst paths and scan enable timing again |
+| `make grade-sdc`, `bad-grade-sdc` | each mode's constraints written at both grades, the scan enable and the flow's tree-on constraints among them, must differ only in `clk_wave`'s period and uncertainty and in the scan enable bound; the check on a crossing left at 7.272 ns |
 | `make copy-check`, `bad-copy-check` | the sequencer's register copies, one flip-flop each in the synthesized netlist; the check with `keep` removed from one copy |
 | `make handoff` | the views for the chip's top level in `build/handoff/`: routed GDS, LEF abstract, Liberty of each mode at slow, typical and fast, netlists with and without physical cells, SPEF of each corner and the SDC of each mode at both grades; `make handoff-check` compares them with the block, and `make handoff-bad-inputs` shows that check failing |
 | `make abstract-compare`, `bad-abstract-compare` | the LEF abstract's outline and every pin against release 1.4's pin table (`doc/generated/release_1_4_pins.tsv`); the comparison on an abstract with one pin moved |
@@ -100,9 +105,9 @@ command. `GRADE=150` (the default) or `GRADE=137` chooses the speed grade of the
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the own simulation benches |
 | `model/` | the bit-exact reference model and the generators of `tests/cases/` |
-| `constraints/` | SDC by mode (`func`, `shift`, `capture`), the flow's own, and one file for each speed grade |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`), the scan enable constraints of the test modes for the own check, the flow's own, and one file for each speed grade |
 | `flow/` | flow settings and hook scripts |
-| `scripts/` | own checks and generators: floorplan targets with the spare rules, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, the grades' constraints, the register copies, the power breakdowns, the release table, and the hand-off views and their check |
+| `scripts/` | own checks and generators: floorplan targets with the spare rules, OCC, four-state and scan simulations, clock-tree targets, pin report, worst paths, grid currents, scan enable timing, the grades' constraints, the register copies, the power breakdowns, the release table, and the hand-off views and their check |
 | `signoff/` | sign-off configurations of both grades, their shared part, the locked limits and open items |
 | `doc/` | specification, interface manual, integration notes, release notes, design review; `doc/generated/` holds tables written by scripts from a run |
 | `runs/` | run table, run records, layout pictures |
