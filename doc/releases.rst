@@ -869,7 +869,8 @@ clock tree on, and its placement is unchanged.
 Release 2.1 is commit 39c7c7b. Run 31 built it in a clean clone, through the flow at 477b731, whose flow inputs
 39c7c7b leaves unchanged, and with ``make signoff`` at 39c7c7b. The final database, DEF and netlist are release
 2.0's byte for byte, so every sign-off figure is release 2.0's (Release 2.0). Sign-off ended SIGNOFF PASS for
-``xpc_150`` and ``xpc``, and every own check passed. The scan enable slack at 150 MHz is +3.458 ns against the
+``xpc_150`` and ``xpc``, and every own check passed. On the same build ``signoff run --release`` ended SIGNOFF
+PASS for both configurations, and the hand-off views of both grades passed their check. The scan enable slack at 150 MHz is +3.458 ns against the
 bound (wave domain, slow) and +7.257 ns against the rule, at 137.5 MHz +4.580 ns and +8.469 ns, and shift hold is
 +0.217 ns at fast. Run 30 rebuilt release 2.0, tried the bound in sign-off's own modes, which the crossing check
 did not accept, and ran the flow once with the bound in its placement constraints, which moved the whole layout.

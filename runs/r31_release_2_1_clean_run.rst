@@ -17,7 +17,9 @@ Result
    SCAN ENABLE FAIL: capture slow wave miss bound rule                              (bad input)
    SCAN ENABLE PASS: 10 rows over both modes and corners, worst slack 4.580 ns     (137.5 MHz)
 
-Every other own check passed as in run 29. The final database, its DEF and its netlist are byte for byte those of
+Every other own check passed as in run 29. On the same build ``signoff run --release`` ended SIGNOFF PASS for
+``xpc_150`` and ``xpc`` (30 checks each), and ``make handoff handoff-check`` wrote the views of both grades and
+passed (HANDOFF PASS; 310 pins compared with the abstract, 0 differ). The final database, its DEF and its netlist are byte for byte those of
 release 2.0 as rebuilt in run 30, and every sign-off figure equals run 29's (setup +0.254944 ns, hold +0.050275
 ns, power 70.9187 and 66.1963 mW). The flow's tighter bound changed no repair: the logs of every stage report the
 same repairs as run 30's rebuild, and the timing ECO started at -0.10 ns and ended at +0.257 and +0.052 ns again.

@@ -17,7 +17,8 @@ function is release 1.4's, and its final database and netlist are release 2.0's,
 `scan_en` in both test modes with an own check and adds its bound to the flow's repair. Run 31 built it in a
 clean clone, through the flow at commit 477b731, whose flow inputs 39c7c7b leaves unchanged, and then with
 `make signoff` at 39c7c7b. It ended SIGNOFF PASS for both configurations, with every own check passing at the 150
-MHz grade and the period-dependent ones at both. The release notes in `doc/` describe every release with its runs and its
+MHz grade and the period-dependent ones at both. On the same build `signoff run --release` ended SIGNOFF PASS for
+both configurations, and the hand-off views with the SDC of both grades passed their check. The release notes in `doc/` describe every release with its runs and its
 tables of results.
 
 ## Targets and results
