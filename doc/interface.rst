@@ -209,9 +209,11 @@ Output beat ``b`` carries ``z[4 b]`` ... ``z[4 b + 3]``. The four beats of a fra
 its tones complete. The tone output has no beat index, and the first output beat after the tone reset is beat 0. Between beats
 ``tone_out_data`` keeps the value of the last beat, and it is 0 after the tone reset.
 
-``tone_in_ready`` follows the electrode rule. Beats 0 to 2 are accepted at any time, beat 0 not while the hold bit is
-set, except that ready is 0 at an edge at which beat 2 is due when, at the edge before, ready was 1 and no beat was
-offered, and beat 3 could not have been taken at this edge; while the hold bit is set the same holds ahead of beat 3.
+``tone_in_ready`` follows the electrode rule. Beats 0 to 2 are accepted at any time, except as follows. Beat 0
+is not accepted from the edge after the one that sets the hold bit to the edge after the one that clears it. A beat
+0 accepted at the edge that sets the hold bit is followed by one edge of ready at 0, ahead of beat 1. Ready is 0 at
+an edge at which beat 2 is due when, at the edge before, ready was 1 and no beat was offered, and beat 3 could not
+have been taken at this edge; the same holds ahead of beat 3 at the edges at which beat 0 is not accepted.
 Beat 3 is accepted only when the lanes can start that frame two cycles later. The tone latency, from the edge that
 accepts beat 3 to the edge at which the frame's last output beat is valid, is the same for every frame and at most 300
 ``clk_tone`` cycles. Frames offered back to back are accepted at least every 320 cycles.
@@ -451,11 +453,11 @@ Tone coefficients
 
 The tone memories have no shadow page, so the engine must be held while they change.
 
-- ``TONE_HOLD`` sets the hold bit. The input port then finishes the frame that it is receiving (if beats 0 to 2
-  of a frame were accepted, beat 3 is still accepted by the rule of Tone path) and accepts no further beat. The
+- ``TONE_HOLD`` sets the hold bit. The input port then finishes the frame whose beat 0 it accepted at or before
+  the edge that sets the bit (its other beats are accepted by the rule of Tone path) and accepts no further beat. The
   engine computes every frame that it has accepted, sends its output beats and then stops, and ``TONE_HELD`` rises.
-  An idle engine stops at once. If beats 0 to 2 of a frame have been accepted, ``TONE_HELD`` waits until the hub
-  sends beat 3 and that frame's output has left. ``TONE_HOLD`` while the hold bit is set has no effect.
+  An idle engine stops at once. If a frame's beat 0 has been accepted, ``TONE_HELD`` waits until the hub sends the
+  frame's other beats and that frame's output has left. ``TONE_HOLD`` while the hold bit is set has no effect.
 - A tone write, ``TONE_CLEAR_CROSSTALK``, ``TONE_CLEAR_CUBIC`` and ``TONE_LOAD_DONE`` are performed only while
   ``TONE_HELD`` is 1 and ``TONE_BUSY`` is 0. Otherwise they are not performed and set ``TONE_ERROR``.
 - A clear writes zero to all 256 coefficients of one memory in 64 cycles, with ``TONE_BUSY`` at 1.
